@@ -1,0 +1,171 @@
+.. ============================================================================
+.. design_review.rst    Review findings on the plan and their tests
+.. ============================================================================
+
+==============================
+Celestine-TRE Design Review
+==============================
+
+The table below holds the faults found when the plan was worked through case by
+case before design work began. Findings R1 to R12 come from the first review
+and S1 to S4 from a second review of the revised plan. Each row gives the
+failing case, its severity, the change made to the plan (or why none was
+made), and the testbench run or layout run that covers it. Testbench runs are
+selected with ``+test=NAME``.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One stream of back-to-back 64-byte frames needs a pick every 2.27 core
+       cycles. With the gap multiplied by 50 after the refill read, the next
+       time took about 780 ps against 610 ps usable, so picks fell to one in 3
+       to 4 cycles and every start after the first missed its block.
+     - Serious
+     - The intake stores the gap in byte-times. The refill read is launched at
+       the edge that ends the pick, and its sum with the stream's time is
+       registered in the same cycle.
+     - ``one_stream``
+   * - R2
+     - A 40-bit gap field holds at most 16.78 ms, so a 20 ms gap cannot be
+       described. Times compared modulo 2^32 byte-times order only within
+       42.9 ms, so a 1 s keep-alive reads as late and is released early.
+     - Serious
+     - The gap field is 56 bits (40 integer). Times carry 48 integer bits. The
+       window test uses the full width outside the pick loop, and the order
+       matrix compares only streams inside the window.
+     - ``long_gap``
+   * - R3
+     - Back-to-back 65-byte frames need 0.871 writes and 0.871 reads a cycle,
+       and at least 29% of cycles read both banks. With reads first and one
+       write a cycle, writes reach at most 0.707 a cycle and the buffer
+       drains in about 2.3 us. Lengths up to 74 bytes behave alike.
+     - Serious
+     - The aligner reads at most one word a cycle into a prefetch buffer. A
+       two-word write queue writes one word into each bank in the same cycle.
+     - ``bank_stress``
+   * - R4
+     - Frame A (64 bytes) is planned at byte 0 and B at byte 80. A arrives
+       one block late, so its terminate falls on B's fixed start and the line
+       carries two frames with no idle between them.
+     - Serious
+     - The aligner keeps the actual end of the last frame, starts each frame
+       at the later of its planned block and that end plus the minimum idle,
+       counts each frame moved, and starts a frame only when all its words
+       are in the buffer.
+     - ``late_frame``
+   * - R5
+     - A 70 um west column held about 44,000 cells (6,050 um2) in 8,396 um2
+       of free area, 72% before the growth from scan netlist to routing,
+       while the rest of the block ran at 31%.
+     - Serious
+     - Region widths are set from the first synthesis at equal density, with
+       a first cut of 105 um for the west column and 175 um for the frame
+       buffer. The stream count stays adjustable within 8 to 40.
+     - Region density report of the first global placement (runs/)
+   * - R6
+     - With ``fetch_ready`` registered, a request offered while ready rises is
+       taken and then offered again, and a fall of ready drops one. The frame
+       buffer then waits for words that never come.
+     - Moderate
+     - ``fetch_ready`` drives the load enable of the fetch output register
+       directly.
+     - ``fetch_toggle``
+   * - R7
+     - A core reset with 104 frame words owed empties the buffer, and the
+       next request receives a word of an old frame. Every later frame is
+       shifted, and no port carries a tag to recover.
+     - Moderate
+     - The frame fetch block is reset with ``core_rst_n``. The specification
+       and the integration notes state this, and the testbench's fetch model
+       follows it.
+     - ``core_reset``
+   * - R8
+     - A tx reset drops the line FIFO's 64 words and up to 7 in flight, while
+       the aligner continues its frame and sends a terminate without a
+       start. The lost frames are not counted.
+     - Moderate
+     - The synchronized tx reset flushes the aligner. The frame in progress is
+       dropped with its buffer words and counted in FRAMES_DROPPED.
+     - ``tx_reset``
+   * - R9
+     - A stream bank gated by "picked or refilled" sees no clock edge during
+       reset, because only the reset synchronizers clear asynchronously. Its
+       head-valid bit keeps its power-up value and a random release follows.
+     - Moderate
+     - Every clock gate passes the clock while its domain's reset is asserted.
+       The clock gate wrapper ORs the domain reset into the enable.
+     - Four-state power-up simulation, with no control output unknown after
+       reset, and the clock gate wrapper
+   * - R10
+     - A 25 ps SRAM clock advance at SS shrinks to about 13 ps at FF, where
+       the macros' 50 ps hold binds. Each of the 1,954 macro inputs then needs
+       about two hold cells, and the hold total reaches about 550 um2 (71% of
+       the budget, not 4% as first stated). HB1xp67 was on the dont-use list.
+     - Moderate
+     - Macro-input hold is budgeted at FF, HB1xp67 is released as the hold
+       cell, and the spend is stated as a share of the budget.
+     - Hold repair at FF after the clock tree, with the hold-cell share (not
+       yet run)
+   * - R11
+     - The cfg_clk domain has about 90 flip-flops and tx_clk about 620,
+       against 13,000 or more in core_clk. Thirty-two chains that each stay
+       in one domain cannot all be within 10% of each other.
+     - Moderate
+     - The core chains are balanced among themselves. cfg_clk has one chain
+       and tx_clk two, none longer than the longest core chain.
+     - Floorplan and scan check (``make check-floorplan``), chain lengths by
+       domain
+   * - R12
+     - Raised: 380 ps of insertion plus clock-to-Q exceeds the 388 ps left in
+       the core period for an output.
+     - Not a fault
+     - Port delays count from the mean clock arrival at the registers, so the
+       insertion delay cancels. The plan now says so.
+     - Sign-off port budget check at SS on the core outputs (not yet run)
+   * - S1
+     - A stream that resumes after a long pause can hold a time more than
+       2^31 byte-times from the others. The modulo compare is then no longer
+       a consistent order, and the pick can find no stream whose row is all
+       true, which stalls every release.
+     - Serious
+     - The descriptor's ``first`` bit counts the gap from the capture start,
+       and the stale rule moves any time 2^30 byte-times or more behind the
+       line time up to the line time. Compared times then stay within 2^31
+       of each other.
+     - ``long_gap``
+   * - S2
+     - The plan gave no storage to the release records of frames still being
+       fetched, so gap control could not hold a record until its frame
+       starts.
+     - Serious
+     - Gap control holds a 128-entry record queue in flip-flops. At line rate
+       a 64-byte frame takes 84 byte-times (1.68 ns), so a 200 ns fetch
+       latency keeps 200 / 1.68 = 119 records waiting. Releases wait while
+       the queue is full.
+     - ``record_depth``
+   * - S3
+     - The asynchronous assertion of a reset synchronizer reached live logic,
+       so a reset could change inside the setup window of registers in the
+       other domain of the line FIFO.
+     - Moderate
+     - Two plain flip-flops follow each synchronizer's asynchronously cleared
+       pair, so assertion is synchronous as well. The order in which the two
+       line FIFO pointers reset is derived in the Celestine-TRE
+       Specification, section 3.
+     - ``core_reset``, ``tx_reset`` and the sign-off crossing check
+   * - S4
+     - The minimum idle ignored the deficit idle count, so starts drifted or
+       the gap fell below 12 bytes on average.
+     - Serious
+     - The aligner keeps the deficit idle count (0 to 7) from the actual ends
+       and starts. A frame starts at the first block S with S >= 8P and
+       S - E >= 5 + D.
+     - ``late_frame`` and the example of the Celestine-TRE Interface
+       Datasheet, section 5.5
