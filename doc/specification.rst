@@ -315,3 +315,372 @@ project has its own behavioural models of the three macros.
 
 NUM_STREAMS is a parameter of celestine_tre, 32 by default, from 8 to 40. It
 is set after the first synthesis to bring the block nearest 80,000 cells.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The die is a rectangle twice as wide as it is tall. Its size is set from the
+standard cells and macros of the scan-inserted netlist at a starting
+utilization of 66% of the core, and it is frozen at RTL freeze. Until the
+first scan netlist exists, the standard cells are taken as 11,000 um2 for
+80,000 cells. The macro area follows from the LEF sizes in the following
+table.
+
+.. table:: Macro area
+
+   ==================  ============  =====  ==========
+   Macro               Size (um)     Count  Area (um2)
+   ==================  ============  =====  ==========
+   fakeram_256x128     16.72 x 84    8      11,235.8
+   fakeram_256x64      16.72 x 42    2       1,404.5
+   fakeregfile_64x64   8.36 x 28     9       2,106.7
+   Total                             19     14,747.0
+   ==================  ============  =====  ==========
+
+The core then needs (11,000 + 14,747) / 0.66 = 39,010 um2. At a width of
+twice the height, the height is sqrt(39,010 / 2) = 139.7 um, which gives a
+first core of 280 x 140 um (39,200 um2, 65.7% utilized). The core sits inside
+the die with a narrow margin for the pins. After the macros, 24,453 um2 is
+left for standard cells, whose average density is then 45%.
+
+The 11,000 um2 estimate does not include the record queue of gap control
+(128 entries of 46 bits). Its 5,888 flip-flops take at least 2,100 um2 as scan
+flip-flops (0.3645 um2 each), and with them the same arithmetic gives a core
+of about 290 x 145 um. The outline is therefore recomputed from the first scan
+netlist.
+
+8.2 Regions
+-----------
+
+The floorplan follows the data flow. Descriptors and frame words enter at the
+north edge, and line words leave at the south edge. The following table gives
+the regions at the first cut, in core coordinates with x from the west edge
+and y from the south edge.
+
+.. table:: Regions at the first cut (core 280 x 140 um)
+
+   ==================  ===========  ==========  ================================================
+   Region              x (um)       y (um)      Contents
+   ==================  ===========  ==========  ================================================
+   West column         0 to 105     0 to 140    descriptor store macros, intake, scheduler
+                                                (south-west corner excluded)
+   North-east          105 to 280   56 to 140   frame buffer macros in four mirrored pairs,
+                                                frame skid buffer and write queue
+   Centre band         105 to 280   32 to 56    bank read mux, aligner, gap control at the
+                                                west end
+   South band          105 to 280   0 to 32     line FIFO macros as mirrored pairs, line output
+                                                registers along the edge, record queue west of
+                                                the macros
+   South-west corner   0 to 40      0 to 32     registers and register port
+   ==================  ===========  ==========  ================================================
+
+Each frame buffer pair holds bank 0 and bank 1 of one 128-bit slice, with an
+8 um channel between them. The four pairs need 4 x (2 x 16.72 + 8) = 165.8 um,
+about 175 um with halos, and this fixes the west column at about 105 um. The
+line FIFO's nine macros take 4 x (2 x 8.36 + 8) + 8.36 = 107.2 um and are
+centred in the south band.
+
+At the first cut the west column holds the planned 46,000 cells of intake,
+store and scheduler (about 6,300 um2) in 12,000 um2 of free area, which is a
+density of 53% against the block average of 45%. Region widths are reset from
+the first synthesis so that every region has about the same standard-cell
+density, within the width that the frame buffer leaves. The scheduler's share
+grows with NUM_STREAMS.
+
+8.3 Macros
+----------
+
+Every macro is placed in orientation R0 or MY, on the manufacturing grid. The
+macros have all their pins on one side edge on M4, and the orientation turns
+the pins of each pair towards its channel. The channels hold pin escape
+routing and the hold cells of the macro inputs. Each macro keeps a halo free of
+standard cells.
+
+8.4 Pins
+--------
+
+The pins are placed by interface, on the edge nearest the logic they serve, as
+the following table shows. Pins on the north and south edges are on M5, and
+pins on the west and east edges on M4.
+
+.. table:: Pin sides
+
+   =====  ======================================================  =====
+   Edge   Ports                                                   Pins
+   =====  ======================================================  =====
+   North  desc_*, fetch_* above the west column, frm_* above the  712
+          frame buffer pairs, core_clk, core_rst_n
+   South  line_data, line_ctrl, tx_clk, tx_rst_n                  578
+   West   cfg_* and cfg_clk, cfg_rst_n beside the south-west      85
+          corner
+   East   scan_clk, scan_mode, scan_en, scan_in, scan_out         67
+   =====  ======================================================  =====
+
+The frm_* pins (514) over 175 um are 0.34 um apart, seven M5 tracks. The
+line_* pins (576) over the 175 um of the south band are 0.30 um apart.
+
+8.5 Routing layers
+------------------
+
+Signals and clocks are routed on M1 to M7. M8 and M9 carry power only. The
+macros block M1 to M4 over their whole area, so only M5 and above cross them.
+
+8.6 Power grid
+--------------
+
+The grid has the following layers. VDD and VSS alternate on every layer.
+
+.. table:: Power grid
+
+   =======  ==========  ==================================================
+   Layer    Direction   Use
+   =======  ==========  ==================================================
+   M1, M2   horizontal  rails along the standard-cell rows
+   M5       vertical    straps over the core, and over the macros to reach
+                        their M4 supply pins
+   M6       horizontal  straps
+   M7       vertical    straps
+   M8       horizontal  mesh
+   M9       vertical    mesh, whose straps are the block's supply pins
+   =======  ==========  ==================================================
+
+The via arrays between M6 and M7 straps use a wider cut pitch than the
+default, because the default cuts stand 34 nm apart where the rules ask for
+45 nm.
+
+The static drop must stay within 3% of the supply on each rail, which is
+21 mV on VDD and 21 mV on VSS at the typical supply of 0.70 V. It is measured
+from the block's own M9 pins with the workload's activity and the following
+macro powers. The macros draw 41.5 mW (59 mA), more than half of it in the
+frame buffer pairs of the north-east region.
+
+.. table:: Macro power for IR analysis
+
+   ==================  =====  ========  ===========  ====================
+   Macro               Count  Each mW   Total mW     Region
+   ==================  =====  ========  ===========  ====================
+   fakeram_256x128     8      3.0       24.0         North-east
+   fakeram_256x64      2      2.0        4.0         West column
+   fakeregfile_64x64   9      1.5       13.5         South band
+   Total               19               41.5
+   ==================  =====  ========  ===========  ====================
+
+The standard-cell power is not known until the workload has run on the final
+netlist.
+
+9 Clocking
+==========
+
+9.1 Clocks and modes
+--------------------
+
+Four clocks enter the block. They are asynchronous to each other, and each is
+defined on its own port. The setup uncertainty is 3% of the period, and the
+hold uncertainty is 10 ps for every clock.
+
+.. table:: Clocks
+
+   =========  ===========  ==========  =========  ===========  =====================
+   Clock      Frequency    Period      Setup      Mode         Source
+                           (ps)        unc. (ps)
+   =========  ===========  ==========  =========  ===========  =====================
+   core_clk   1.35 GHz     740.74      22.2       func         chip PLL
+   tx_clk     781.25 MHz   1,280       38.4       func         PCS reference
+   cfg_clk    200 MHz      5,000       150        func         management clock
+   scan_clk   100 MHz      10,000      300        shift        tester
+   =========  ===========  ==========  =========  ===========  =====================
+
+Each functional clock passes through a clock mux (u_core_clk_mux, u_tx_clk_mux,
+u_cfg_clk_mux) that selects scan_clk when scan_mode is 1. scan_mode is static,
+so no mux switches a running clock. The two modes are set by case analysis as
+follows.
+
+.. table:: Modes
+
+   ======  =========  =======  ======================================
+   Mode    scan_mode  scan_en  Clocks defined
+   ======  =========  =======  ======================================
+   func    0          0        core_clk, tx_clk, cfg_clk
+   shift   1          1        scan_clk, through all three muxes
+   ======  =========  =======  ======================================
+
+In shift mode scan_clk drives three trees of different insertion delay. No
+path crosses between them in that mode, because every chain stays inside one
+domain and scan_en holds every scan flip-flop on its scan input.
+
+9.2 Clock trees
+---------------
+
+Each tree is built from its mux output with strong buffers and clock wiring
+estimated on M5. The trees must meet the targets in the following table at
+every corner. Skew and insertion are measured over every sink of a domain,
+macro clock pins included.
+
+.. table:: Clock tree targets
+
+   =========  ==================  ===========
+   Clock      Insertion (ps)      Skew (ps)
+   =========  ==================  ===========
+   core_clk   380 at most         60
+   tx_clk     380 at most         60
+   cfg_clk    no limit            60
+   =========  ==================  ===========
+
+The SRAM clock pins are taps of their domain's register tree, placed about
+25 ps ahead of the mean register arrival at SS and inside the 60 ps window.
+Buffer delay shrinks at FF, so the advance there is about 13 ps (an estimate,
+since it rests on the macros' typical-only views). The write clock of each
+line FIFO macro is on the core_clk tree and its read clock on the tx_clk
+tree.
+
+Registers with an enable are gated through tre_clock_gate, an integrated clock
+gate whose test enable is scan_en. It ORs its domain's reset into the enable,
+so gated registers are clocked during reset.
+
+9.3 Crossings
+-------------
+
+Only the crossings in the following table exist, and the constraints name
+each by instance.
+
+.. table:: Clock domain crossings
+
+   =================================  ===========  ===========  ======================================
+   Crossing                           From         To           Scheme
+   =================================  ===========  ===========  ======================================
+   u_line_fifo.u_write_pointer_sync   core_clk     tx_clk       Gray pointer, 7 bits, two-flop
+                                                                synchronizer
+   u_line_fifo.u_read_pointer_sync    tx_clk       core_clk     Gray pointer, 7 bits, two-flop
+                                                                synchronizer
+   Line FIFO words                    core_clk     tx_clk       two-clock macros, read only below the
+                                                                synchronized write pointer
+   u_regs.u_request_sync              cfg_clk      core_clk     request level, two-flop synchronizer
+   u_cfg_port.u_acknowledge_sync      core_clk     cfg_clk      acknowledge level, two-flop
+                                                                synchronizer
+   Address and write data             cfg_clk      core_clk     held stable, qualified by the request
+                                                                level
+   Read data                          core_clk     cfg_clk      held stable, qualified by the
+                                                                acknowledge level
+   Reset synchronizers (5)            reset pins   each domain  reset (section 3)
+   =================================  ===========  ===========  ======================================
+
+Every crossing path has a set_max_delay -ignore_clock_latency bound and a
+set_false_path -hold, and no clock groups are used. The bound is one period of
+the faster clock of the pair, which is 740.74 ps for every crossing between
+clocks. The bits of a Gray pointer then arrive within one period of the
+receiving clock of each other, so the receiver takes either the old or the new
+pointer. Held data arrives at least one core period before the cycle that
+uses it. Paths from a reset pin are bounded by one period of the receiving
+clock.
+
+9.4 Port timing reference
+-------------------------
+
+Port delays are referenced to the mean clock arrival at the registers of the
+port's clock. The tree's insertion delay therefore cancels out of the port
+budgets, and only the spread of the port registers around that mean counts
+against them. Port registers are placed near their pins to keep that spread
+small.
+
+10 Scan
+=======
+
+Every flip-flop is a scan flip-flop except the first two stages (async_q) of
+each reset synchronizer, because no ASAP7 scan flip-flop has an asynchronous
+clear. The scan flip-flop is the SDFH type, whose only output is QN, so every
+chain inverts once at each flip-flop. Test patterns must account for the parity
+of each position.
+
+The block has 32 chains, and chain i runs from scan_in[i] to scan_out[i]. Each
+chain stays inside one clock domain, so no chain crosses between trees and no
+lockup latch is needed. The chains are assigned as the following table shows.
+
+.. table:: Scan chains
+
+   ========  ========  ======  =================  ===========================
+   Chains    Domain    Count   Flip-flops         Length
+   ========  ========  ======  =================  ===========================
+   0 to 28   core_clk  29      13,000 or more     within 10% of each other
+   29, 30    tx_clk    2       about 620          about 310
+   31        cfg_clk   1       about 90           about 90
+   ========  ========  ======  =================  ===========================
+
+At 13,000 core flip-flops a core chain holds about 450 flip-flops, so no tx or
+cfg chain is longer than the longest core chain as long as the core domain has
+at least 29 x 310 = 8,990 flip-flops. The longest core chain sets the shift
+time, which is about 4.5 us per load at 100 MHz for 450 flip-flops.
+
+The chains are stitched in placement order after the first global placement.
+No chain ends on the first stage (meta_q) of a synchronizer, so that no output
+port is driven by a flip-flop that may be metastable. scan_en is distributed
+through a buffer tree.
+
+11 Timing budgets
+=================
+
+11.1 Corners and margins
+------------------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS, TT and FF, in both
+modes. Timing uses 5% on-chip variation derates, early and late, on cells and
+nets, and a 10% derate on the macros, whose Liberty views are typical only.
+The setup uncertainty is 3% of each period and the hold uncertainty 10 ps.
+Every figure that rests on the macro views is an estimate.
+
+11.2 Path budgets
+-----------------
+
+The following table derives the time left for logic on each class of path in
+func mode at SS. Clock-to-Q (about 60 ps) and setup (about 30 ps) are those of
+the LVT scan flip-flop at SS. The macros' access time is 218 ps, or 240 ps with
+the 10% derate, and their setup and hold are 50 ps.
+
+.. table:: Path budgets at SS
+
+   ============================  ========  ===============================  ============
+   Path                          Outside   Arithmetic (ps)                  Left (ps)
+                                 (ps)
+   ============================  ========  ===============================  ============
+   Register to register          none      740.7 - 22.2 - 60 - 30           628
+   SRAM read to register         none      740.7 - 22.2 - 240 - 30          448 (est.)
+   Register to SRAM input        none      740.7 - 22.2 - 60 - 55           603 (est.)
+   Input port to register        300       740.7 - 300 - 22.2 - 30          388
+   Register to output port       330       740.7 - 330 - 22.2               388
+   Line output (tx_clk)          640       1,280 - 640 - 38.4               602
+   Register port (cfg_clk)       2,500     5,000 - 2,500 - 150              2,350
+   ============================  ========  ===============================  ============
+
+The 5% derate takes a further 30 ps or so from the longest figures. For an
+output the 388 ps covers clock-to-Q and the wire to the pin, because the
+output register drives the pin directly. For an input it covers the skid
+buffer's first stage.
+
+11.3 Hold buffers and threshold voltages
+----------------------------------------
+
+Hold buffers and delay cells must stay under 7% of the standard-cell area,
+which is 770 um2 of the estimated 11,000 um2. The hold cell is HB1xp67
+(0.0583 um2), which is released from the platform's dont-use list. Its
+estimated use is given in the following table.
+
+.. table:: Hold-cell estimate
+
+   ==========================================  ======  ==========
+   Repair                                      Cells   Area (um2)
+   ==========================================  ======  ==========
+   Macro inputs (1,954 pins, two cells each)   3,900   230 (est.)
+   Scan shift, placement-ordered chains        4,000   230
+   Input ports                                 1,500   90
+   Left for functional and cross-tree paths            220
+   Total budget                                        770
+   ==========================================  ======  ==========
+
+The planned use is about 550 um2, 71% of the budget. The macro line is the
+least certain, because the macros' 50 ps hold at FF is met with about 13 ps of
+clock advance (section 9.2) and two hold cells. One more hold cell on every
+macro input adds 1,954 x 0.0583 = 114 um2, or 15% of the budget.
+
+SLVT cells may make up at most 25% of the standard cells.
