@@ -49,7 +49,7 @@ during either reset.
 
 The frame fetch block must be reset with core_rst_n. After a core reset the
 block expects no frame word for any request made before it, and a fetch block
-that kept such words would shift every later frame.
+that kept such words would shift all later frames.
 
 Each reset can be asserted alone. What a reset of one domain does to the
 other interfaces is given in the Celestine-TRE Interface Datasheet, sections
@@ -75,7 +75,7 @@ deliver inputs and take outputs within them.
    =============================  =========  ==========  ===========
 
 The minimum input and output delay is 0 ps. The budgets assume a BUFx4 driver
-on every input and a load of 4 fF on every output. fetch_ready drives the load
+on each input and a load of 4 fF on each output. fetch_ready drives the load
 enable of the fetch output register inside the block, and has the same input
 budget as the other core_clk inputs.
 
@@ -97,7 +97,7 @@ are given in the Celestine-TRE Interface Datasheet, section 6.
 
 Every flip-flop except the asynchronously cleared stages of the reset
 synchronizers is on one of 32 scan chains, from scan_in[i] to scan_out[i]. Each
-chain inverts once at every flip-flop. The chains and their lengths by domain
+chain inverts once at each flip-flop. The chains and their lengths by domain
 are given in the Celestine-TRE Specification, section 10. The two modes are
 set on the test pins as the following table shows.
 

@@ -393,7 +393,7 @@ grows with NUM_STREAMS.
 8.3 Macros
 ----------
 
-Every macro is placed in orientation R0 or MY, on the manufacturing grid. The
+The macros are placed in orientation R0 or MY, on the manufacturing grid. The
 macros have all their pins on one side edge on M4, and the orientation turns
 the pins of each pair towards its channel. The channels hold pin escape
 routing and the hold cells of the macro inputs. Each macro keeps a halo free of
@@ -431,7 +431,7 @@ macros block M1 to M4 over their whole area, so only M5 and above cross them.
 8.6 Power grid
 --------------
 
-The grid has the following layers. VDD and VSS alternate on every layer.
+The grid has the following layers, with VDD and VSS alternating on each.
 
 .. table:: Power grid
 
@@ -479,7 +479,7 @@ netlist.
 
 Four clocks enter the block. They are asynchronous to each other, and each is
 defined on its own port. The setup uncertainty is 3% of the period, and the
-hold uncertainty is 10 ps for every clock.
+hold uncertainty is 10 ps for all clocks.
 
 .. table:: Clocks
 
@@ -508,8 +508,8 @@ follows.
    ======  =========  =======  ======================================
 
 In shift mode scan_clk drives three trees of different insertion delay. No
-path crosses between them in that mode, because every chain stays inside one
-domain and scan_en holds every scan flip-flop on its scan input.
+path crosses between them in that mode, because each chain stays inside one
+domain and scan_en holds the scan flip-flops on their scan inputs.
 
 9.2 Clock trees
 ---------------
@@ -569,7 +569,7 @@ each by instance.
 
 Every crossing path has a set_max_delay -ignore_clock_latency bound and a
 set_false_path -hold, and no clock groups are used. The bound is one period of
-the faster clock of the pair, which is 740.74 ps for every crossing between
+the faster clock of the pair, which is 740.74 ps for all crossings between
 clocks. The bits of a Gray pointer then arrive within one period of the
 receiving clock of each other, so the receiver takes either the old or the new
 pointer. Held data arrives at least one core period before the cycle that
@@ -590,7 +590,7 @@ small.
 
 Every flip-flop is a scan flip-flop except the first two stages (async_q) of
 each reset synchronizer, because no ASAP7 scan flip-flop has an asynchronous
-clear. The scan flip-flop is the SDFH type, whose only output is QN, so every
+clear. The scan flip-flop is the SDFH type, whose only output is QN, so a
 chain inverts once at each flip-flop. Test patterns must account for the parity
 of each position.
 
@@ -628,7 +628,7 @@ Setup is closed at SS (0.63 V, 100 C) and hold at SS, TT and FF, in both
 modes. Timing uses 5% on-chip variation derates, early and late, on cells and
 nets, and a 10% derate on the macros, whose Liberty views are typical only.
 The setup uncertainty is 3% of each period and the hold uncertainty 10 ps.
-Every figure that rests on the macro views is an estimate.
+Figures that rest on the macro views are estimates.
 
 11.2 Path budgets
 -----------------
