@@ -369,23 +369,25 @@ and y from the south edge.
                                                 (south-west corner excluded)
    North-east          105 to 280   56 to 140   frame buffer macros in four mirrored pairs,
                                                 frame skid buffer and write queue
-   Centre band         105 to 280   32 to 56    bank read mux, aligner, gap control at the
+   Centre band         105 to 280   39 to 56    bank read mux, aligner, gap control at the
                                                 west end
-   South band          105 to 280   0 to 32     line FIFO macros as mirrored pairs, line output
-                                                registers along the edge, record queue west of
-                                                the macros
-   South-west corner   0 to 40      0 to 32     registers and register port
+   South band          105 to 280   0 to 39     line FIFO macros as mirrored pairs, line output
+                                                registers in a strip below them, record queue
+                                                west of the macros
+   South-west corner   0 to 30      0 to 30     registers and register port
    ==================  ===========  ==========  ================================================
 
 Each frame buffer pair holds bank 0 and bank 1 of one 128-bit slice, with an
 8 um channel between them. The four pairs need 4 x (2 x 16.72 + 8) = 165.8 um,
 about 175 um with halos, and this fixes the west column at about 105 um. The
-line FIFO's nine macros take 4 x (2 x 8.36 + 8) + 8.36 = 107.2 um and are
-centred in the south band.
+line FIFO has four pairs for the data bytes and the control column alone at
+the east end with its own channel. Its nine macros take
+4 x (2 x 8.36 + 8) + 8 + 8.36 = 115.2 um, centred under the frame buffer
+above a 10.8 um strip of rows for the line output register.
 
 At the first cut the west column holds the planned 46,000 cells of intake,
-store and scheduler (about 6,300 um2) in 12,000 um2 of free area, which is a
-density of 53% against the block average of 45%. Region widths are reset from
+store and scheduler (about 6,300 um2) in 12,400 um2 of free area, which is a
+density of 51% against the block average of 45%. Region widths are reset from
 the first synthesis so that every region has about the same standard-cell
 density, within the width that the frame buffer leaves. The scheduler's share
 grows with NUM_STREAMS.
@@ -403,8 +405,8 @@ standard cells.
 --------
 
 The pins are placed by interface, on the edge nearest the logic they serve, as
-the following table shows. Pins on the north and south edges are on M5, and
-pins on the west and east edges on M4.
+the following table shows. Pins on the north and south edges are on M5 and
+M7, and pins on the west and east edges on M4 and M6.
 
 .. table:: Pin sides
 
@@ -419,8 +421,9 @@ pins on the west and east edges on M4.
    East   scan_clk, scan_mode, scan_en, scan_in, scan_out         67
    =====  ======================================================  =====
 
-The frm_* pins (514) over 175 um are 0.34 um apart, seven M5 tracks. The
-line_* pins (576) over the 175 um of the south band are 0.30 um apart.
+The frm_* pins (514) over 175 um are 0.34 um apart, which is seven M5
+tracks. The line_* pins (576) over the 175 um of the south band are 0.30 um
+apart.
 
 8.5 Routing layers
 ------------------
@@ -603,9 +606,9 @@ lockup latch is needed. The chains are assigned as the following table shows.
    ========  ========  ======  =================  ===========================
    Chains    Domain    Count   Flip-flops         Length
    ========  ========  ======  =================  ===========================
-   0 to 28   core_clk  29      13,000 or more     within 10% of each other
-   29, 30    tx_clk    2       about 620          about 310
-   31        cfg_clk   1       about 90           about 90
+   0         cfg_clk   1       about 90           about 90
+   1, 2      tx_clk    2       about 620          about 310
+   3 to 31   core_clk  29      13,000 or more     within 10% of each other
    ========  ========  ======  =================  ===========================
 
 At 13,000 core flip-flops a core chain holds about 450 flip-flops, so no tx or
