@@ -395,8 +395,8 @@ grows with NUM_STREAMS.
 8.3 Macros
 ----------
 
-The macros are placed in orientation R0 or MY, on the manufacturing grid. The
-macros have all their pins on one side edge on M4, and the orientation turns
+The macros are placed in orientation R0 or MY, on the manufacturing grid.
+They have all their pins on one side edge on M4, and the orientation turns
 the pins of each pair towards its channel. The channels hold pin escape
 routing and the hold cells of the macro inputs. Each macro keeps a halo free of
 standard cells.
