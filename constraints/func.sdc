@@ -31,6 +31,9 @@ set_clock_uncertainty -hold  10.0 [get_clocks {core_clk tx_clk cfg_clk}]
 set_case_analysis 0 [get_ports scan_mode]
 # The scan enable is static low in functional operation.
 set_case_analysis 0 [get_ports scan_en]
+# The tester clock is idle in functional operation. Held low, it also stays
+# out of the crossing search through the deselected mux inputs.
+set_case_analysis 0 [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -83,10 +86,6 @@ set_input_delay  {*}$outside -max [expr {0.4 * $core_period}] $core_scan_in
 set_input_delay  {*}$outside -min 0.0                         $core_scan_in
 set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $core_scan_out
 set_output_delay {*}$outside -min 0.0                         $core_scan_out
-
-# The tester clock reaches only the deselected inputs of the clock muxes
-set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports scan_clk]
-set_input_delay {*}$outside -min 0.0                         [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
 # tx_clk interfaces (line output)
