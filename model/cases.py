@@ -10,8 +10,8 @@ info.hex      32-bit words: descriptor, register write, fetch and line event
               counts, then the expected counters in register order from
               DESC_ACCEPTED to STORE_FREE
 regs.hex      {address[15:0], data[31:0]}, written before ENABLE
-desc.hex      {offer_cycle[31:0], descriptor[127:0]}; an offer cycle of
-              ffffffff is before ENABLE, others count from ENABLE
+desc.hex      {offer_cycle[31:0], descriptor[127:0]}, offered in file order
+              after ENABLE and no earlier than offer_cycle core cycles after it
 fetch.hex     {address[47:0], length[15:0]} in release order
 line.hex      {address[47:0], length[15:0], start[31:0], planned[31:0],
               deficit[7:0], late[7:0]}, starts relative to the first start
@@ -31,7 +31,7 @@ COMMAND = "python3 -m model.cases"
 # Case builders
 # ----------------------------------------------------------------------------
 
-def stream_frames(stream, offsets, lengths, address, offer_cycle=-1):
+def stream_frames(stream, offsets, lengths, address, offer_cycle=0):
     """Descriptors of one stream whose frames are recorded at the given offsets."""
     descriptors = []
     previous = 0
@@ -45,7 +45,7 @@ def stream_frames(stream, offsets, lengths, address, offer_cycle=-1):
 
 
 def smoke():
-    registers = [(WINDOW, 0x6000), (START_DELAY, 0x8000)]
+    registers = [(WINDOW, 0x6000), (START_DELAY, 0x8018)]
     descriptors = []
     descriptors += stream_frames(0, [0, 400, 800, 1200, 2900], [64, 65, 127, 1500, 64], 0x01_0000_0000)
     descriptors += stream_frames(1, [100, 3000], [128, 9216], 0x02_0000_0000)
@@ -62,11 +62,11 @@ def smoke():
         Descriptor(0x06_0000_8000, 9217, 0, False, 1, 0),
         Descriptor(0x06_0000_C000, 64, 127, True, 1, 0),
     ]
-    engine = Engine(window=0x6000, start_delay=0x8000)
+    engine = Engine(window=0x6000, start_delay=0x8018)
     return registers, descriptors, engine
 
 
-def workload(streams=8, frames=250, preloaded=24):
+def workload(streams=8, frames=250):
     """64-byte frames at the minimum gap spread over several streams."""
     window = 0x3FFF_FFFF
     registers = [(WINDOW, window)]
@@ -77,15 +77,13 @@ def workload(streams=8, frames=250, preloaded=24):
         items = []
         for k, units in enumerate(gaps):
             gap_ns, gap_frac = gap_fields(units)
-            offer = -1 if k < preloaded else 0
             items.append(Descriptor(0x10_0000_0000 + (stream << 28) + 0x4000 * k, 64, stream,
-                                    k == 0, gap_ns, gap_frac, offer))
+                                    k == 0, gap_ns, gap_frac))
         per_stream.append(items)
     descriptors = []
     for k in range(frames):
         for stream in range(streams):
             descriptors.append(per_stream[stream][k])
-    descriptors.sort(key=lambda item: item.offer_cycle >= 0)
     engine = Engine(window=window)
     return registers, descriptors, engine
 

@@ -98,7 +98,7 @@ class Intake(unittest.TestCase):
 class Order(unittest.TestCase):
 
     def test_equal_integer_times_go_by_stream(self):
-        engine = Engine(start_delay=0)
+        engine = Engine(start_delay=0x10000)
         items = [Descriptor(0xA000, 64, 5, True, 2, 0x0100),
                  Descriptor(0xB000, 64, 2, True, 2, 0x0080),
                  Descriptor(0xC000, 64, 1, True, 2, 0x0400)]
@@ -106,7 +106,7 @@ class Order(unittest.TestCase):
         self.assertEqual([item.descriptor.stream for item in result.releases], [1, 2, 5])
 
     def test_earliest_first_across_streams(self):
-        engine = Engine(start_delay=0)
+        engine = Engine(start_delay=0x10000)
         items = periodic(0, 0, 840, 4, address=0x100000) + periodic(1, 420, 840, 4, address=0x200000)
         result = engine.run(items)
         self.assertEqual([item.descriptor.stream for item in result.releases], [0, 1] * 4)
@@ -119,8 +119,8 @@ class Order(unittest.TestCase):
 
     def test_late_offer_is_refused(self):
         engine = Engine(start_delay=0)
-        items = [Descriptor(0x0, 64, 0, True, **gap_of(1000), offer_cycle=-1),
-                 Descriptor(0x4000, 64, 1, True, **gap_of(500), offer_cycle=10)]
+        items = [Descriptor(0x0, 64, 0, True, **gap_of(1000)),
+                 Descriptor(0x4000, 64, 1, True, **gap_of(500))]
         with self.assertRaises(ValueError):
             engine.run(items)
 
@@ -172,6 +172,29 @@ class StartRule(unittest.TestCase):
             self.assertEqual(deficit, current.deficit)
 
 
+class BenchPatterns(unittest.TestCase):
+    """Patterns that the testbench builds itself must start on their blocks."""
+
+    def test_one_stream_at_line_rate(self):
+        result = Engine().run(periodic(0, 0, 84, 10000))
+        self.assertEqual(result.counters[FRAMES_LATE], 0)
+
+    def test_bank_stress_lengths_at_line_rate(self):
+        lengths = [(65, 70, 74)[k % 3] for k in range(5600)]
+        offsets = [sum(length + 20 for length in lengths[:k]) for k in range(1)]
+        for length in lengths[:-1]:
+            offsets.append(offsets[-1] + length + 20)
+        items = []
+        previous = 0
+        for k, (offset, length) in enumerate(zip(offsets, lengths)):
+            current = -((-offset * 65536) // 50)
+            gap_ns, gap_frac = gap_fields(current - previous)
+            previous = current
+            items.append(Descriptor(0x4000 * k, length, 0, k == 0, gap_ns, gap_frac))
+        result = Engine().run(items)
+        self.assertEqual(result.counters[FRAMES_LATE], 0)
+
+
 class Stale(unittest.TestCase):
 
     def test_stream_behind_is_moved(self):
@@ -189,10 +212,8 @@ class Stale(unittest.TestCase):
 class LineFormat(unittest.TestCase):
 
     def test_round_trip(self):
-        engine = Engine(start_delay=0)
         items = periodic(0, 0, 84, 30, length=64) + periodic(1, 42 * 84, 9300, 3, length=9216, address=0x800000)
-        items.sort(key=lambda item: item.address)
-        result = engine.run(sorted(items, key=lambda item: (item.stream, item.address)))
+        result = Engine(start_delay=0, window=1 << 20).run(items)
         words, base = line_words(result.starts)
         frames = decode_line(words, base)
         self.assertEqual(len(frames), len(result.starts))

@@ -105,7 +105,7 @@ class Descriptor:
     first: bool = False
     gap_ns: int = 0
     gap_frac: int = 0
-    offer_cycle: int = -1
+    offer_cycle: int = 0
 
     def encode(self):
         value = self.address & ((1 << 48) - 1)
@@ -117,7 +117,7 @@ class Descriptor:
         return value
 
     @classmethod
-    def decode(cls, value, offer_cycle=-1):
+    def decode(cls, value, offer_cycle=0):
         return cls(address=value & ((1 << 48) - 1),
                    length=(value >> 48) & 0xFFFF,
                    stream=(value >> 64) & 0x7F,
@@ -319,20 +319,24 @@ class Engine:
     def check_order(self, descriptors, times):
         """Refuse an offer sequence whose release order would depend on timing.
 
-        Descriptors with offer_cycle below 0 are taken before ENABLE. Each
-        later one must not be overtaken by a descriptor offered before it,
-        unless that one lies at least two windows later.
+        Descriptors are offered after ENABLE in list order, the k-th no
+        earlier than offer_cycle core cycles after it. The k-th is taken
+        within 2k + 64 cycles unless the store is full, at a line time of
+        37 byte-times a cycle from 0. A descriptor released ahead of one
+        offered before it must be taken while that one is outside the window.
         """
         earlier = []
-        for descriptor, time in zip(descriptors, times):
-            if descriptor.offer_cycle >= 0:
-                for other, other_time in earlier:
-                    if not before(other_time, other.stream, time, descriptor.stream):
-                        far = signed((other_time - time) >> FRACTION_BITS, 48)
-                        if far < 2 * self.window:
-                            raise ValueError(
-                                f"descriptor at {descriptor.address:#x} is offered after "
-                                f"{other.address:#x} but released before it")
+        for index, (descriptor, time) in enumerate(zip(descriptors, times)):
+            arrival = int(37.04 * (max(descriptor.offer_cycle, 2 * index) + 64))
+            for other, other_time in earlier:
+                if other.stream == descriptor.stream:
+                    continue
+                if not before(other_time, other.stream, time, descriptor.stream):
+                    opens = (other_time >> FRACTION_BITS) - self.window
+                    if opens <= arrival:
+                        raise ValueError(
+                            f"descriptor at {descriptor.address:#x} is offered after "
+                            f"{other.address:#x} but released before it")
             earlier.append((descriptor, time))
 
     def run(self, descriptors, ready=None):
