@@ -107,11 +107,23 @@ module tre_aligner (
   logic [1:0]  prefetch_tail_q;
   logic [511:0] prefetch_data [4];
 
+  // Pipeline valids
+  logic        valid_1;
+  logic        valid_2;
+  logic        valid_3;
+  logic        line_valid_q;
+
   // ==========================================================================
   // Line time
   // ==========================================================================
 
   assign line_block = line_time_q[34:3];
+
+  // The line time counts words launched. A flush takes back the words still
+  // in the pipeline, because they are never written to the line FIFO.
+  logic [2:0]  words_in_flight;
+
+  assign words_in_flight = {2'd0, valid_1} + {2'd0, valid_2} + {2'd0, valid_3} + {2'd0, line_valid_q};
 
   // A loaded line time holds launches for one cycle, while the planned block
   // of the head record is compared again against the new time.
@@ -122,6 +134,8 @@ module tre_aligner (
     end else begin
       if (line_time_load) begin
         line_time_q <= line_time_value;
+      end else if (flush) begin
+        line_time_q <= line_time_q - {39'd0, words_in_flight, 6'd0};
       end else if (launch_ok) begin
         line_time_q <= line_time_q + 48'd64;
       end
@@ -446,7 +460,6 @@ module tre_aligner (
 
   // Selects are registered once per 64-bit slice, so that each copy drives
   // one slice of the rotation.
-  logic        valid_1;
   logic        a_pop_1;
   logic        b_pop_1;
   logic [3:0]  a_select_1 [8];
@@ -545,7 +558,6 @@ module tre_aligner (
   // Stage 2: rotation by zero to three blocks and block layout
   // ==========================================================================
 
-  logic        valid_2;
   logic        a_pop_2;
   logic        b_pop_2;
   logic [1:0]  a_quarter_2 [8];
@@ -628,7 +640,6 @@ module tre_aligner (
   end
 
   // Block layout, one set of flags per block
-  logic        valid_3;
   logic        a_pop_3;
   logic        b_pop_3;
   logic [63:0] in_frame_3;
@@ -667,7 +678,6 @@ module tre_aligner (
   logic         previous_clk;
   logic [511:0] line_data_q;
   logic [63:0]  line_ctrl_q;
-  logic         line_valid_q;
   logic         line_clk;
   logic [511:0] merged_data;
   logic [63:0]  merged_ctrl;
