@@ -132,6 +132,7 @@ module celestine_tre #(
   logic [NUM_STREAMS-1:0] fill_stream;
   logic                   refill_valid;
   logic [127:0]           read_entry;
+  logic [NUM_STREAMS-1:0] queue_nonempty;
   logic [8:0]             store_free;
   logic                   store_empty;
   logic                   alloc_valid;
@@ -188,6 +189,7 @@ module celestine_tre #(
     .fill_stream        (fill_stream),
     .refill_valid       (refill_valid),
     .read_entry         (read_entry),
+    .queue_nonempty     (queue_nonempty),
     .store_free         (store_free),
     .store_empty        (store_empty)
   );
@@ -208,6 +210,7 @@ module celestine_tre #(
     .fill_stream    (fill_stream),
     .refill_valid   (refill_valid),
     .read_entry     (read_entry),
+    .queue_nonempty (queue_nonempty),
     .store_empty    (store_empty),
     .intake_idle    (intake_idle),
     .fetch_valid    (fetch_valid),
