@@ -158,6 +158,20 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 # Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync
 
+# Held request fields, cfg_clk to core_clk. They are loaded before the
+# request level rises and stay until the acknowledge returns.
+set request_fields [get_cells {u_cfg_port/write_q* u_cfg_port/address_q* u_cfg_port/write_data_q*}]
+set_max_delay $core_period -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from $request_fields -to [get_clocks core_clk]
+
+# Held read data, core_clk to cfg_clk. It is loaded before the acknowledge
+# level rises and stays until the next request.
+set read_data_held [get_cells u_regs/read_data_q*]
+set_max_delay $core_period -ignore_clock_latency -from $read_data_held -to [get_clocks cfg_clk]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from $read_data_held -to [get_clocks cfg_clk]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
