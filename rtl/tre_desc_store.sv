@@ -299,6 +299,13 @@ module tre_desc_store #(
 
   assign first_free = gen_find[7].offset[0];
 
+  // Both counts are ready early, so the late grants only select
+  logic [8:0] free_count_up;
+  logic [8:0] free_count_down;
+
+  assign free_count_up   = free_count_q + 9'd1;
+  assign free_count_down = free_count_q - 9'd1;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       free_map_q   <= '1;
@@ -311,7 +318,11 @@ module tre_desc_store #(
           free_map_q[e] <= 1'b0;
         end
       end
-      free_count_q <= free_count_q + {8'b0, pop_valid} - {8'b0, write_taken};
+      if (pop_valid && !write_taken) begin
+        free_count_q <= free_count_up;
+      end else if (write_taken && !pop_valid) begin
+        free_count_q <= free_count_down;
+      end
     end
   end
 

@@ -118,6 +118,7 @@ module tre_scheduler #(
   logic [63:0] next_time    [NUM_STREAMS];
 
   logic                   b_cycle_q;
+  logic [NUM_STREAMS-1:0] refill_owner_q;
   logic                   subject_write_q;
   logic [NUM_STREAMS-1:0] subject_q;
   logic [31:0]            subject_time_q;
@@ -135,7 +136,7 @@ module tre_scheduler #(
   assign needs_update = head_valid_q & in_window_q & ~current_q;
 
   // Streams whose slot takes the store data this cycle
-  assign data_owner = fill_stream | (subject_q & {NUM_STREAMS{b_cycle_q}});
+  assign data_owner = fill_stream | refill_owner_q;
 
   // --------------------------------------------------------------------------
   // Fill and refill sum
@@ -186,8 +187,8 @@ module tre_scheduler #(
     logic [47:0] next_address_q;
     logic [13:0] next_length_q;
 
-    assign data_here   = fill_stream[i] | (b_cycle_q & subject_q[i]);
-    assign refill_here = b_cycle_q & subject_q[i] & refill_valid;
+    assign data_here   = data_owner[i];
+    assign refill_here = refill_owner_q[i] & refill_valid;
 
     // A picked stream with an empty next slot takes an arriving fill as head
     assign head_take_next  = pick_stream[i] & next_valid_q[i];
@@ -410,12 +411,16 @@ module tre_scheduler #(
     end
   end
 
+  // The winner owns the refill data in the B cycle. Its own register keeps
+  // b_cycle_q out of the base select ahead of the refill sum.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       b_cycle_q       <= 1'b0;
+      refill_owner_q  <= '0;
       subject_write_q <= 1'b0;
     end else begin
-      b_cycle_q <= pick_valid;
+      b_cycle_q      <= pick_valid;
+      refill_owner_q <= pick_stream;
       if (pick_valid) begin
         subject_write_q <= winner_has_next;
       end else begin

@@ -200,6 +200,13 @@ module tb_front;
               errors++;
             end
           end
+          if (enable) begin
+            automatic logic [47:0] ahead = frame.time_value[63:16] - line_time;
+            if (!ahead[47] && ahead >= {18'b0, window}) begin
+              $error("stream %0d released %0d byte-times ahead, window %0d", s, ahead, window);
+              errors++;
+            end
+          end
           last_time   = frame.time_value;
           last_stream = frame.stream;
           released.push_back(frame);
@@ -589,6 +596,41 @@ module tb_front;
     $display("record room: %0d released before the aligner took a record", held);
   endtask
 
+  // Line time running at one word every two cycles, default window and start
+  // delay, eight streams at the minimum gap, and records taken once due
+  task automatic test_line_rate();
+    bit running = 1'b1;
+    reset_all();
+    window      = 30'h4000;
+    start_delay = 32'h1_0000;
+    check_global_order = 1'b1;
+    set_enable(1'b1);
+    fork
+      begin
+        while (running) begin
+          repeat (2) @(negedge clk);
+          line_time = line_time + 48'd64;
+        end
+      end
+      begin
+        while (running) begin
+          @(negedge clk);
+          record_ready = record_valid && (line_time >= {14'b0, record_block, 3'b0});
+        end
+      end
+      begin
+        for (int k = 0; k < 320; k++) begin
+          automatic int s = k % 8;
+          send(s, k < 8, k < 8 ? ns(10 * s, 0) : ns(13, 28836), 64 + (k % 5), 48'h40_0000 + 48'(k));
+        end
+        wait_idle(20000);
+        running = 1'b0;
+      end
+    join
+    expect_all_released("line rate");
+    $display("line rate: %0d released, line time %0d at the end", released.size(), line_time);
+  endtask
+
   initial begin
     errors = 0;
     cycle  = 0;
@@ -599,6 +641,7 @@ module tb_front;
     test_reject();
     test_full_store();
     test_record_room();
+    test_line_rate();
     if (errors == 0) begin
       $display("PASS");
     end else begin
