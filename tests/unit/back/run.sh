@@ -40,3 +40,11 @@ for seed in 1 2 3; do
   "$build/line_fifo/obj_dir/tb_line_fifo" +seed=$seed | grep -q '^PASS' || { echo "line FIFO seed $seed: FAIL"; exit 1; }
   echo "line FIFO seed $seed: PASS"
 done
+
+# Register file and register port
+build_bench regs \
+  "$root"/tb/cells/ICGx1_ASAP7_75t_L.sv "$root"/rtl/tre_clock_gate.sv "$root"/rtl/tre_sync.sv \
+  "$root"/rtl/tre_cfg_port.sv "$root"/rtl/tre_regs.sv
+
+"$build/regs/obj_dir/tb_regs" | grep -q '^PASS' || { echo "registers: FAIL"; exit 1; }
+echo "registers: PASS"
