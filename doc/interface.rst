@@ -239,7 +239,7 @@ so later gaps absorb the slip and starts never drift.
 
 Example: 64-byte frames recorded every 84 byte-times from 0 are planned at
 0, 88, 168, 256 and 336. Each occupies 72 bytes with its start block, and
-they start on time with D = 0, 0, 4, 0 and 0.
+they start on time with D = 0, 0, 4, 0 and 4 after each start.
 
 6 Registers
 ===========
