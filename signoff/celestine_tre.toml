@@ -40,6 +40,60 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_line_fifo.write_gray"]
+to     = ["u_line_fifo.u_write_pointer_sync.meta_q"]
+reason = "line FIFO write pointer, Gray coded, core_clk to tx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_line_fifo.read_gray"]
+to     = ["u_line_fifo.u_read_pointer_sync.meta_q"]
+reason = "line FIFO read pointer, Gray coded, tx_clk to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.request_q"]
+to     = ["u_regs.u_request_sync.meta_q"]
+reason = "register request level, cfg_clk to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge_q"]
+to     = ["u_cfg_port.u_acknowledge_sync.meta_q"]
+reason = "register acknowledge level, core_clk to cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.write_q", "u_cfg_port.address_q", "u_cfg_port.write_data_q"]
+reason = "request fields held from before the request level rises until the acknowledge returns; the core uses them only in the access that the synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data_q"]
+reason = "read data held from before the acknowledge level rises until the next request; the cfg side loads it only when the synchronized acknowledge arrives"
+
+# The line FIFO words cross inside the two-clock macros, where the crossing
+# search does not look, so they need no entry. They are read only below the
+# synchronized write pointer.
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tx_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "reset pins into the five reset synchronizers, asserted asynchronously and released through two flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tx_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "reset pins into the reset synchronizers, which stay out of the scan chains and reach no scan flip-flop directly"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
