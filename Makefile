@@ -1,0 +1,70 @@
+# ============================================================================
+# Makefile    Build, layout and sign-off targets of celestine_tre
+# ============================================================================
+
+.DEFAULT_GOAL := place
+
+include tools/synthesis.mk
+include tools/layout.mk
+
+SHELL := /bin/bash
+
+SIGNOFF_CONFIG = signoff/celestine_tre.toml
+PLACED_DEF     = $(LAYOUT_WORK)/3_place.def
+SCAN_CHAINS    = $(LAYOUT_RESULTS)/scan_chains.tsv
+
+# ----------------------------------------------------------------------------
+# Model and bench
+# ----------------------------------------------------------------------------
+
+.PHONY: model bench
+model:
+	python3 -m unittest model.selftest
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan place picture
+floorplan: layout-floorplan
+place: layout-place
+
+$(LAYOUT_NETLIST): | synth
+
+# The picture is drawn offscreen from the placed DEF
+picture: runs/layout.png
+runs/layout.png: $(PLACED_DEF) scripts/layout_picture.tcl
+	DEF=$(abspath $(PLACED_DEF)) PNG=$(abspath $@) WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-case early
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS)
+
+# The bad case must fail with exactly the misses listed beside it
+FLOORPLAN_CASE = tests/cases/floorplan_bad
+check-floorplan-case:
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/placed.def \
+	    --chains $(FLOORPLAN_CASE)/scan_chains.tsv --config $(FLOORPLAN_CASE)/config.mk \
+	    > build/check_floorplan_case.log; then \
+	  echo "check-floorplan-case: the bad floorplan passed"; exit 1; fi
+	@grep '^FAIL' build/check_floorplan_case.log | diff <(grep -v '^#' $(FLOORPLAN_CASE)/expected.txt) - \
+	  && echo "check-floorplan-case: failed as expected"
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early-placed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,97 @@
+# ============================================================================
+# config.mk    Layout flow settings of celestine_tre
+# ============================================================================
+
+export FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = celestine_tre
+export DESIGN_NICKNAME = celestine_tre
+export PLATFORM        = asap7
+
+export VERILOG_FILES  ?= $(PROJECT_DIR)/build/synth/celestine_tre.v
+export SDC_FILE       ?= $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE ?= $(PROJECT_DIR)/constraints/shift.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# The first threshold named gives the flops, taps, ties and clock buffers.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+MACRO_LEFS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform bars every xp cell and the scan flops. Scan flops are freed so
+# that repair can size them, and the Q-output flops are barred because they
+# have no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Starting utilization counts standard cells and macros after the scan swap.
+# DIE_AREA and CORE_AREA, once set here, freeze the outline.
+export CORE_UTILIZATION  = 66
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 2.16
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+export PIN_LAYERS_H = M4 M6
+export PIN_LAYERS_V = M5 M7
+
+# ----------------------------------------------------------------------------
+# Macros, taps and power grid
+# ----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL     = $(FLOW_DIR)/power_grid.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/post_detail_place.tcl
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.70
+export DONT_BUFFER_PORTS      = 1
+export SCAN_ENABLE_BUFFER     = BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,270 @@
+# ============================================================================
+# scan_stitch.tcl    Scan chains by location and the scan_en tree
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Chains by clock domain
+# ----------------------------------------------------------------------------
+
+# Each chain belongs to the clock that the constraints give its scan_in and
+# scan_out ports, read from the flow's own copy of them.
+set chain_clock [dict create]
+set sdc [open $::env(RESULTS_DIR)/2_floorplan.sdc]
+foreach line [split [read $sdc] "\n"] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].*\[get_ports \{([^\}]*)\}\]} \
+        $line -> direction clock ports]} {
+    foreach port $ports {
+      if {[regexp {^scan_(in|out)\[(\d+)\]$} $port -> side number]} {
+        if {[dict exists $chain_clock $number] && [dict get $chain_clock $number] ne $clock} {
+          utl::error FLW 920 "scan_stitch: chain $number has ports on [dict get $chain_clock $number] and $clock"
+        }
+        dict set chain_clock $number $clock
+      }
+    }
+  }
+}
+close $sdc
+
+set domains [dict create]
+for {set number 0} {$number < 32} {incr number} {
+  if {![dict exists $chain_clock $number]} {
+    utl::error FLW 925 "scan_stitch: the constraints give scan_in\[$number\] no clock"
+  }
+  dict lappend domains [dict get $chain_clock $number] $number
+}
+
+# Serpentine bands of 20 rows keep consecutive flops close
+set band_height 5.4
+
+# ----------------------------------------------------------------------------
+# Flops by clock domain
+# ----------------------------------------------------------------------------
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set domain_of [dict create]
+foreach {clock numbers} $domains {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $domain_of $inst]} {
+      utl::error FLW 921 "scan_stitch: [$inst getName] is clocked by two domains"
+    }
+    dict set domain_of $inst $clock
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && ![dict exists $domain_of $inst]} {
+    utl::error FLW 922 "scan_stitch: [$inst getName] is on no clock that has a chain"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Order and cut
+# ----------------------------------------------------------------------------
+
+# Bands run west to east and east to west in turn. The ordered flops of a
+# domain are cut into chains that differ by at most one flop.
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [inst_centre $inst] x y
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
+}
+
+proc is_sync_first_stage {inst} {
+  regexp {[./]meta_q} [$inst getName]
+}
+
+set chains [dict create]
+foreach {clock numbers} $domains {
+  set flops [dict keys [dict filter $domain_of value $clock]]
+  set ordered [serpentine $flops [expr {round($band_height * $dbu)}]]
+  set count [llength $numbers]
+  set total [llength $ordered]
+  set start 0
+  for {set k 0} {$k < $count} {incr k} {
+    set size [expr {$total / $count + ($k < $total % $count ? 1 : 0)}]
+    set chain [lrange $ordered $start [expr {$start + $size - 1}]]
+    incr start $size
+
+    # A synchronizer's first stage may not drive scan_out, so the latest
+    # other flop of the chain changes place with the last one.
+    set i [expr {[llength $chain] - 1}]
+    while {$i >= 0 && [is_sync_first_stage [lindex $chain $i]]} {
+      incr i -1
+    }
+    if {$i < 0} {
+      utl::error FLW 923 "scan_stitch: chain [lindex $numbers $k] holds only synchronizer first stages"
+    }
+    set moved [lindex $chain $i]
+    lset chain $i [lindex $chain end]
+    lset chain end $moved
+    dict set chains [lindex $numbers $k] [list $clock $chain]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The scan outputs leave the constant net that the netlist gives them
+foreach number [dict keys $chains] {
+  lassign [dict get $chains $number] clock chain
+  set scan_in  [$block findBTerm "scan_in\[$number\]"]
+  set scan_out [$block findBTerm "scan_out\[$number\]"]
+
+  [[lindex $chain 0] findITerm SI] connect [$scan_in getNet]
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    [[lindex $chain $i] findITerm SI] connect [output_net [lindex $chain [expr {$i - 1}]] QN]
+  }
+  $scan_out disconnect
+  $scan_out connect [output_net [lindex $chain end] QN]
+}
+
+# ----------------------------------------------------------------------------
+# scan_en tree
+# ----------------------------------------------------------------------------
+
+# Buffers and inverters that synthesis or repair put on scan_en are taken
+# out, and the enable pins are regrouped by location: up to 32 pins under a
+# leaf buffer and up to 12 buffers under each buffer above.
+proc scan_enable_sinks {net inverted} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master_name -> kind]} {
+      set out [output_net $inst Y]
+      set sinks [concat $sinks [scan_enable_sinks $out [expr {$inverted ^ [string match *INV $kind]}]]]
+      $iterm disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbNet_destroy $out
+      odb::dbInst_destroy $inst
+    } elseif {$inverted || [[$iterm getMTerm] getName] ne "SE"} {
+      utl::error FLW 924 "scan_stitch: scan_en reaches [$inst getName] ($master_name) otherwise than as a scan enable"
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc split_by_location {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+         [split_by_location [lrange $sorted $half end] $size]
+}
+
+set scan_enable [$block findNet scan_en]
+set sinks [scan_enable_sinks $scan_enable 0]
+
+set level 0
+set items [lmap iterm $sinks {
+  lassign [inst_centre [$iterm getInst]] x y
+  list $x $y $iterm
+}]
+set group_size 32
+set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
+set tree_buffers 0
+while {[llength $items] > $group_size} {
+  set next {}
+  set index 0
+  foreach group [split_by_location $items $group_size] {
+    set name "scan_en_tree_${level}_$index"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item x y load
+      $load disconnect
+      $load connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr index
+    incr tree_buffers
+  }
+  set items $next
+  set group_size 12
+  incr level
+}
+foreach item $items {
+  set load [lindex $item 2]
+  $load disconnect
+  $load connect $scan_enable
+}
+puts "scan_stitch: scan_en drives [llength $sinks] pins through $tree_buffers buffers in $level levels"
+
+# ----------------------------------------------------------------------------
+# Chain list and lengths
+# ----------------------------------------------------------------------------
+
+# Position 0 takes scan_in and the last position drives scan_out. Each flop
+# inverts from SI to QN, so a chain of n flops inverts n times.
+set list_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $list_file "chain\tclock\tposition\tinstance"
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report [format "%-6s %-9s %7s" chain clock length]
+foreach number [lsort -integer [dict keys $chains]] {
+  lassign [dict get $chains $number] clock chain
+  set position 0
+  foreach inst $chain {
+    puts $list_file "$number\t$clock\t$position\t[$inst getName]"
+    incr position
+  }
+  puts $report [format "%-6d %-9s %7d" $number $clock [llength $chain]]
+}
+close $list_file
+
+foreach {clock numbers} $domains {
+  set lengths [lmap number $numbers {llength [lindex [dict get $chains $number] 1]}]
+  set line [format "scan_stitch: %-9s %2d chains of %d to %d flops" $clock [llength $numbers] \
+    [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+  puts $line
+  puts $report $line
+}
+close $report
