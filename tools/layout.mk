@@ -1,0 +1,86 @@
+# ============================================================================
+# layout.mk    Layout flow through the stock flow and laypnr
+# ============================================================================
+
+LAYOUT_WORK    ?= build/layout
+LAYOUT_NETLIST ?= build/synth/celestine_tre.v
+LAYOUT_SDC     ?= constraints/func.sdc
+LAYOUT_THREADS ?= 6
+
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/celestine_tre/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/celestine_tre/base
+LAYOUT_KEYS    = $(LAYOUT_WORK)/keys
+LAYOUT_CONFIG  = $(CURDIR)/flow/config.mk
+PNR            = $(shell command -v laypnr)
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(LAYOUT_THREADS) \
+  VERILOG_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC))
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A key file is rewritten only when the content of its stage's inputs
+# changes, so dates alone never redo a stage.
+COMMON_SECTIONS = Design|Libraries|Routing|Reports
+
+KEY_INPUTS_synth     = '$(COMMON_SECTIONS)' $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+KEY_INPUTS_floorplan = '$(COMMON_SECTIONS)|Floorplan' flow/layout_plan.tcl flow/outline.tcl \
+  flow/pins.tcl flow/scan_cells.tcl flow/scan_swap.tcl
+KEY_INPUTS_macros    = '$(COMMON_SECTIONS)|Macros' flow/layout_plan.tcl flow/macros.tcl
+KEY_INPUTS_taps      = '$(COMMON_SECTIONS)|Macros' flow/taps.tcl
+KEY_INPUTS_pdn       = '$(COMMON_SECTIONS)|Macros' flow/power_grid.tcl
+KEY_INPUTS_place     = '$(COMMON_SECTIONS)|Placement' flow/layout_plan.tcl \
+  flow/post_global_place.tcl flow/scan_stitch.tcl flow/region_density.tcl \
+  flow/post_detail_place.tcl $(wildcard tools/hooks/*.tcl)
+
+.PHONY: layout-key-check
+layout-key-check:
+
+$(LAYOUT_KEYS)/synth.key: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+
+$(LAYOUT_KEYS)/%.key: layout-key-check
+	@mkdir -p $(@D)
+	@scripts/stage_key.sh flow/config.mk $(KEY_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_KEYS)/synth.key
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth
+
+$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_KEYS)/floorplan.key $(LAYOUT_RESULTS)/1_synth.odb
+	$(LAYOUT_FLOW) do-2_1_floorplan
+
+$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_KEYS)/macros.key $(LAYOUT_RESULTS)/2_1_floorplan.odb
+	$(LAYOUT_FLOW) do-2_2_floorplan_macro
+
+$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_KEYS)/taps.key $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb
+	$(LAYOUT_FLOW) do-2_3_floorplan_tapcell
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_KEYS)/pdn.key $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb
+	$(LAYOUT_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_KEYS)/place.key $(LAYOUT_RESULTS)/2_floorplan.odb
+	$(LAYOUT_FLOW) do-place
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The router's database is read back only by itself, so each stage is also
+# written as DEF for sign-off, the picture and the floorplan check.
+$(LAYOUT_WORK)/%.def: $(LAYOUT_RESULTS)/%.odb
+	printf 'read_db %s\nwrite_def %s\n' $(abspath $<) $(abspath $@) > $(LAYOUT_WORK)/write_def.tcl
+	$(PNR) -exit -threads $(LAYOUT_THREADS) $(LAYOUT_WORK)/write_def.tcl
+
+.PHONY: layout-floorplan layout-place
+layout-floorplan: $(LAYOUT_WORK)/2_floorplan.def
+layout-place: $(LAYOUT_WORK)/3_place.def
