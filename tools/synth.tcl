@@ -2,9 +2,9 @@
 # synth.tcl    gatesyn script for celestine_tre at SS
 # ============================================================================
 #
-# gatesyn tools/synth.tcl out=DIR files=LIST threads=N [num_streams=N] [blackboxes=NAMES]
+# gatesyn tools/synth.tcl out=DIR files=LIST threads=N [effort=LEVEL] [num_streams=N] [blackboxes=NAMES]
 
-array set option {num_streams "" blackboxes ""}
+array set option {effort medium num_streams "" blackboxes ""}
 foreach word $argv {
   regexp {^([a-z_]+)=(.*)$} $word -> key value
   set option($key) $value
@@ -78,7 +78,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+synthesize -effort $option(effort) -stages $out_dir/stages
 
 write_netlist $out_dir/celestine_tre.v
 write_register_record $out_dir/registers.tsv

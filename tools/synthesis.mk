@@ -5,6 +5,7 @@
 SYNTH_DIR        := build/synth
 SYNTH_DESIGN     ?= design.json
 SYNTH_THREADS    ?= 4
+SYNTH_EFFORT     ?= high
 NUM_STREAMS      ?=
 SYNTH_BLACKBOXES ?=
 
@@ -17,13 +18,13 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -n "$(SYNTH_FILES)" || { echo "synthesis: no RTL files in $(SYNTH_DESIGN)"; exit 1; }
 	@{ gatesyn --version; \
 	   sha256sum $(SYNTH_DESIGN) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(SYNTH_FILES); \
-	   echo "NUM_STREAMS=$(NUM_STREAMS) SYNTH_BLACKBOXES=$(SYNTH_BLACKBOXES)"; } > $@.new
+	   echo "NUM_STREAMS=$(NUM_STREAMS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLACKBOXES=$(SYNTH_BLACKBOXES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/celestine_tre.v: $(SYNTH_DIR)/inputs.sha256
 	@printf '%s\n' $(SYNTH_FILES) > $(SYNTH_DIR)/files.f
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
-	  out=$(SYNTH_DIR) files=$(SYNTH_DIR)/files.f threads=$(SYNTH_THREADS) \
+	  out=$(SYNTH_DIR) files=$(SYNTH_DIR)/files.f threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT) \
 	  num_streams=$(NUM_STREAMS) blackboxes=$(SYNTH_BLACKBOXES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
