@@ -9,7 +9,7 @@ SYNTH_EFFORT     ?= high
 NUM_STREAMS      ?=
 SYNTH_BLACKBOXES ?=
 
-SYNTH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGN))
+SYNTH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGN) 2>/dev/null)
 
 # The netlist is rebuilt when the content of its inputs changes, not their
 # dates, so the stamp is rewritten only when a checksum moves.
