@@ -32,8 +32,6 @@ bench:
 floorplan: layout-floorplan
 place: layout-place
 
-$(LAYOUT_NETLIST): | synth
-
 # The picture is drawn offscreen from the placed DEF
 picture: runs/layout.png
 runs/layout.png: $(PLACED_DEF) scripts/layout_picture.tcl

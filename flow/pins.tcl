@@ -94,4 +94,4 @@ set scan_pins [concat scan_clk scan_mode scan_en]
 for {set chain 0} {$chain < 32} {incr chain} {
   lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-pin_span right $scan_pins [expr {$core_y0 + 1.0}] [expr {$frame_y0 - 1.0}]
+pin_span right $scan_pins [expr {$core_y0 + 1.0}] [expr {$core_y1 - 1.0}]

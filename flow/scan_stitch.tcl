@@ -37,9 +37,6 @@ for {set number 0} {$number < 32} {incr number} {
   dict lappend domains [dict get $chain_clock $number] $number
 }
 
-# Serpentine bands of 20 rows keep consecutive flops close
-set band_height 5.4
-
 # ----------------------------------------------------------------------------
 # Flops by clock domain
 # ----------------------------------------------------------------------------
@@ -73,34 +70,45 @@ foreach inst [$block getInsts] {
 # Order and cut
 # ----------------------------------------------------------------------------
 
-# Bands run west to east and east to west in turn. The ordered flops of a
-# domain are cut into chains that differ by at most one flop.
-proc serpentine {insts band} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [inst_centre $inst] x y
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+# A domain's flops are cut by height into one stripe for each of its chains,
+# with sizes that differ by at most one flop. Each chain runs west along the
+# upper half of its stripe and back east along the lower half, so both of its
+# ends lie near the scan ports on the east edge.
+proc stripe_chains {insts count} {
+  set keyed [lmap inst $insts {concat [inst_centre $inst] [list $inst]}]
+  set keyed [lsort -integer -index 1 $keyed]
+  set total [llength $keyed]
+  set start 0
+  set stripes {}
+  for {set k 0} {$k < $count} {incr k} {
+    set size [expr {$total / $count + ($k < $total % $count ? 1 : 0)}]
+    set stripe [lrange $keyed $start [expr {$start + $size - 1}]]
+    incr start $size
+    set half [expr {$size / 2}]
+    set lower [lsort -integer -increasing -index 0 [lrange $stripe 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -decreasing -index 0 [lrange $stripe $half end]]
+    lappend stripes [lmap item [concat $upper $lower] {lindex $item 2}]
   }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
+  return $stripes
 }
 
 proc is_sync_first_stage {inst} {
   regexp {[./]meta_q} [$inst getName]
 }
 
+proc port_y {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+# Stripes from the south up take the domain's chains in the order of their
+# scan_out pins from the south up.
 set chains [dict create]
 foreach {clock numbers} $domains {
   set flops [dict keys [dict filter $domain_of value $clock]]
-  set ordered [serpentine $flops [expr {round($band_height * $dbu)}]]
-  set count [llength $numbers]
-  set total [llength $ordered]
-  set start 0
-  for {set k 0} {$k < $count} {incr k} {
-    set size [expr {$total / $count + ($k < $total % $count ? 1 : 0)}]
-    set chain [lrange $ordered $start [expr {$start + $size - 1}]]
-    incr start $size
+  set by_pin [lsort -integer -index 0 [lmap number $numbers {list [port_y "scan_out\[$number\]"] $number}]]
+  set numbers [lmap item $by_pin {lindex $item 1}]
+  foreach number $numbers chain [stripe_chains $flops [llength $numbers]] {
 
     # A synchronizer's first stage may not drive scan_out, so the latest
     # other flop of the chain changes place with the last one.
@@ -109,12 +117,12 @@ foreach {clock numbers} $domains {
       incr i -1
     }
     if {$i < 0} {
-      utl::error FLW 923 "scan_stitch: chain [lindex $numbers $k] holds only synchronizer first stages"
+      utl::error FLW 923 "scan_stitch: chain $number holds only synchronizer first stages"
     }
     set moved [lindex $chain $i]
     lset chain $i [lindex $chain end]
     lset chain end $moved
-    dict set chains [lindex $numbers $k] [list $clock $chain]
+    dict set chains $number [list $clock $chain]
   }
 }
 
@@ -268,3 +276,6 @@ foreach {clock numbers} $domains {
   puts $report $line
 }
 close $report
+
+# The new buffers take their supplies from the grid's connection rules
+global_connect

@@ -75,3 +75,8 @@ foreach twin [lsort [dict keys $swapped]] {
   incr total [dict get $swapped $twin]
 }
 puts "scan_swap: $total flip-flops swapped"
+
+# Taking out the plain flops also took out the timing exceptions that name
+# them, so the stage's constraints are read again onto the scan flops, which
+# carry the same names.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

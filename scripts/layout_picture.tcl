@@ -20,8 +20,12 @@ set options {}
 foreach {control value} {
   "Nets/Power"           false
   "Nets/Ground"          false
+  "Layers/M1"            false
+  "Layers/M2"            false
   "Layers/M8"            false
   "Layers/M9"            false
+  "Instances/StdCells/*" true
+  "Misc/Detailed view"   true
   "Misc/Scale bar"       true
 } {
   lappend options -display_option [list $control $value]
