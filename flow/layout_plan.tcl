@@ -82,13 +82,36 @@ set fifo_y1 [expr {$fifo_y0 + $fifo_ram_height}]
 # Regions
 # ----------------------------------------------------------------------------
 
-# The west column ends at the frame buffer, and the south-west corner for the
-# registers takes the foot of it next to the register port pins.
-set west_x1       $frame_x0
-set corner_width  30.0
-set corner_height 30.0
-set corner_x1     [expr {$core_x0 + $corner_width}]
-set corner_y1     [expr {$core_y0 + $corner_height}]
+# The west column ends at the frame buffer. The south-west corner holds the
+# register file and the register port at the block's mean standard-cell
+# density, counted with every flop in its scan form.
+source $::env(FLOW_DIR)/scan_cells.tcl
+
+set cell_area   0.0
+set macro_area  0.0
+set corner_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne "" && ![scan_exempt [$inst getName]]} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^(u_regs|u_cfg_port|u_cfg_rst_sync)[./]} [$inst getName]]} {
+    set corner_area [expr {$corner_area + $area}]
+  }
+}
+set mean_density [expr {$cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area)}]
+set corner_side  [expr {sqrt($corner_area / $mean_density)}]
+
+set west_x1   $frame_x0
+set corner_x1 [expr {$core_x0 + $corner_side}]
+set corner_y1 [expr {$core_y0 + $corner_side}]
 
 # Each region is a list of boxes {x0 y0 x1 y1} in microns
 set plan_regions [dict create \
