@@ -29,10 +29,11 @@ COMMON_SECTIONS = Design|Libraries|Routing|Reports
 KEY_INPUTS_synth     = '$(COMMON_SECTIONS)' $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 KEY_INPUTS_floorplan = '$(COMMON_SECTIONS)|Floorplan' flow/layout_plan.tcl flow/outline.tcl \
   flow/pins.tcl flow/scan_cells.tcl flow/scan_swap.tcl
-KEY_INPUTS_macros    = '$(COMMON_SECTIONS)|Macros' flow/layout_plan.tcl flow/macros.tcl
+KEY_INPUTS_macros    = '$(COMMON_SECTIONS)|Macros' flow/layout_plan.tcl flow/scan_cells.tcl \
+  flow/macros.tcl
 KEY_INPUTS_taps      = '$(COMMON_SECTIONS)|Macros' flow/taps.tcl
 KEY_INPUTS_pdn       = '$(COMMON_SECTIONS)|Macros' flow/power_grid.tcl
-KEY_INPUTS_place     = '$(COMMON_SECTIONS)|Placement' flow/layout_plan.tcl \
+KEY_INPUTS_place     = '$(COMMON_SECTIONS)|Placement' flow/layout_plan.tcl flow/scan_cells.tcl \
   flow/post_global_place.tcl flow/scan_stitch.tcl flow/region_density.tcl \
   flow/post_detail_place.tcl $(wildcard tools/hooks/*.tcl)
 
