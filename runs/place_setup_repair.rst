@@ -1,0 +1,88 @@
+.. ============================================================================
+.. place_setup_repair.rst    Setup repair at placement and the placed figures
+.. ============================================================================
+
+===============================================
+Celestine-TRE Run Record: Placement at 1.35 GHz
+===============================================
+
+1 Setup repair (P6)
+===================
+
+The stock placement stage runs no timing repair, and its slack after detailed
+placement moved by 40 ps between placements with equal settings (P3, P5).
+The failing paths were broadcast nets of 32 to 64 loads in the scheduler and
+the descriptor store, such as the refill sum into every stream's head time::
+
+    64   47.24   30.67   19.47  681.53 v u_scheduler/rebuffer10262/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.72   21.70  117.47  799.00 v u_scheduler/_57845_/Y (AO222x2_ASAP7_75t_L)
+                                -104.82   slack (VIOLATED)
+
+The placement stage now repairs setup after detailed placement and places
+again. Hold is not repaired there, because hold cells added under ideal
+clocks would spend the hold budget on paths that the clock tree changes. On
+P5, repair took the slack from -104.8 ps to +27.6 ps at an SLVT share of
+9.1%, with 1.2% less standard-cell area.
+
+2 Current netlist (P7)
+======================
+
+P7 placed the high-effort synthesis (80,591 cells, NUM_STREAMS = 32). The
+outline is 306.72 x 153.36 um, and 65.3% of it is taken by the 15,958 um2 of
+scan-inserted cells and the 14,747 um2 of macros at the floorplan. The
+following table gives the placed figures at SS.
+
+.. table:: Placed figures (P7)
+
+   ==============================  ==============
+   Figure                          Value
+   ==============================  ==============
+   WNS before repair               -28.8 ps
+   TNS before repair               -3,007.0 ps
+   WNS after repair                +36.0 ps
+   TNS after repair                0
+   Standard cells                  87,481, 16,386 um2
+   Utilization                     66.6%
+   SLVT share                      8.4%
+   Global route overflow           18 gcell edges by one track
+   ==============================  ==============
+
+The worst path after repair runs from the scheduler's allocation register to
+the frame buffer's free-word count, across the floorplan from the west column
+to the north-east. Utilization counts cells, taps and macros over the core.
+The global route was a trial on the placed database, and its tightest area
+lies at the east end of the centre band (105% of what detailed routing can
+fill on 0.1% of the die).
+
+The following table gives the density of each region after detailed
+placement.
+
+.. table:: Density per region (P7)
+
+   ============  ===============  ==============  ========
+   Region        Cells (um2)      Rows (um2)      Density
+   ============  ===============  ==============  ========
+   West column   10,795.4         19,387.1        55.7%
+   North-east    1,070.9          1,977.7         54.1%
+   Centre band   3,047.1          4,786.9         63.7%
+   South band    1,560.9          3,871.7         40.3%
+   South-west    111.7            552.2           20.2%
+   ============  ===============  ==============  ========
+
+The south-west corner is sized for the register file and register port at
+the mean density, but most of their cells are placed just east of it, next
+to the units that they read. The following table gives the scan chains.
+
+.. table:: Scan chains (P7)
+
+   ========  ======  ==============
+   Domain    Chains  Length
+   ========  ======  ==============
+   core_clk  29      937 to 938
+   tx_clk    2       304 to 305
+   cfg_clk   1       85
+   ========  ======  ==============
+
+``make check-floorplan`` passed on P7. Hold, the clock tree, routing and the
+IR drop were not run. The picture in runs/layout.png is drawn from P7 by
+``make picture``.
