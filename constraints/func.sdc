@@ -26,10 +26,10 @@ set_clock_uncertainty -setup [expr {0.03 * $cfg_period}]  [get_clocks cfg_clk]
 set_clock_uncertainty -hold  10.0 [get_clocks {core_clk tx_clk cfg_clk}]
 
 # Test controls
-# The clock muxes select the functional clocks and the clock gates leave
-# their test enable low, so scan_clk reaches no register in this mode.
+# The clock muxes select the functional clocks.
 set_case_analysis 0 [get_ports scan_mode]
-# The scan enable is static low in functional operation.
+# The scan enable is static low, so the flip-flops take their functional
+# inputs and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 # The tester clock is idle in functional operation. Held low, it also stays
 # out of the crossing search through the deselected mux inputs.
