@@ -28,9 +28,11 @@ bench:
 # Layout
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan place picture
+.PHONY: floorplan place cts route picture
 floorplan: layout-floorplan
 place: layout-place
+cts: layout-cts
+route: layout-route
 
 # The picture is drawn offscreen from the placed DEF
 picture: runs/layout.png

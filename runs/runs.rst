@@ -19,19 +19,20 @@ runs.
 
 .. table:: Runs
 
-   ===  ==========  ==========  ========  ===========  =====  ========  =====  =========  ======================
-   Run  Stage       Netlist     WNS (ps)  TNS (ps)     Hold   Overflow  DRC    Area       Record
-                                                                                (um2)
-   ===  ==========  ==========  ========  ===========  =====  ========  =====  =========  ======================
-   P1   placement   medium      -245.3    -70,263.8    n/a    n/a       n/a    16,809.8   place_bringup
-   P2   placement   medium      -63.9     -6,353.8     n/a    n/a       n/a    16,889.7   place_bringup
-   P3   placement   medium      -62.4     -11,471.6    n/a    9         n/a    16,871.4   place_bringup
-   P4   placement   medium      -474.4    -136,421.1   n/a    n/a       n/a    16,922.7   place_region_fences
-   P5   placement   medium      -104.8    -199,989.6   n/a    n/a       n/a    16,874.3   place_region_fences
-   P6   placement   medium      +27.6     0            n/a    n/a       n/a    16,674.5   place_setup_repair
-   P7   placement   high        +36.0     0            n/a    18        n/a    16,386.4   place_setup_repair
-   ===  ==========  ==========  ========  ===========  =====  ========  =====  =========  ======================
+   ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
+   Run  Stage       Netlist  WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Area (um2)  Record
+   ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
+   P1   placement   medium   -245.3    -70,263.8   n/a        n/a       n/a  16,809.8    place_bringup
+   P2   placement   medium   -63.9     -6,353.8    n/a        n/a       n/a  16,889.7    place_bringup
+   P3   placement   medium   -62.4     -11,471.6   n/a        9         n/a  16,871.4    place_bringup
+   P4   placement   medium   -474.4    -136,421.1  n/a        n/a       n/a  16,922.7    place_region_fences
+   P5   placement   medium   -104.8    -199,989.6  n/a        n/a       n/a  16,874.3    place_region_fences
+   P6   placement   medium   +27.6     0           n/a        n/a       n/a  16,674.5    place_setup_repair
+   P7   placement   high     +36.0     0           n/a        18        n/a  16,386.4    place_setup_repair
+   C1   clock tree  high     -246.0    -19,625.1   -546.6     n/a       n/a  n/a         cts_stock_trial
+   ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
 synthesis (84,297 cells) and high the current one (80,591 cells). P6 and P7
-include the setup repair after detailed placement, and P1 to P5 do not.
+include the setup repair after detailed placement, and P1 to P5 do not. C1
+is timed with its propagated stock trees after the stage's own repair.
