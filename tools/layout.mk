@@ -36,6 +36,8 @@ KEY_INPUTS_pdn       = '$(COMMON_SECTIONS)|Macros' flow/power_grid.tcl
 KEY_INPUTS_place     = '$(COMMON_SECTIONS)|Placement' flow/layout_plan.tcl flow/scan_cells.tcl \
   flow/post_global_place.tcl flow/scan_stitch.tcl flow/region_density.tcl \
   flow/post_detail_place.tcl $(wildcard tools/hooks/*.tcl)
+KEY_INPUTS_cts       = '$(COMMON_SECTIONS)|Clock tree' $(wildcard flow/*cts*.tcl)
+KEY_INPUTS_route     = '$(COMMON_SECTIONS)|Routing' $(wildcard flow/*route*.tcl)
 
 .PHONY: layout-key-check
 layout-key-check:
@@ -72,6 +74,12 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_KEYS)/pdn.key $(LAYOUT_RESULTS)/2_3_
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_KEYS)/place.key $(LAYOUT_RESULTS)/2_floorplan.odb
 	$(LAYOUT_FLOW) do-place
 
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_KEYS)/cts.key $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) do-cts
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_KEYS)/route.key $(LAYOUT_RESULTS)/4_cts.odb
+	$(LAYOUT_FLOW) do-route
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -82,6 +90,8 @@ $(LAYOUT_WORK)/%.def: $(LAYOUT_RESULTS)/%.odb
 	printf 'read_db %s\nwrite_def %s\n' $(abspath $<) $(abspath $@) > $(LAYOUT_WORK)/write_def.tcl
 	$(PNR) -exit -threads $(LAYOUT_THREADS) $(LAYOUT_WORK)/write_def.tcl
 
-.PHONY: layout-floorplan layout-place
+.PHONY: layout-floorplan layout-place layout-cts layout-route
 layout-floorplan: $(LAYOUT_WORK)/2_floorplan.def
 layout-place: $(LAYOUT_WORK)/3_place.def
+layout-cts: $(LAYOUT_WORK)/4_cts.def
+layout-route: $(LAYOUT_WORK)/5_route.def
