@@ -94,4 +94,5 @@ export MAX_ROUTING_LAYER     = M7
 # Reports
 # ----------------------------------------------------------------------------
 
-export SKIP_REPORT_METRICS = 1
+export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_layers.tcl
