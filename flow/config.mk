@@ -13,9 +13,8 @@ export DESIGN_NAME     = celestine_tre
 export DESIGN_NICKNAME = celestine_tre
 export PLATFORM        = asap7
 
-export VERILOG_FILES  ?= $(PROJECT_DIR)/build/synth/celestine_tre.v
-export SDC_FILE       ?= $(PROJECT_DIR)/constraints/func.sdc
-export SHIFT_SDC_FILE ?= $(PROJECT_DIR)/constraints/shift.sdc
+export VERILOG_FILES ?= $(PROJECT_DIR)/build/synth/celestine_tre.v
+export SDC_FILE      ?= $(PROJECT_DIR)/constraints/func.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
