@@ -1,0 +1,1315 @@
+// ============================================================================
+// celestine_tre_tb.sv    Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module celestine_tre_tb;
+
+  import tre_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real          core_period;
+  logic         core_clk;
+  logic         tx_clk;
+  logic         cfg_clk;
+  logic         scan_clk;
+  logic         core_rst_n;
+  logic         tx_rst_n;
+  logic         cfg_rst_n;
+
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [127:0] desc_data;
+  logic         fetch_valid;
+  logic         fetch_ready;
+  logic [63:0]  fetch_data;
+  logic         frm_valid;
+  logic         frm_ready;
+  logic [511:0] frm_data;
+  logic [511:0] line_data;
+  logic [63:0]  line_ctrl;
+  logic         cfg_req;
+  logic         cfg_we;
+  logic [15:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  initial begin
+    core_period = 0.74074;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    for (longint k = 0; ; k++) begin
+      #((k + 0.5) * core_period - $realtime) core_clk = 1'b1;
+      #((k + 1.0) * core_period - $realtime) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    tx_clk = 1'b0;
+    #0.31;
+    forever #0.64 tx_clk = ~tx_clk;
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    #1.13;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  initial begin
+    core_rst_n = 1'b0;
+    tx_rst_n   = 1'b0;
+    cfg_rst_n  = 1'b0;
+    scan_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // ==========================================================================
+  // Design and bench units
+  // ==========================================================================
+
+  celestine_tre dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .tx_clk      (tx_clk),
+    .tx_rst_n    (tx_rst_n),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .desc_data   (desc_data),
+    .fetch_valid (fetch_valid),
+    .fetch_ready (fetch_ready),
+    .fetch_data  (fetch_data),
+    .frm_valid   (frm_valid),
+    .frm_ready   (frm_ready),
+    .frm_data    (frm_data),
+    .line_data   (line_data),
+    .line_ctrl   (line_ctrl),
+    .cfg_req     (cfg_req),
+    .cfg_we      (cfg_we),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  tre_desc_source source (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data)
+  );
+
+  tre_fetch_model fetch (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .fetch_valid (fetch_valid),
+    .fetch_ready (fetch_ready),
+    .fetch_data  (fetch_data),
+    .frm_valid   (frm_valid),
+    .frm_ready   (frm_ready),
+    .frm_data    (frm_data)
+  );
+
+  tre_reg_host host (
+    .clk       (cfg_clk),
+    .rst_n     (cfg_rst_n),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  tre_line_monitor monitor (
+    .clk        (tx_clk),
+    .core_rst_n (core_rst_n),
+    .tx_rst_n   (tx_rst_n),
+    .line_data  (line_data),
+    .line_ctrl  (line_ctrl)
+  );
+
+  // ==========================================================================
+  // Ports in reset
+  // ==========================================================================
+
+  // A reset acts from the third edge after the pin falls and holds through
+  // the fourth edge after it rises, so outputs are checked from the sample
+  // at the fourth edge after the fall to the sample at the fifth after the
+  // rise.
+  int core_low_edges;
+  int core_high_edges;
+  int cfg_low_edges;
+  int cfg_high_edges;
+  int scan_errors;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges  <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_high_edges <= core_high_edges + 1;
+    end
+    if (core_low_edges >= 3 && (!core_rst_n || core_high_edges < 5)
+        && (desc_ready || frm_ready || fetch_valid)) begin
+      fail($sformatf("core domain in reset but desc_ready %0d, frm_ready %0d, fetch_valid %0d",
+                     desc_ready, frm_ready, fetch_valid));
+    end
+    if (core_rst_n && core_high_edges >= 5) begin
+      core_low_edges <= 0;
+    end
+    if (scan_out !== '0) begin
+      scan_errors++;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_low_edges  <= cfg_low_edges + 1;
+      cfg_high_edges <= 0;
+    end else begin
+      cfg_high_edges <= cfg_high_edges + 1;
+    end
+    if (cfg_low_edges >= 3 && (!cfg_rst_n || cfg_high_edges < 5) && cfg_ack) begin
+      fail("cfg_ack is 1 while the cfg domain is in reset");
+    end
+    if (cfg_rst_n && cfg_high_edges >= 5) begin
+      cfg_low_edges <= 0;
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  string       test_name;
+  int          seed;
+  bit          branch_done;
+  realtime     branch_time;
+  realtime     deadline;
+  longint      next_address;
+  longint unsigned cumulative [128];
+  int          start_delay_value;
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    tx_rst_n   = 1'b0;
+    cfg_rst_n  = 1'b0;
+    #40.17;
+    core_rst_n = 1'b1;
+    tx_rst_n   = 1'b1;
+    cfg_rst_n  = 1'b1;
+    core_wait(40);
+    reset_streams();
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    host.write(address, data);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    host.read(address, data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected,
+                            input string name);
+    host.expect_read(address, expected, name);
+  endtask
+
+  task automatic read_line_time(output longint value);
+    logic [31:0] low;
+    logic [31:0] high;
+    host.read(LINE_TIME_LOW, low);
+    host.read(LINE_TIME_HIGH, high);
+    value = longint'({high[15:0], low});
+  endtask
+
+  task automatic load_line_time(input longint value);
+    host.write(LINE_TIME_LOW, value[31:0]);
+    host.write(LINE_TIME_HIGH, {16'h0, value[47:32]});
+  endtask
+
+  task automatic enable_engine();
+    capture_start = longint'(start_delay_value % 64) << 16;
+    for (int stream = 0; stream < 128; stream++) begin
+      cumulative[stream] = 0;
+    end
+    host.write(CONTROL, 32'h1);
+    source.start_cycle = source.cycle;
+  endtask
+
+  function automatic logic [47:0] new_address();
+    next_address += 48'h4040;
+    return next_address[47:0];
+  endfunction
+
+  // Queue a frame of a stream recorded at offset byte-times after the
+  // capture start; the gap is the difference of rounded cumulative values,
+  // so periodic streams never drift.
+  function automatic logic [47:0] offer_frame(input int stream, input longint unsigned offset,
+                                              input int length, input bit first,
+                                              input longint offer = -1);
+    longint unsigned target;
+    longint unsigned gap;
+    logic [47:0]     address;
+    target  = cumulative_units(offset);
+    gap     = first ? target : target - cumulative[stream];
+    cumulative[stream] = target;
+    address = new_address();
+    source.push(descriptor(address, length, stream, first, gap), offer);
+    return address;
+  endfunction
+
+  task automatic wait_frames(input int count, input string what);
+    while (monitor.log_address.size() < count) begin
+      @(posedge tx_clk);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: %0d of %0d frames seen on the line by the deadline",
+                       what, monitor.log_address.size(), count));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_until_taken(input string what);
+    while (source.pending() > 0) begin
+      @(posedge core_clk);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: %0d descriptors not taken by the deadline", what, source.pending()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_counters(input int accepted, input int rejected, input int released,
+                                input int started, input int late, input int dropped,
+                                input int stale);
+    reg_expect(DESC_ACCEPTED, accepted, "DESC_ACCEPTED");
+    reg_expect(DESC_REJECTED, rejected, "DESC_REJECTED");
+    reg_expect(FRAMES_RELEASED, released, "FRAMES_RELEASED");
+    reg_expect(FRAMES_STARTED, started, "FRAMES_STARTED");
+    reg_expect(FRAMES_LATE, late, "FRAMES_LATE");
+    reg_expect(FRAMES_DROPPED, dropped, "FRAMES_DROPPED");
+    reg_expect(STREAMS_STALE, stale, "STREAMS_STALE");
+    reg_expect(STORE_FREE, STORE_ENTRIES, "STORE_FREE");
+  endtask
+
+  task automatic check_all_fetched(input string what);
+    if (expect_fetch.size() != 0) begin
+      fail($sformatf("%s: %0d expected fetch requests never came, next %h", what,
+                     expect_fetch.size(), expect_fetch[0]));
+    end
+  endtask
+
+  function automatic real release_interval(input int first, input int last);
+    return real'(fetch_cycles[last] - fetch_cycles[first]) / real'(last - first);
+  endfunction
+
+  // Line rate over starts first to last, with each frame taking its
+  // length plus 20 bytes of line
+  function automatic real line_gbps(input int first, input int last);
+    real bits;
+    bits = 0.0;
+    for (int k = first; k < last; k++) begin
+      bits += 8.0 * (frames[monitor.log_address[k]].length + 20);
+    end
+    return bits / (monitor.log_time[last] - monitor.log_time[first]);
+  endfunction
+
+  function automatic int late_between(input int first, input int last);
+    int count;
+    count = 0;
+    for (int k = first; k < last; k++) begin
+      count += monitor.log_late[k];
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Model cases
+  // ==========================================================================
+
+  logic [31:0]  case_info [0:15];
+  logic [47:0]  case_regs [0:15];
+  logic [159:0] case_desc [0:4095];
+  logic [63:0]  case_fetch [0:4095];
+  logic [143:0] case_line [0:4095];
+
+  // Runs one case from register writes to the last line frame, and
+  // compares order, start positions, late flags and counters.
+  task automatic run_case(input string name, output int first_log, output int first_fetch);
+    string folder;
+    int    descriptors;
+    int    registers;
+    int    requests;
+    int    events;
+
+    folder = {"tests/cases/", name, "/"};
+    $readmemh({folder, "info.hex"}, case_info);
+    $readmemh({folder, "regs.hex"}, case_regs);
+    $readmemh({folder, "desc.hex"}, case_desc);
+    $readmemh({folder, "fetch.hex"}, case_fetch);
+    $readmemh({folder, "line.hex"}, case_line);
+    descriptors = int'(case_info[0]);
+    registers   = int'(case_info[1]);
+    requests    = int'(case_info[2]);
+    events      = int'(case_info[3]);
+
+    start_delay_value = 32'h0001_0000;
+    for (int k = 0; k < registers; k++) begin
+      reg_write(case_regs[k][47:32], case_regs[k][31:0]);
+      if (case_regs[k][47:32] == START_DELAY) begin
+        start_delay_value = int'(case_regs[k][31:0]);
+      end
+    end
+    push_expected_on_accept = 1'b0;
+    for (int k = 0; k < requests; k++) begin
+      expect_fetch.push_back(case_fetch[k][63:16]);
+    end
+    first_log   = monitor.log_address.size();
+    first_fetch = fetched_total();
+    enable_engine();
+    for (int k = 0; k < descriptors; k++) begin
+      source.push(case_desc[k][127:0], longint'(case_desc[k][159:128]));
+    end
+
+    wait_frames(first_log + events, name);
+    core_wait(300);
+    monitor.close_epoch();
+    check_all_fetched(name);
+
+    for (int k = 0; k < events && first_log + k < monitor.log_address.size(); k++) begin
+      int          index;
+      logic [47:0] address;
+      longint      start;
+      index   = first_log + k;
+      address = case_line[k][143:96];
+      start   = monitor.log_start[index] - monitor.log_start[first_log];
+      if (monitor.log_address[index] != address) begin
+        fail($sformatf("%s: line frame %0d is %h, the model has %h", name, k,
+                       monitor.log_address[index], address));
+        break;
+      end
+      if (start != longint'(signed'(case_line[k][79:48]))) begin
+        fail($sformatf("%s: frame %0d (%h) starts %0d bytes after the first, the model has %0d",
+                       name, k, address, start, signed'(case_line[k][79:48])));
+      end
+      if (monitor.log_late[index] != case_line[k][0]) begin
+        fail($sformatf("%s: frame %0d (%h) late %0d, the model has %0d", name, k, address,
+                       monitor.log_late[index], case_line[k][0]));
+      end
+      if (monitor.log_deficit[index] != int'(case_line[k][15:8])) begin
+        fail($sformatf("%s: deficit after frame %0d is %0d, the model has %0d", name, k,
+                       monitor.log_deficit[index], case_line[k][15:8]));
+      end
+    end
+
+    check_counters(int'(case_info[4]), int'(case_info[5]), int'(case_info[6]),
+                   int'(case_info[7]), int'(case_info[8]), int'(case_info[9]),
+                   int'(case_info[10]));
+    push_expected_on_accept = 1'b1;
+  endtask
+
+  function automatic int fetched_total();
+    return fetch_cycles.size();
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // smoke
+  // --------------------------------------------------------------------------
+
+  task automatic test_smoke();
+    logic [31:0] value;
+    longint      first_time;
+    longint      second_time;
+    int          first_log;
+    int          first_fetch;
+
+    // Defaults
+    reg_expect(CONTROL, 32'h0, "CONTROL");
+    reg_expect(STATUS, 32'h2, "STATUS");
+    reg_expect(WINDOW, 32'h4000, "WINDOW");
+    reg_expect(START_DELAY, 32'h1_0000, "START_DELAY");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    reg_expect(16'h001C, 32'h0, "unlisted 0x001C");
+    reg_expect(16'h0040, 32'h0, "unlisted 0x0040");
+    reg_expect(16'h0100, 32'h0, "unlisted 0x0100");
+    reg_expect(16'hFFFC, 32'h0, "unlisted 0xFFFC");
+
+    // Line time runs and its high half is captured
+    read_line_time(first_time);
+    read_line_time(second_time);
+    if (second_time <= first_time || second_time - first_time > 20000) begin
+      fail($sformatf("line time moved from %0d to %0d over two register reads",
+                     first_time, second_time));
+    end
+
+    // Writable fields and read-only registers
+    reg_write(WINDOW, 32'hFFFF_FFFF);
+    reg_expect(WINDOW, 32'h3FFF_FFFF, "WINDOW after writing all ones");
+    reg_write(START_DELAY, 32'h1234_5678);
+    reg_expect(START_DELAY, 32'h1234_5678, "START_DELAY");
+    reg_write(CONTROL, 32'hFFFF_FFFE);
+    reg_expect(CONTROL, 32'h0, "CONTROL after writing all but ENABLE");
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_expect(STATUS, 32'h2, "STATUS after a write");
+    reg_write(STREAMS, 32'h0);
+    reg_expect(STREAMS, num_streams, "STREAMS after a write");
+    reg_write(DESC_ACCEPTED, 32'h55);
+    reg_expect(DESC_ACCEPTED, 32'h0, "DESC_ACCEPTED after a write");
+    reg_write(STORE_FREE, 32'h0);
+    reg_expect(STORE_FREE, STORE_ENTRIES, "STORE_FREE after a write");
+    reg_write(16'h001C, 32'hFFFF_FFFF);
+    reg_expect(16'h001C, 32'h0, "unlisted 0x001C after a write");
+
+    // Address bits 1:0 are ignored
+    reg_write(16'h000F, 32'h0000_5555);
+    reg_expect(WINDOW, 32'h0000_5555, "WINDOW written at 0x000F");
+    reg_expect(16'h000E, 32'h0000_5555, "WINDOW read at 0x000E");
+
+    // Line time load
+    load_line_time(64'h0010_0000);
+    read_line_time(first_time);
+    if (first_time < 64'h0010_0000 || first_time > 64'h0010_0000 + 20000) begin
+      fail($sformatf("line time reads %0d after loading %0d", first_time, 64'h0010_0000));
+    end
+    reg_write(WINDOW, 32'h4000);
+    reg_write(START_DELAY, 32'h1_0000);
+
+    // Model case
+    fetch.latency = 8;
+    run_case("smoke", first_log, first_fetch);
+    reg_expect(STATUS, 32'h3, "STATUS enabled and idle");
+    reg_write(CONTROL, 32'h0);
+    reg_expect(STATUS, 32'h2, "STATUS after clearing ENABLE");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int  first_log;
+    int  first_fetch;
+    real interval;
+    real gbps;
+
+    fetch.latency = 8;
+    run_case("workload", first_log, first_fetch);
+
+    // Burst right after ENABLE, with the window open to every stream
+    interval = release_interval(first_fetch, first_fetch + 100);
+    gbps     = line_gbps(first_log + 100, first_log + 1900);
+    $display("FIGURE release_interval_cycles %.2f", interval);
+    $display("FIGURE line_gbps %.1f", gbps);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // one_stream
+  // --------------------------------------------------------------------------
+
+  task automatic test_one_stream();
+    int          count;
+    int          first_log;
+    int          first_fetch;
+    longint      offset;
+    logic [47:0] second;
+    logic [47:0] stream_zero [$];
+    real         interval;
+
+    count = 10000;
+    fetch.latency = 8;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+
+    // One stream alone
+    first_log   = monitor.log_address.size();
+    first_fetch = fetched_total();
+    for (int k = 0; k < count; k++) begin
+      void'(offer_frame(0, 84 * k, 64, k == 0));
+    end
+    wait_frames(first_log + count, "one stream");
+    core_wait(100);
+    monitor.close_epoch();
+    interval = release_interval(first_fetch + 1000, first_fetch + count - 1000);
+    $display("one_stream: one stream, %0d frames, release interval %.3f cycles, %0d late",
+             count, interval, late_between(first_log, first_log + count));
+    if (interval > 2.27) begin
+      fail($sformatf("one stream: release interval %.3f cycles exceeds 2.27", interval));
+    end
+    if (late_between(first_log, first_log + count) != 0) begin
+      fail("one stream: frames started off their planned blocks");
+    end
+
+    // Same stream with a second stream eligible throughout: the window
+    // covers stream 1's later frame, which waits behind every stream 0 frame.
+    reg_write(WINDOW, 32'h3FFF_FFFF);
+    push_expected_on_accept = 1'b0;
+    offset      = 84 * count + 40000;
+    first_log   = monitor.log_address.size();
+    first_fetch = fetched_total();
+    for (int k = 0; k < count; k++) begin
+      stream_zero.push_back(offer_frame(0, offset + 84 * k, 64, 1'b0));
+      if (k == 50) begin
+        second = offer_frame(1, offset + 84 * count + 1000, 64, 1'b1);
+      end
+    end
+    foreach (stream_zero[k]) begin
+      expect_fetch.push_back(stream_zero[k]);
+    end
+    expect_fetch.push_back(second);
+    wait_frames(first_log + count + 1, "two streams");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("two streams");
+    interval = release_interval(first_fetch + 1000, first_fetch + count - 1000);
+    $display("one_stream: with stream 1 eligible, release interval %.3f cycles, %0d late",
+             interval, late_between(first_log, first_log + count + 1));
+    if (interval > 2.27) begin
+      fail($sformatf("two streams: release interval %.3f cycles exceeds 2.27", interval));
+    end
+    if (late_between(first_log, first_log + count + 1) != 0) begin
+      fail("two streams: frames started off their planned blocks");
+    end
+    check_counters(2 * count + 1, 0, 2 * count + 1, 2 * count + 1, 0, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // long_gap
+  // --------------------------------------------------------------------------
+
+  task automatic test_long_gap();
+    longint      line_before;
+    longint      line_after;
+    longint      capture_estimate;
+    longint      uncertainty;
+    longint      loaded;
+    longint      load_cycle;
+    longint      wrap_line;
+    logic [31:0] value;
+    logic [47:0] slow_frame;
+    logic [47:0] keepalive;
+    logic [47:0] address;
+    int          first_log;
+    int          stale;
+    longint      lead_cycles;
+
+    // Line time just below the 2^32 wrap; every stream time (0) is stale
+    loaded = 64'h0000_FFFE_8000;
+    load_line_time(loaded);
+    core_wait(200);
+    reg_expect(STREAMS_STALE, num_streams, "STREAMS_STALE after loading the line time past 2^30");
+    stale = num_streams;
+
+    // Capture start, known to within two register accesses
+    push_expected_on_accept = 1'b0;
+    start_delay_value = 32'h1_0000;
+    read_line_time(line_before);
+    enable_engine();
+    read_line_time(line_after);
+    capture_estimate = ((line_before + line_after) / 128) * 64 + start_delay_value;
+    uncertainty = (line_after - line_before) / 2 + 64;
+
+    // Phase 1: line-rate traffic across the wrap, 20 ms and 1 s streams held
+    slow_frame = offer_frame(3, 64'd1_000_000_000, 64, 1'b1);
+    keepalive  = offer_frame(4, 64'd50_000_000_000, 128, 1'b1);
+    first_log  = monitor.log_address.size();
+    for (int k = 0; k < 1000; k++) begin
+      expect_fetch.push_back(offer_frame(0, 84 * k, 64, k == 0));
+    end
+    wait_frames(first_log + 1000, "line rate across the 2^32 wrap");
+    core_wait(200);
+    read_line_time(wrap_line);
+    if (wrap_line < 64'h1_0000_0000) begin
+      fail($sformatf("line time %h has not crossed 2^32 after phase 1", wrap_line));
+    end
+    check_all_fetched("line rate across the 2^32 wrap");
+
+    // Phase 2: jump close to the 20 ms frame, with line-rate traffic around it
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    load_line_time(capture_estimate + 64'd1_000_000_000 - 60_032);
+    host.write(CONTROL, 32'h1);
+    first_log = monitor.log_address.size();
+    for (int k = 0; k < 200; k++) begin
+      if (k == 100) begin
+        expect_fetch.push_back(slow_frame);
+      end else begin
+        expect_fetch.push_back(offer_frame(0, 64'd1_000_000_000 - 8400 + 84 * k, 64, 1'b0));
+      end
+    end
+    wait_frames(first_log + 200, "20 ms stream beside line-rate traffic");
+    core_wait(200);
+    check_all_fetched("20 ms stream beside line-rate traffic");
+
+    // Phase 3: stale rule, a jump of 2^31 moves every stream but the 1 s one
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    read_line_time(line_before);
+    load_line_time(line_before + 64'h8000_0000);
+    core_wait(200);
+    stale += num_streams - 1;
+    reg_expect(STREAMS_STALE, stale, "STREAMS_STALE after a 2^31 jump");
+    host.write(CONTROL, 32'h1);
+
+    // The moved streams count from the line time of their move, which the
+    // bench knows only to a few words, so stream 0 is checked against itself.
+    first_log = monitor.log_address.size();
+    stream_time[0] = 0;
+    stream_known[0] = 1'b1;
+    cumulative[0] = 0;
+    cumulative[3] = 0;
+    for (int k = 0; k < 50; k++) begin
+      address = offer_frame(0, 65536 + 84 * k, 64, 1'b0);
+      expect_fetch.push_back(address);
+    end
+    address = offer_frame(3, 65536 + 84 * 50 + 4000, 64, 1'b0);
+    expect_fetch.push_back(address);
+    wait_until_taken("after the stale move");
+    frames[address].planned_known = 1'b0;
+    wait_frames(first_log + 51, "streams moved by the stale rule");
+    core_wait(200);
+    check_all_fetched("streams moved by the stale rule");
+
+    // Phase 4: the 1 s frame is released only when its time enters the window
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    first_log = monitor.log_address.size();
+    expect_fetch.push_back(keepalive);
+    load_line_time(capture_estimate + 64'd50_000_000_000 - 200_000);
+    load_cycle = core_cycle;
+    host.write(CONTROL, 32'h1);
+    core_wait(200);
+    stale += num_streams - 1;
+    reg_expect(STREAMS_STALE, stale, "STREAMS_STALE after the jump to the 1 s frame");
+    wait_frames(first_log + 1, "1 s stream");
+    lead_cycles = longint'(real'(200_000 - 32'h4000 - uncertainty) / (50.0 * core_period));
+    if (fetch_cycles[fetch_cycles.size() - 1] - load_cycle < lead_cycles) begin
+      fail($sformatf("1 s frame released %0d cycles after the load, before its time entered the window (%0d)",
+                     fetch_cycles[fetch_cycles.size() - 1] - load_cycle, lead_cycles));
+    end
+    core_wait(200);
+    monitor.close_epoch();
+    check_all_fetched("1 s stream");
+    check_counters(1002 + 199 + 51 + 0, 0, 1252, 1252, monitor.late_total, 0, stale);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // bank_stress
+  // --------------------------------------------------------------------------
+
+  task automatic test_bank_stress();
+    int     first_log;
+    int     count;
+    longint offset;
+    int     length;
+    real    gbps;
+
+    fetch.latency = 8;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    offset = 0;
+    count = 0;
+    while (offset < 500_000) begin
+      length = (count % 3 == 0) ? 65 : (count % 3 == 1) ? 70 : 74;
+      void'(offer_frame(0, offset, length, count == 0));
+      offset += length + 20;
+      count++;
+    end
+    wait_frames(first_log + count, "bank stress");
+    core_wait(100);
+    monitor.close_epoch();
+    gbps = line_gbps(first_log, first_log + count - 1);
+    $display("bank_stress: %0d frames of 65, 70 and 74 bytes, %.1f Gb/s, %0d late",
+             count, gbps, late_between(first_log, first_log + count));
+    if (late_between(first_log, first_log + count) != 0) begin
+      fail("bank stress: frames started after their planned blocks");
+    end
+    if (gbps < 399.0) begin
+      fail($sformatf("bank stress: line rate %.1f Gb/s", gbps));
+    end
+    check_counters(count, 0, count, count, 0, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // late_frame
+  // --------------------------------------------------------------------------
+
+  task automatic test_late_frame();
+    int          first_log;
+    longint      offset;
+    logic [47:0] late_address;
+    logic [47:0] backlog_first;
+    int          late_index;
+    int          backlog_index;
+    int          total;
+    longint      idle;
+
+    fetch.latency = 8;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    total = 0;
+
+    // One late frame ahead of a minimum-gap follower
+    for (int k = 0; k < 10; k++) begin
+      void'(offer_frame(0, 336 * k, 64, k == 0));
+    end
+    late_address = offer_frame(0, 3360, 64, 1'b0);
+    void'(offer_frame(0, 3360 + 80, 64, 1'b0));
+    offset = 3360 + 80;
+    for (int k = 1; k <= 30; k++) begin
+      void'(offer_frame(0, offset + 672 * k, 64, 1'b0));
+    end
+    offset += 672 * 30;
+    total += 42;
+    fetch.extra_delay[late_address] = 600;
+    late_ok[late_address] = 1'b1;
+
+    // A backlog of eight frames at the minimum gap
+    offset += 5000;
+    backlog_first = offer_frame(0, offset, 64, 1'b0);
+    for (int k = 1; k < 8; k++) begin
+      void'(offer_frame(0, offset + 84 * k, 64, 1'b0));
+    end
+    offset += 84 * 7;
+    for (int k = 1; k <= 30; k++) begin
+      void'(offer_frame(0, offset + 672 * k, 64, 1'b0));
+    end
+    total += 38;
+    fetch.extra_delay[backlog_first] = 600;
+    late_ok[backlog_first] = 1'b1;
+
+    wait_frames(first_log + total, "late frame");
+    core_wait(100);
+    monitor.close_epoch();
+
+    late_index = first_log + 10;
+    backlog_index = first_log + 42;
+    if (!monitor.log_late[late_index]) begin
+      fail("late frame: the delayed frame started on its planned block");
+    end
+    if (monitor.log_start[late_index + 1] - monitor.log_end[late_index] >= 13) begin
+      fail($sformatf("late frame: follower starts %0d bytes after the terminate, not at the minimum gap",
+                     monitor.log_start[late_index + 1] - monitor.log_end[late_index]));
+    end
+    if (late_between(first_log + 32, first_log + 42) != 0
+        || late_between(first_log + total - 10, first_log + total) != 0) begin
+      fail("late frame: later frames did not return to their planned blocks");
+    end
+    idle = 0;
+    for (int k = backlog_index + 1; k < backlog_index + 8; k++) begin
+      idle += monitor.log_start[k] - monitor.log_end[k - 1];
+    end
+    $display("late_frame: %0d late, delayed frame %0d bytes late, backlog average gap %.2f bytes",
+             monitor.late_total, monitor.log_start[late_index] - monitor.log_start[first_log]
+             - (frames[monitor.log_address[late_index]].planned
+                - frames[monitor.log_address[first_log]].planned),
+             real'(idle) / 7.0);
+    if (idle < 12 * 7 - 7) begin
+      fail($sformatf("late frame: backlog gaps total %0d bytes over 7 gaps, below 12 on average", idle));
+    end
+    check_counters(total, 0, total, total, monitor.late_total, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fetch_toggle
+  // --------------------------------------------------------------------------
+
+  task automatic test_fetch_toggle();
+    int     first_log;
+    int     count;
+    longint offset;
+
+    count = 600;
+    fetch.latency = 8;
+    fetch.ready_mode = 1;
+    monitor.allow_word_late = 1'b1;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    offset = 0;
+    for (int k = 0; k < count; k++) begin
+      int stream;
+      stream = k % 4;
+      void'(offer_frame(stream, offset, 64 + $urandom_range(236), k < 4));
+      offset += 100 + $urandom_range(300);
+    end
+    wait_frames(first_log + count / 2, "fetch_ready toggling");
+    fetch.ready_mode = 2;
+    fetch.ready_percent = 50;
+    wait_frames(first_log + count, "fetch_ready random");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("fetch_ready toggling");
+    if (fetch.taken != count) begin
+      fail($sformatf("fetch_toggle: %0d requests taken, %0d released", fetch.taken, count));
+    end
+    check_counters(count, 0, count, count, monitor.late_total, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    int          first_log;
+    int          owed;
+    int          late_before;
+    realtime     released_at;
+    longint      ready_cycle;
+    int          taken_before;
+    logic [47:0] first_after;
+
+    fetch.latency = 100;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    for (int k = 0; k < 400; k++) begin
+      void'(offer_frame(k % 4, 1100 * k, 1024, k < 4));
+    end
+    first_log = monitor.log_address.size();
+    wait_frames(first_log + 20, "before the core reset");
+    while (fetch.owed_words() < 8) begin
+      @(posedge core_clk);
+    end
+    owed = fetch.owed_words();
+
+    // Core reset with words owed and a register write raised inside it
+    #0.23;
+    core_rst_n = 1'b0;
+    source.clear();
+    expect_fetch.delete();
+    fetched.delete();
+    // After a core reset a descriptor without first counts from line time
+    // 0, which needs no ENABLE, so every stream is placed on that base.
+    reset_streams();
+    capture_start = 0;
+    for (int stream = 0; stream < 128; stream++) begin
+      cumulative[stream]   = 0;
+      stream_known[stream] = 1'b1;
+    end
+    first_after = offer_frame(2, 150_000, 200, 1'b0);
+    branch_done = 1'b0;
+    fork
+      begin
+        #6.1;
+        host.write(WINDOW, 32'h0000_5000);
+        branch_time = $realtime;
+        branch_done = 1'b1;
+      end
+    join_none
+    #61.3;
+    late_before = monitor.late_total;
+    core_rst_n = 1'b1;
+    released_at = $realtime;
+
+    // First cycle with desc_ready takes the held descriptor
+    taken_before = source.taken;
+    ready_cycle = -1;
+    while (ready_cycle < 0 && $realtime < released_at + 200.0) begin
+      @(posedge core_clk);
+      if (desc_ready) begin
+        ready_cycle = core_cycle;
+      end
+    end
+    @(posedge core_clk);
+    if (ready_cycle < 0 || source.taken != taken_before + 1) begin
+      fail("core reset: the descriptor held across the reset was not taken when desc_ready rose");
+    end
+    while (!branch_done && $realtime < deadline) begin
+      @(posedge cfg_clk);
+    end
+    if (!branch_done || branch_time < released_at) begin
+      fail("core reset: the register write raised during the reset did not complete after it");
+    end
+    reg_expect(WINDOW, 32'h0000_5000, "WINDOW written across the core reset");
+    reg_expect(CONTROL, 32'h0, "CONTROL after the core reset");
+    check_counters(1, 0, 0, 0, 0, 0, 0);
+    $display("core_reset: %0d frame words owed at the reset", owed);
+
+    // New traffic after the reset
+    reg_write(WINDOW, 32'h4000);
+    first_log = monitor.log_address.size();
+    host.write(CONTROL, 32'h1);
+    source.start_cycle = source.cycle;
+    for (int k = 1; k < 100; k++) begin
+      void'(offer_frame(k % 4, 150_000 + 1100 * k, 256 + 8 * k, 1'b0));
+    end
+    wait_frames(first_log + 100, "after the core reset");
+    core_wait(100);
+    monitor.close_epoch();
+    if (monitor.log_address[first_log] != first_after) begin
+      fail($sformatf("core reset: first frame after the reset is %h, expected %h",
+                     monitor.log_address[first_log], first_after));
+    end
+    check_all_fetched("after the core reset");
+    check_counters(100, 0, 100, 100, monitor.late_total - late_before, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tx_reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_tx_reset();
+    int     first_log;
+    int     starts;
+    longint during_first;
+    longint during_second;
+    longint after;
+
+    fetch.latency = 8;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    for (int k = 0; k < 12; k++) begin
+      void'(offer_frame(0, 9300 * k, 9216, k == 0));
+    end
+
+    // Reset about sixteen words into the fourth frame
+    starts = monitor.starts_seen;
+    while (monitor.starts_seen < starts + 4) begin
+      @(posedge tx_clk);
+    end
+    repeat (16) @(posedge tx_clk);
+    #0.37;
+    tx_rst_n = 1'b0;
+    #15.3;
+    read_line_time(during_first);
+    #80.0;
+    read_line_time(during_second);
+    #20.0;
+    tx_rst_n = 1'b1;
+    core_wait(100);
+    read_line_time(after);
+    if (during_first != during_second) begin
+      fail($sformatf("tx reset: line time moved from %0d to %0d during the reset",
+                     during_first, during_second));
+    end
+    if (after <= during_second) begin
+      fail("tx reset: line time does not run after the reset");
+    end
+
+    wait_frames(first_log + 11, "after the tx reset");
+    core_wait(300);
+    monitor.close_epoch();
+    check_all_fetched("tx reset");
+    if (monitor.skipped_total != 1 || monitor.cut_total != 1) begin
+      fail($sformatf("tx reset: %0d frames cut on the line and %0d missing, expected one of each",
+                     monitor.cut_total, monitor.skipped_total));
+    end
+    check_counters(12, 0, 12, 12, monitor.late_total, 1, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cfg_reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_cfg_reset();
+    int          first_log;
+    logic [31:0] value;
+    logic [31:0] counter;
+
+    fetch.latency = 8;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    reg_write(WINDOW, 32'h7000);
+    reg_write(START_DELAY, 32'h2_0000);
+    first_log = monitor.log_address.size();
+    for (int k = 0; k < 200; k++) begin
+      void'(offer_frame(k % 2, 400 * k, 128, k < 2));
+    end
+
+    // Register traffic, then a reset in the middle of a read
+    for (int k = 0; k < 5; k++) begin
+      reg_read(DESC_ACCEPTED, counter);
+      reg_read(STATUS, value);
+    end
+    branch_done = 1'b0;
+    fork
+      begin
+        logic [31:0] unused;
+        host.read(FRAMES_RELEASED, unused);
+        branch_done = 1'b1;
+      end
+    join_none
+    repeat (2) @(posedge cfg_clk);
+    #1.7;
+    cfg_rst_n = 1'b0;
+    wait (branch_done);
+    #37.9;
+    cfg_rst_n = 1'b1;
+
+    // A request in the first cycle after the reset ends
+    repeat (4) @(posedge cfg_clk);
+    reg_expect(WINDOW, 32'h7000, "WINDOW after a cfg reset");
+    reg_expect(START_DELAY, 32'h2_0000, "START_DELAY after a cfg reset");
+    reg_expect(CONTROL, 32'h1, "CONTROL after a cfg reset");
+    reg_read(STATUS, value);
+    if (value[0] != 1'b1) begin
+      fail($sformatf("STATUS reads %h after a cfg reset, ENABLE lost", value));
+    end
+    reg_read(DESC_ACCEPTED, value);
+    if (value < counter) begin
+      fail($sformatf("DESC_ACCEPTED went from %0d to %0d over a cfg reset", counter, value));
+    end
+
+    // A write abandoned by a reset may or may not take effect
+    branch_done = 1'b0;
+    fork
+      begin
+        host.write(START_DELAY, 32'h3_0000);
+        branch_done = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge cfg_clk);
+    #2.1;
+    cfg_rst_n = 1'b0;
+    wait (branch_done);
+    #21.0;
+    cfg_rst_n = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    reg_read(START_DELAY, value);
+    if (value != 32'h2_0000 && value != 32'h3_0000) begin
+      fail($sformatf("START_DELAY reads %h after an abandoned write", value));
+    end
+
+    wait_frames(first_log + 200, "cfg reset");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("cfg reset");
+    check_counters(200, 0, 200, 200, monitor.late_total, 0, 0);
+    reg_expect(STATUS, 32'h3, "STATUS at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // record_depth
+  // --------------------------------------------------------------------------
+
+  task automatic test_record_depth();
+    int  first_log;
+    int  count;
+    int  depth;
+    real gbps;
+
+    count = 3000;
+    fetch.latency = int'($ceil(200.0 / core_period));
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    for (int k = 0; k < count; k++) begin
+      void'(offer_frame(0, 84 * k, 64, k == 0));
+    end
+    depth = 0;
+    while (monitor.log_address.size() < first_log + count && $realtime < deadline) begin
+      @(posedge core_clk);
+      if (fetch.taken - monitor.starts_seen > depth) begin
+        depth = fetch.taken - monitor.starts_seen;
+      end
+    end
+    wait_frames(first_log + count, "record depth");
+    core_wait(100);
+    monitor.close_epoch();
+    gbps = line_gbps(first_log + 200, first_log + count - 200);
+    $display("record_depth: fetch latency %0d cycles, up to %0d frames between request and start, %.1f Gb/s, %0d late",
+             fetch.latency, depth, gbps, late_between(first_log, first_log + count));
+    if (late_between(first_log, first_log + count) != 0) begin
+      fail("record depth: frames started after their planned blocks");
+    end
+    check_counters(count, 0, count, count, 0, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    int          first_log;
+    int          count;
+    int          rejected;
+    int          streams [12];
+    bit          started [128];
+    longint      offset;
+    longint      last_end;
+    int          length;
+    int          choice;
+
+    count = 300;
+    rejected = 0;
+    fetch.latency = 10 + $urandom_range(140);
+    fetch.stall_percent = 20;
+    fetch.ready_mode = 2;
+    fetch.ready_percent = 80;
+    source.stall_percent = 20;
+    monitor.allow_word_late = 1'b1;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    foreach (streams[k]) begin
+      streams[k] = $urandom_range(num_streams - 1);
+    end
+    first_log = monitor.log_address.size();
+
+    // Descriptors in time order, so the release order is the offer order
+    offset = 0;
+    last_end = 0;
+    for (int k = 0; k < count; k++) begin
+      int stream;
+      choice = $urandom_range(99);
+      length = (choice < 50) ? 64 + $urandom_range(64)
+             : (choice < 80) ? 129 + $urandom_range(1389) : 1519 + $urandom_range(7697);
+      choice = $urandom_range(99);
+      offset += (choice < 30) ? last_end + 20 + $urandom_range(40)
+              : (choice < 90) ? 100 + $urandom_range(2900) : 3000 + $urandom_range(27000);
+      last_end = length;
+      stream = streams[$urandom_range(11)];
+      void'(offer_frame(stream, offset, length, !started[stream]));
+      started[stream] = 1'b1;
+      if ($urandom_range(99) < 5) begin
+        source.push(descriptor(new_address(), ($urandom_range(1) != 0) ? 63 : 9217,
+                               $urandom_range(num_streams - 1), 1'b1, 64'd1000));
+        rejected++;
+      end
+      if ($urandom_range(99) < 2) begin
+        source.push(descriptor(new_address(), 64, num_streams + $urandom_range(127 - num_streams),
+                               1'b1, 64'd1000));
+        rejected++;
+      end
+    end
+
+    // Register traffic beside the frames
+    branch_done = 1'b0;
+    fork
+      begin
+        logic [31:0] value;
+        while (!branch_done) begin
+          case ($urandom_range(4))
+            0: reg_read(STATUS, value);
+            1: reg_read(DESC_ACCEPTED, value);
+            2: reg_read(LINE_TIME_LOW, value);
+            3: reg_write(WINDOW, 32'h2000 + 32'h1000 * $urandom_range(6));
+            default: reg_read(STORE_FREE, value);
+          endcase
+        end
+      end
+    join_none
+
+    wait_frames(first_log + count, "random");
+    branch_done = 1'b1;
+    core_wait(300);
+    monitor.close_epoch();
+    check_all_fetched("random");
+    $display("random: seed %0d, %0d frames, %0d rejected, %0d late, fetch latency %0d",
+             seed, count, rejected, monitor.late_total, fetch.latency);
+    check_counters(count, rejected, count, count, monitor.late_total, 0, 0);
+    reg_expect(STATUS, 32'h3, "STATUS at the end");
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    realtime limit;
+    logic [31:0] value;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "smoke";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    next_address = 48'h0100_0000_0000;
+    core_cycle = 0;
+
+    case (test_name)
+      "one_stream": limit = 60_000.0;
+      "random":     limit = 60_000.0;
+      default:      limit = 30_000.0;
+    endcase
+    deadline = limit - 500.0;
+    fork
+      begin
+        #(limit);
+        $display("BENCH FAIL watchdog: %s still running after %.0f ns", test_name, limit);
+        $fatal(1, "watchdog");
+      end
+    join_none
+
+    reset_all();
+    host.read(STREAMS, value);
+    num_streams = int'(value);
+    if (num_streams < 8 || num_streams > 40) begin
+      fail($sformatf("STREAMS reads %0d", num_streams));
+      num_streams = NUM_STREAMS_DEFAULT;
+    end
+
+    case (test_name)
+      "smoke":        test_smoke();
+      "workload":     test_workload();
+      "one_stream":   test_one_stream();
+      "long_gap":     test_long_gap();
+      "bank_stress":  test_bank_stress();
+      "late_frame":   test_late_frame();
+      "fetch_toggle": test_fetch_toggle();
+      "core_reset":   test_core_reset();
+      "tx_reset":     test_tx_reset();
+      "cfg_reset":    test_cfg_reset();
+      "record_depth": test_record_depth();
+      "random":       test_random();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    monitor.close_epoch();
+    if (scan_errors != 0) begin
+      fail("scan_out is not 0 in functional mode");
+    end
+    if (errors != 0) begin
+      $error("%s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    end
+    $display("%s: %0d frames on the line, %0d register accesses, longest access %0d cfg cycles",
+             test_name, monitor.log_address.size(), host.accesses, host.longest);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
