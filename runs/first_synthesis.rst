@@ -114,8 +114,11 @@ stream counts.
 
 The early sign-off run (lock, sdc, constrained and exceptions in both modes)
 ended SIGNOFF PARTIAL with no failed item on this netlist, and the crossing
-check passed on it (12 of 12 items) before scan stitching. Both runs used a design description written for the run under
-build/, because design.json was not yet committed.
+check passed on it (12 of 12 items) before scan stitching. The early run was repeated with the committed design.json and the
+committed configuration (``signoff run signoff/celestine_tre.toml --early
+build/synth/celestine_tre.v``), with the same verdict. The crossing check
+needs a layout, so it was run on an unplaced DEF written from the netlist
+under build/, with a copy of the configuration that names it.
 
 The following were not run on this netlist: equivalence against the RTL (the
 synthesis self-check proved every step but one adder, which it only
