@@ -256,6 +256,25 @@ module tb_front;
     end
   end
 
+  // No control signal is unknown once reset has been applied
+  always @(posedge clk) begin
+    if (!core_reset && $isunknown({desc_ready, fetch_valid, alloc_valid, record_valid, release_valid,
+                                   release_room, gap_idle, pick_valid, pick_stream, slot_open,
+                                   fill_stream, queue_nonempty, refill_valid, store_write_valid,
+                                   store_write_taken, store_free, intake_idle, desc_accepted,
+                                   desc_rejected, frame_released, stream_stale, front_idle})) begin
+      $error("a control signal is unknown");
+      errors++;
+    end
+  end
+
+  // Stop a run that has already failed
+  always @(posedge clk) begin
+    if (errors > 20) begin
+      $fatal(1, "more than 20 errors");
+    end
+  end
+
   // Exactly one winner whenever the scheduler picks
   always @(posedge clk) begin
     if (!core_reset && pick_valid && !$onehot(pick_stream)) begin
@@ -300,7 +319,7 @@ module tb_front;
   // rises, so descriptors taken while disabled are timed at that point.
   function automatic void resolve_times();
     for (int s = 0; s < N; s++) begin
-      foreach (expected[s][k]) begin
+      for (int k = 0; k < expected[s].size(); k++) begin
         if (!expected[s][k].resolved) begin
           automatic logic [63:0] base = expected[s][k].first ? {capture_start, 16'b0} : stream_time[s];
           expected[s][k].time_value = base + 64'(expected[s][k].gap) * 64'd50;
@@ -393,8 +412,6 @@ module tb_front;
       $error("back to back: %0d releases, %0d intervals other than 2", release_cycles.size(), interval_errors);
       errors++;
     end
-    foreach (release_cycles[k]) $write("%0d ", release_cycles[k]);
-    $display("");
     $display("back to back, one stream: %0d releases, first at cycle %0d, last at %0d",
              release_cycles.size(), release_cycles[0], release_cycles[release_cycles.size()-1]);
 
