@@ -67,8 +67,12 @@ def smoke():
 
 
 def workload(streams=8, frames=250):
-    """64-byte frames at the minimum gap spread over several streams."""
-    window = 0x3FFF_FFFF
+    """64-byte frames at the minimum gap spread over several streams.
+
+    The testbench opens the window to its maximum once the store is full,
+    which changes when frames are released but not their order.
+    """
+    window = 0x4000
     registers = [(WINDOW, window)]
     period = 84 * streams
     per_stream = []

@@ -368,7 +368,8 @@ module celestine_tre_tb;
 
   // Runs one case from register writes to the last line frame, and
   // compares order, start positions, late flags and counters.
-  task automatic run_case(input string name, output int first_log, output int first_fetch);
+  task automatic run_case(input string name, input int open_window_after,
+                          output int first_log, output int first_fetch);
     string folder;
     int    descriptors;
     int    registers;
@@ -402,6 +403,14 @@ module celestine_tre_tb;
     enable_engine();
     for (int k = 0; k < descriptors; k++) begin
       source.push(case_desc[k][127:0], longint'(case_desc[k][159:128]));
+    end
+    if (open_window_after > 0) begin
+      core_wait(open_window_after);
+      if (fetched_total() != first_fetch) begin
+        fail($sformatf("%s: releases began before the window was opened", name));
+      end
+      first_fetch = fetched_total();
+      reg_write(WINDOW, 32'h3FFF_FFFF);
     end
 
     wait_frames(first_log + events, name);
@@ -513,7 +522,7 @@ module celestine_tre_tb;
 
     // Model case
     fetch.latency = 8;
-    run_case("smoke", first_log, first_fetch);
+    run_case("smoke", 0, first_log, first_fetch);
     reg_expect(STATUS, 32'h3, "STATUS enabled and idle");
     reg_write(CONTROL, 32'h0);
     reg_expect(STATUS, 32'h2, "STATUS after clearing ENABLE");
@@ -529,10 +538,10 @@ module celestine_tre_tb;
     real interval;
     real gbps;
 
+    // The store fills while the window still excludes every frame, then
+    // the window opens to all of them at once.
     fetch.latency = 8;
-    run_case("workload", first_log, first_fetch);
-
-    // Burst right after ENABLE, with the window open to every stream
+    run_case("workload", 800, first_log, first_fetch);
     interval = release_interval(first_fetch, first_fetch + 100);
     gbps     = line_gbps(first_log + 100, first_log + 1900);
     $display("FIGURE release_interval_cycles %.2f", interval);
@@ -899,6 +908,7 @@ module celestine_tre_tb;
     longint      ready_cycle;
     int          taken_before;
     logic [47:0] first_after;
+    logic [31:0] value;
 
     fetch.latency = 100;
     start_delay_value = 32'h1_0000;
@@ -963,7 +973,19 @@ module celestine_tre_tb;
     end
     reg_expect(WINDOW, 32'h0000_5000, "WINDOW written across the core reset");
     reg_expect(CONTROL, 32'h0, "CONTROL after the core reset");
-    check_counters(1, 0, 0, 0, 0, 0, 0);
+    reg_expect(DESC_ACCEPTED, 32'h1, "DESC_ACCEPTED after the core reset");
+    reg_expect(DESC_REJECTED, 32'h0, "DESC_REJECTED after the core reset");
+    reg_expect(FRAMES_RELEASED, 32'h0, "FRAMES_RELEASED after the core reset");
+    reg_expect(FRAMES_STARTED, 32'h0, "FRAMES_STARTED after the core reset");
+    reg_expect(FRAMES_LATE, 32'h0, "FRAMES_LATE after the core reset");
+    reg_expect(FRAMES_DROPPED, 32'h0, "FRAMES_DROPPED after the core reset");
+    reg_expect(STREAMS_STALE, 32'h0, "STREAMS_STALE after the core reset");
+
+    // The held descriptor may sit in the store or in its stream's slot
+    reg_read(STORE_FREE, value);
+    if (value != STORE_ENTRIES && value != STORE_ENTRIES - 1) begin
+      fail($sformatf("STORE_FREE reads %0d with one descriptor held after the core reset", value));
+    end
     $display("core_reset: %0d frame words owed at the reset", owed);
 
     // New traffic after the reset
@@ -1020,6 +1042,8 @@ module celestine_tre_tb;
     tx_rst_n = 1'b1;
     core_wait(100);
     read_line_time(after);
+    $display("tx_reset: line time %0d and %0d during the reset, %0d after it",
+             during_first, during_second, after);
     if (during_first != during_second) begin
       fail($sformatf("tx reset: line time moved from %0d to %0d during the reset",
                      during_first, during_second));
@@ -1302,8 +1326,8 @@ module celestine_tre_tb;
       fail("scan_out is not 0 in functional mode");
     end
     if (errors != 0) begin
-      $error("%s: %0d errors", test_name, errors);
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("%s: %0d errors", test_name, errors);
       $finish;
     end
     $display("%s: %0d frames on the line, %0d register accesses, longest access %0d cfg cycles",
