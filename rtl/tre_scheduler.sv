@@ -364,8 +364,8 @@ module tre_scheduler #(
 
   assign head_fill_pending = |(~head_valid_q & (queue_nonempty | fill_stream));
   assign pick_enable       = enable_q & ~b_cycle_q & ~release_full_q & ~(|needs_update) & ~head_fill_pending;
-  assign pick_valid  = pick_enable & (|eligible);
-  assign pick_stream = winner & {NUM_STREAMS{pick_enable}};
+  assign pick_valid        = pick_enable & (|eligible);
+  assign pick_stream       = winner & {NUM_STREAMS{pick_enable}};
 
   assign slot_open = ~next_valid_q & {NUM_STREAMS{enable_q}};
 
