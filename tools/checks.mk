@@ -1,0 +1,122 @@
+# ============================================================================
+# checks.mk    Simulations and target checks with Poppy and laypnr
+# ============================================================================
+
+CHECKS_DIR     = build/checks
+CHECKS_THREADS ?= 4
+
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_64x64.sv \
+  tb/cells/ICGx1_ASAP7_75t_L.sv
+SIMULATE = poppy sim --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
+PNR_RUN  = laypnr -exit -threads $(CHECKS_THREADS)
+
+# ----------------------------------------------------------------------------
+# Layout views
+# ----------------------------------------------------------------------------
+
+# The latest saved stage is read as it stands, so no check redoes the flow.
+# Its views are written again only when its database changes.
+LAYOUT_STAGES = 6_final 5_route 4_cts 3_place
+VIEWS_DIR     = $(CHECKS_DIR)/layout
+
+$(VIEWS_DIR)/stage.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@for stage in $(LAYOUT_STAGES); do \
+	  if [ -f $(LAYOUT_RESULTS)/$$stage.odb ]; then \
+	    { echo $$stage; sha256sum $(LAYOUT_RESULTS)/$$stage.odb $(LAYOUT_RESULTS)/2_floorplan.odb \
+	        $(LAYOUT_RESULTS)/scan_chains.tsv; } > $@.new || exit 1; \
+	    break; \
+	  fi; \
+	done; \
+	test -f $@.new || { echo "checks: no placed layout in $(LAYOUT_RESULTS)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/celestine_tre.def: $(VIEWS_DIR)/stage.txt
+	LAYOUT_ODB=$(abspath $(LAYOUT_RESULTS))/$$(head -1 $<).odb LAYOUT_DEF=$(abspath $@) \
+	  LAYOUT_NETLIST=$(abspath $(VIEWS_DIR))/celestine_tre.v \
+	  $(PNR_RUN) tools/layout_views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
+	LAYOUT_ODB=$(abspath $(LAYOUT_RESULTS))/2_floorplan.odb LAYOUT_DEF=$(abspath $(VIEWS_DIR))/2_floorplan.def \
+	  $(PNR_RUN) tools/layout_views.tcl > $(VIEWS_DIR)/floorplan_views.log 2>&1 || { tail -20 $(VIEWS_DIR)/floorplan_views.log; exit 1; }
+	cp $(LAYOUT_RESULTS)/scan_chains.tsv $(VIEWS_DIR)/scan_chains.tsv
+
+$(VIEWS_DIR)/celestine_tre.v $(VIEWS_DIR)/2_floorplan.def $(VIEWS_DIR)/scan_chains.tsv: $(VIEWS_DIR)/celestine_tre.def
+
+# ----------------------------------------------------------------------------
+# Four-state power-up simulation
+# ----------------------------------------------------------------------------
+
+POWER_UP_BENCH = tests/power_up/power_up_pkg.sv tests/power_up/clock_gate_check.sv tests/power_up/power_up_tb.sv
+POWER_UP_CASES = tests/cases/power_up_bad
+
+.PHONY: power-up power-up-case
+power-up:
+	@mkdir -p $(CHECKS_DIR)/power_up
+	@$(SIMULATE) $(POWER_UP_BENCH) $(SIM_MODELS) $(CHECK_RTL) --top power_up_tb \
+	  > $(CHECKS_DIR)/power_up/sim.log 2>&1; status=$$?; \
+	grep -h '^power-up:\|^ERROR' $(CHECKS_DIR)/power_up/sim.log | head -40; \
+	test $$status -eq 0 && grep -q '^POWER-UP PASS' $(CHECKS_DIR)/power_up/sim.log \
+	  || { echo "power-up: FAIL, see $(CHECKS_DIR)/power_up/sim.log"; exit 1; }
+	@echo "power-up: pass"
+
+# Each patch takes one reset out of a copy of the RTL, and the bench must
+# fail on it with the message listed in expected.txt.
+power-up-case:
+	@for patch in $(POWER_UP_CASES)/*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(CHECKS_DIR)/power_up_bad/$$name; \
+	  expected=$$(awk -F'\t' -v name=$$name '$$1 == name {print $$2}' $(POWER_UP_CASES)/expected.txt); \
+	  test -n "$$expected" || { echo "power-up-case: no expected failure for $$name"; exit 1; }; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ && patch -s -p1 -d $$dir < $$patch || exit 1; \
+	  if $(SIMULATE) $(POWER_UP_BENCH) $(SIM_MODELS) $(addprefix $$dir/,$(CHECK_RTL)) --top power_up_tb \
+	      > $$dir/sim.log 2>&1; then \
+	    echo "power-up-case: $$name passed the bench"; exit 1; \
+	  fi; \
+	  grep -q -F "$$expected" $$dir/sim.log || { echo "power-up-case: $$name failed otherwise than expected"; \
+	    grep -h '^ERROR' $$dir/sim.log | head -5; exit 1; }; \
+	  echo "power-up-case: $$name failed as expected: $$expected"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+SCAN_DIR   = $(CHECKS_DIR)/scan_shift
+SCAN_BENCH = tests/scan_shift/scan_shift_tb.sv
+SCAN_CASE  = tests/cases/scan_chain_cut
+SCAN_CUT_CHAIN = 5
+
+# Cell models without delays, from the SS views of every threshold
+$(CHECKS_DIR)/cells.v:
+	@mkdir -p $(@D)
+	gatesyn models $(foreach vt,LVT RVT SLVT,--lib $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
+	  $(foreach group,INVBUF SIMPLE AO OA,--lib $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
+	  -o $@ > $(CHECKS_DIR)/cells.log 2>&1 || { cat $(CHECKS_DIR)/cells.log; exit 1; }
+
+define scan_shift_run
+$(SIMULATE) -nospecify $(SCAN_BENCH) $(1) $(CHECKS_DIR)/cells.v $(SIM_MODELS) --top scan_shift_tb \
+  +chains=$(VIEWS_DIR)/scan_chains.tsv > $(2) 2>&1
+endef
+
+.PHONY: scan-shift scan-shift-case
+scan-shift: $(VIEWS_DIR)/celestine_tre.v $(VIEWS_DIR)/scan_chains.tsv $(CHECKS_DIR)/cells.v
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-shift: stage $$(head -1 $(VIEWS_DIR)/stage.txt)"
+	@$(call scan_shift_run,$<,$(SCAN_DIR)/sim.log); status=$$?; \
+	grep -h '^scan shift:\|^ERROR' $(SCAN_DIR)/sim.log | head -60; \
+	test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log \
+	  || { echo "scan-shift: FAIL, see $(SCAN_DIR)/sim.log"; exit 1; }
+
+# One chain is cut in a copy of the netlist, and exactly that chain must fail
+scan-shift-case: $(VIEWS_DIR)/celestine_tre.v $(VIEWS_DIR)/scan_chains.tsv $(CHECKS_DIR)/cells.v
+	@mkdir -p $(CHECKS_DIR)/scan_chain_cut
+	python3 $(SCAN_CASE)/cut_chain.py --chains $(VIEWS_DIR)/scan_chains.tsv --chain $(SCAN_CUT_CHAIN) \
+	  $< $(CHECKS_DIR)/scan_chain_cut/celestine_tre.v
+	@if $(call scan_shift_run,$(CHECKS_DIR)/scan_chain_cut/celestine_tre.v,$(CHECKS_DIR)/scan_chain_cut/sim.log); then \
+	  echo "scan-shift-case: the cut chain passed"; exit 1; fi
+	@grep -h 'FAIL\|chains failed' $(CHECKS_DIR)/scan_chain_cut/sim.log
+	@grep -q "chain *$(SCAN_CUT_CHAIN) .*FAIL" $(CHECKS_DIR)/scan_chain_cut/sim.log \
+	  && grep -q ' 1 of 32 chains failed' $(CHECKS_DIR)/scan_chain_cut/sim.log \
+	  || { echo "scan-shift-case: not exactly chain $(SCAN_CUT_CHAIN) failed"; exit 1; }
+	@echo "scan-shift-case: failed as expected"
