@@ -6,6 +6,7 @@
 
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/checks.mk tools/equivalence.mk
 
 SHELL := /bin/bash
 
