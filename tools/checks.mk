@@ -120,3 +120,70 @@ scan-shift-case: $(VIEWS_DIR)/celestine_tre.v $(VIEWS_DIR)/scan_chains.tsv $(CHE
 	  && grep -q ' 1 of 32 chains failed' $(CHECKS_DIR)/scan_chain_cut/sim.log \
 	  || { echo "scan-shift-case: not exactly chain $(SCAN_CUT_CHAIN) failed"; exit 1; }
 	@echo "scan-shift-case: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Target checks
+# ----------------------------------------------------------------------------
+
+TARGET_CHECKS  = check-slvt check-hold-cells check-outline check-clock-tree
+TARGETS_CASE   = tests/cases/targets_bad
+CLOCK_CASE     = tests/cases/clock_tree_bad
+CLOCK_CORNERS  = SS TT FF
+CLOCK_DIR      = $(CHECKS_DIR)/clock_tree
+
+.PHONY: check-targets check-targets-case $(TARGET_CHECKS)
+
+# Every check runs, and the target fails if any of them failed
+check-targets:
+	@failed=""; \
+	for check in $(TARGET_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-targets: FAILED:$$failed"; exit 1; fi; \
+	echo "check-targets: all targets met"
+
+check-slvt: $(VIEWS_DIR)/celestine_tre.def
+	@echo "check-slvt: stage $$(head -1 $(VIEWS_DIR)/stage.txt)"
+	python3 scripts/check_targets.py slvt --def $<
+
+check-hold-cells: $(VIEWS_DIR)/celestine_tre.def
+	@echo "check-hold-cells: stage $$(head -1 $(VIEWS_DIR)/stage.txt)"
+	python3 scripts/check_targets.py hold --def $<
+
+check-outline: $(VIEWS_DIR)/2_floorplan.def
+	python3 scripts/check_targets.py outline --def $<
+
+define clock_tree_run
+DEF=$(abspath $(1)) CORNER=$(2) $(PNR_RUN) scripts/clock_tree_check.tcl > $(3) 2>&1
+endef
+
+# Runs only on a layout with a clock tree, and fails before one exists
+check-clock-tree: $(VIEWS_DIR)/celestine_tre.def
+	@mkdir -p $(CLOCK_DIR)
+	@stage=$$(head -1 $(VIEWS_DIR)/stage.txt); echo "check-clock-tree: stage $$stage"; \
+	if [ "$$stage" = 3_place ]; then echo "check-clock-tree: FAIL, not run, the layout has no clock tree yet"; exit 1; fi
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  $(call clock_tree_run,$<,$$corner,$(CLOCK_DIR)/$$corner.rpt) || failed=1; \
+	  grep -h '^corner\|^[A-Z][A-Z] \|^FAIL\|^clock_tree_check' $(CLOCK_DIR)/$$corner.rpt; \
+	done; \
+	exit $$failed
+
+# The bad layout must miss exactly the listed targets
+check-targets-case:
+	@mkdir -p $(CHECKS_DIR)/targets_bad
+	@for check in slvt hold outline; do \
+	  python3 scripts/check_targets.py $$check --def $(TARGETS_CASE)/placed.def && \
+	    { echo "check-targets-case: $$check passed the bad layout"; exit 1; }; \
+	done | grep '^FAIL\|passed the bad' > $(CHECKS_DIR)/targets_bad/failures.txt; \
+	cat $(CHECKS_DIR)/targets_bad/failures.txt; \
+	grep -v '^#' $(TARGETS_CASE)/expected.txt | diff - $(CHECKS_DIR)/targets_bad/failures.txt \
+	  || { echo "check-targets-case: misses differ from $(TARGETS_CASE)/expected.txt"; exit 1; }
+	python3 $(CLOCK_CASE)/make_def.py $(CHECKS_DIR)/targets_bad/clock_tree_bad.def
+	@if $(call clock_tree_run,$(CHECKS_DIR)/targets_bad/clock_tree_bad.def,SS,$(CHECKS_DIR)/targets_bad/clock_tree_SS.rpt); then \
+	  echo "check-targets-case: the unbalanced tree passed"; exit 1; fi
+	@awk '$$1 == "SS" {result = $$9; for (i = 10; i <= NF; i++) result = result " " $$i; print $$2, result}' \
+	  $(CHECKS_DIR)/targets_bad/clock_tree_SS.rpt | tee $(CHECKS_DIR)/targets_bad/clock_tree_results.txt | \
+	  diff <(grep -v '^#' $(CLOCK_CASE)/expected.txt) - \
+	  || { echo "check-targets-case: clock results differ from $(CLOCK_CASE)/expected.txt"; exit 1; }
+	@echo "check-targets-case: every check failed as expected"
