@@ -300,6 +300,12 @@ runs normally from the fifth. No port accepts a transfer while the logic behind
 it is in reset: desc_ready, frm_ready and fetch_valid are 0 while the core
 domain is in reset, and cfg_ack is 0 while the cfg domain is in reset.
 
+At power-up all three resets must be asserted together, with all clocks
+running, and held until every domain's reset has acted (three edges of
+cfg_clk, the slowest clock). Released earlier, the core domain could read the
+register port's request level before the cfg domain has cleared it, and
+perform an access with unknown address and data.
+
 7.1 Core reset
 --------------
 
