@@ -49,7 +49,7 @@ def smoke():
     descriptors = []
     descriptors += stream_frames(0, [0, 400, 800, 1200, 2900], [64, 65, 127, 1500, 64], 0x01_0000_0000)
     descriptors += stream_frames(1, [100, 3000], [128, 9216], 0x02_0000_0000)
-    descriptors += stream_frames(2, [20000, 20084, 20168], [64, 64, 64], 0x03_0000_0000)
+    descriptors += stream_frames(2, [20000, 20084, 20168, 20248], [64, 64, 64, 64], 0x03_0000_0000)
     descriptors += stream_frames(31, [12500], [64], 0x04_0000_0000)
 
     # Same integer time as stream 1's first frame, smaller fraction
