@@ -111,7 +111,14 @@ def read_def(path):
             "x": int(place.group(1)) if place else None,
             "y": int(place.group(2)) if place else None,
         })
-    return units, die, rows, components, pins
+    nets = {}
+    body = section(text, "NETS")
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", body, re.M | re.S):
+        name, rest = match.groups()
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", rest):
+            key = ("PIN", pin) if inst == "PIN" else (inst.replace("\\", ""), pin)
+            nets[key] = name
+    return units, die, rows, components, pins, nets
 
 
 def section(text, name):
@@ -259,8 +266,31 @@ def check_layers(settings):
         passed("signal routing %s to %s" % (low, high))
 
 
-def check_chains(chains, components):
+def reached(start, nets, sinks, masters):
+    """Pins reached from a driver pin through buffers and inverters, with parity."""
+    found = {}
+    seen = set()
+    todo = [(nets.get(start), 0)]
+    while todo:
+        net, parity = todo.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in sinks.get(net, []):
+            master = masters.get(inst, "")
+            if not re.match(r"^(BUF|HB|INV|CKINV)", master):
+                found[(inst, pin)] = parity
+            elif pin == "A":
+                todo.append((nets.get((inst, "Y")), parity ^ ("INV" in master)))
+    return found
+
+
+def check_chains(chains, components, nets):
     before = len(failures)
+    masters = {c["name"]: c["master"] for c in components}
+    sinks = {}
+    for key, net in nets.items():
+        sinks.setdefault(net, []).append(key)
     if not chains:
         fail("no scan chains")
         return
@@ -289,6 +319,15 @@ def check_chains(chains, components):
             if clock != "core_clk" and lengths and max(lengths) > max(core):
                 fail("a %s chain of %d is longer than the longest core chain" % (clock, max(lengths)))
 
+    for number, chain in sorted(chains.items()):
+        flops = [name for _, name in sorted(chain["flops"])]
+        links = [(("PIN", "scan_in[%d]" % number), (flops[0], "SI"))]
+        links += [((a, "QN"), (b, "SI")) for a, b in zip(flops, flops[1:])]
+        links.append(((flops[-1], "QN"), ("PIN", "scan_out[%d]" % number)))
+        broken = [b for a, b in links if reached(a, nets, sinks, masters).get(b) != 0]
+        if broken:
+            fail("chain %d is not wired as listed at %s" % (number, " ".join(broken[0])))
+
     scan_flops = {c["name"] for c in components if re.match(r"^SDF[HL]", c["master"])}
     stitched = [name for chain in chains.values() for _, name in chain["flops"]]
     if len(stitched) != len(set(stitched)):
@@ -296,7 +335,7 @@ def check_chains(chains, components):
     if set(stitched) != scan_flops:
         fail("%d scan flops in the layout, %d in the chains" % (len(scan_flops), len(set(stitched))))
     if len(failures) == before:
-        passed("%d chains hold all %d scan flops" % (len(chains), len(scan_flops)))
+        passed("%d chains wired through all %d scan flops" % (len(chains), len(scan_flops)))
 
 
 # ----------------------------------------------------------------------------
@@ -315,14 +354,14 @@ def main():
                            + [os.path.join(platform, m + ".lef")
                               for m in ("fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64")])
     settings = read_config(args.config)
-    units, die, rows, components, pins = read_def(args.def_file)
+    units, die, rows, components, pins, nets = read_def(args.def_file)
 
     core = check_outline(units, rows, components, sizes)
     if core:
         check_macros(units, core, rows, components, sizes, float(settings.get("MACRO_ROWS_HALO_X", "0")))
     check_pins(die, pins)
     check_layers(settings)
-    check_chains(read_chains(args.chains), components)
+    check_chains(read_chains(args.chains), components, nets)
 
     if failures:
         print("check_floorplan: %d failures" % len(failures))
