@@ -83,6 +83,16 @@ to the units that they read. The following table gives the scan chains.
    cfg_clk   1       85
    ========  ======  ==============
 
-``make check-floorplan`` passed on P7. Hold, the clock tree, routing and the
-IR drop were not run. The picture in runs/layout.png is drawn from P7 by
-``make picture``.
+``make check-floorplan`` passed on P7, including the wiring of every chain
+through the repair buffers. The early sign-off run on the placed DEF
+(``make early``) gave SIGNOFF PARTIAL in 6.5 minutes, with lock, placement
+(taps of all 87,481 cells), sdc (23 items), constrained (19) and exceptions
+(3) passed::
+
+    PASS  exceptions   3 of 3 items passed, 379 s
+    PASS  constrained  19 of 19 items passed, 379 s
+    PASS  sdc          23 of 23 items passed, 380 s
+    SIGNOFF PARTIAL celestine_tre (not signed off): 5 passed; ...
+
+Hold, the clock tree, routing and the IR drop were not run on P7. The
+picture in runs/layout.png is drawn from P7 by ``make picture``.
