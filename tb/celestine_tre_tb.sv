@@ -1274,6 +1274,7 @@ module celestine_tre_tb;
     realtime limit;
     logic [31:0] value;
 
+    $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "smoke";
     end

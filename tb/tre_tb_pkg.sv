@@ -74,9 +74,9 @@ package tre_tb_pkg;
     errors++;
     if (!failed_once) begin
       failed_once = 1'b1;
-      $display("BENCH FAIL %s (core cycle %0d, %0t)", reason, core_cycle, $time);
+      $display("BENCH FAIL %s (core cycle %0d, %t)", reason, core_cycle, $realtime);
     end else if (errors <= 20) begin
-      $display("  also: %s (core cycle %0d, %0t)", reason, core_cycle, $time);
+      $display("  also: %s (core cycle %0d, %t)", reason, core_cycle, $realtime);
     end
   endfunction
 
