@@ -44,10 +44,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 # ----------------------------------------------------------------------------
 
 # Starting utilization counts standard cells and macros after the scan swap.
-# DIE_AREA and CORE_AREA, once set here, freeze the outline.
-export CORE_UTILIZATION  = 66
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 2.16
+# The aspect ratio is the die's height over its width. DIE_AREA and
+# CORE_AREA, once set here, freeze the outline.
+export CORE_UTILIZATION = 66
+export DIE_ASPECT_RATIO = 0.5
+export CORE_MARGIN      = 2.16
 
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl

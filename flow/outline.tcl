@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Height in steps of 2.16 um, eight rows and an M4 track period, and width
-# twice the height.
+# The die is twice as wide as it is tall, with the same margin on every side,
+# so the core is wider than 2:1 by two margins. The core height comes in
+# steps of 2.16 um, eight rows and an M4 track period.
 set margin $::env(CORE_MARGIN)
 if {[env_var_exists_and_non_empty CORE_AREA]} {
   lassign $::env(CORE_AREA) x0 y0 x1 y1
@@ -41,10 +42,13 @@ if {[env_var_exists_and_non_empty CORE_AREA]} {
   set core_height [expr {$y1 - $y0}]
 } else {
   set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-  set aspect $::env(CORE_ASPECT_RATIO)
-  set core_height [expr {sqrt(($cell_area + $macro_area) / $target * $aspect)}]
+  set aspect $::env(DIE_ASPECT_RATIO)
+  set a [expr {1.0 / $aspect}]
+  set b [expr {2.0 * $margin * (1.0 / $aspect - 1.0)}]
+  set c [expr {-($cell_area + $macro_area) / $target}]
+  set core_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
   set core_height [expr {round($core_height / 2.16) * 2.16}]
-  set core_width  [expr {$core_height / $aspect}]
+  set core_width  [expr {($core_height + 2.0 * $margin) / $aspect - 2.0 * $margin}]
   set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
   set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \

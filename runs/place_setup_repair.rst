@@ -94,5 +94,43 @@ through the repair buffers. The early sign-off run on the placed DEF
     PASS  sdc          23 of 23 items passed, 380 s
     SIGNOFF PARTIAL celestine_tre (not signed off): 5 passed; ...
 
-Hold, the clock tree, routing and the IR drop were not run on P7. The
-picture in runs/layout.png is drawn from P7 by ``make picture``.
+Hold, the clock tree, routing and the IR drop were not run on P7.
+
+3 Die at 2:1 (P8)
+=================
+
+The target check of the verification runs measured a die aspect of 1.973 on
+P7: the core was exactly 2:1, and the 2.16 um margin on each side made the
+die 311.04 x 157.68 um. The outline script now solves for a die that is
+twice as wide as it is tall, with the same margin on every side, so the core
+is two margins wider than twice its height. At the current netlist the core
+height falls from 153.36 to 151.2 um. The following table compares the two
+runs.
+
+.. table:: Outline before and after
+
+   ===========================  ===================  ===================
+   Figure                       P7                   P8
+   ===========================  ===================  ===================
+   Die (um)                     311.04 x 157.68      311.04 x 155.52
+   Die aspect                   1.973                2.000
+   Core (um)                    306.72 x 153.36      306.72 x 151.20
+   Starting utilization         65.3%                66.2%
+   Placed utilization           66.6%                67.6%
+   WNS before / after repair    -28.8 / +36.0 ps     -0.7 / +17.0 ps
+   TNS after repair             0                    0
+   SLVT share                   8.4%                 8.4%
+   Global route overflow        18 edges             22 edges
+   West column density          55.7%                56.7%
+   North-east density           54.1%                55.3%
+   Centre band density          63.7%                63.7%
+   South band density           40.3%                44.2%
+   South-west density           20.2%                23.2%
+   ===========================  ===================  ===================
+
+The chains are unchanged in length, and ``make check-floorplan``, which now
+holds the die rather than the core to 2:1, passed on P8. The worst path after
+repair runs inside the aligner (+17.0 ps), followed by the store macro read
+into a stream's head time (+20.8 ps), which the plan budgets at 440 ps after
+the SRAM access. The picture in runs/layout.png is drawn from P8 by
+``make picture``. The early sign-off run was not repeated on P8.

@@ -30,9 +30,11 @@ runs.
    P6   placement   medium   +27.6     0           n/a        n/a       n/a  16,674.5    place_setup_repair
    P7   placement   high     +36.0     0           n/a        18        n/a  16,386.4    place_setup_repair
    C1   clock tree  high     -246.0    -19,625.1   -546.6     n/a       n/a  n/a         cts_stock_trial
+   P8   placement   high     +17.0     0           n/a        22        n/a  16,383.6    place_setup_repair
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
-synthesis (84,297 cells) and high the current one (80,591 cells). P6 and P7
-include the setup repair after detailed placement, and P1 to P5 do not. C1
+synthesis (84,297 cells) and high the current one (80,591 cells). P6 to P8
+include the setup repair after detailed placement, and P1 to P5 do not. P8
+has a die of exactly 2:1, and the runs before it a core of 2:1. C1
 is timed with its propagated stock trees after the stage's own repair.

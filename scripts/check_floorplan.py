@@ -14,7 +14,7 @@ import sys
 # ----------------------------------------------------------------------------
 
 UTILIZATION_RANGE = (62.0, 74.0)    # percent, placed cells, taps and macros
-ASPECT = 2.0                        # core width over height
+ASPECT = 2.0                        # die width over height
 ASPECT_TOLERANCE = 0.005
 MACRO_ORIENTS = {"N", "FN"}         # R0 and MY: pins stay on M4
 MACRO_Y_STEP = 48                   # M4 pitch in database units
@@ -150,7 +150,14 @@ def read_chains(path):
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_outline(units, rows, components, sizes):
+def check_outline(units, die, rows, components, sizes):
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    aspect = die_width / die_height
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
+        fail("die %.2f x %.2f um has aspect %.3f, not %.1f" % (die_width, die_height, aspect, ASPECT))
+    else:
+        passed("die %.2f x %.2f um, aspect %.3f" % (die_width, die_height, aspect))
     if not rows:
         fail("no placement rows")
         return None
@@ -158,11 +165,6 @@ def check_outline(units, rows, components, sizes):
             max(r[2] for r in rows), max(r[3] for r in rows))
     width = (core[2] - core[0]) / units
     height = (core[3] - core[1]) / units
-    aspect = width / height
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-        fail("core %.2f x %.2f um has aspect %.3f, not %.1f" % (width, height, aspect, ASPECT))
-    else:
-        passed("core %.2f x %.2f um, aspect %.3f" % (width, height, aspect))
 
     area = 0.0
     for component in components:
@@ -356,7 +358,7 @@ def main():
     settings = read_config(args.config)
     units, die, rows, components, pins, nets = read_def(args.def_file)
 
-    core = check_outline(units, rows, components, sizes)
+    core = check_outline(units, die, rows, components, sizes)
     if core:
         check_macros(units, core, rows, components, sizes, float(settings.get("MACRO_ROWS_HALO_X", "0")))
     check_pins(die, pins)
