@@ -31,6 +31,7 @@ runs.
    P7   placement   high     +36.0     0           n/a        18        n/a  16,386.4    place_setup_repair
    C1   clock tree  high     -246.0    -19,625.1   -546.6     n/a       n/a  n/a         cts_stock_trial
    P8   placement   high     +17.0     0           n/a        22        n/a  16,383.6    place_setup_repair
+   G1   clock tree  high     n/a       n/a         n/a        n/a       n/a  n/a         grid_drop_estimate
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
