@@ -133,4 +133,5 @@ holds the die rather than the core to 2:1, passed on P8. The worst path after
 repair runs inside the aligner (+17.0 ps), followed by the store macro read
 into a stream's head time (+20.8 ps), which the plan budgets at 440 ps after
 the SRAM access. The picture in runs/layout.png is drawn from P8 by
-``make picture``. The early sign-off run was not repeated on P8.
+``make picture``. The early sign-off run on P8 gave SIGNOFF PARTIAL again,
+with the same five checks passed and the taps of all 87,675 cells judged.
