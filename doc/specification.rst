@@ -340,57 +340,68 @@ table.
    Total                             19     14,747.0
    ==================  ============  =====  ==========
 
-The core then needs (11,000 + 14,747) / 0.66 = 39,010 um2. At a width of
-twice the height, the height is sqrt(39,010 / 2) = 139.7 um, which gives a
-first core of 280 x 140 um (39,200 um2, 65.7% utilized). The core sits inside
-the die with a narrow margin for the pins. After the macros, 24,453 um2 is
-left for standard cells, whose average density is then 45%.
+The plan's first estimate took 11,000 um2 of standard cells, which gives
+(11,000 + 14,747) / 0.66 = 39,010 um2 of core, about 280 x 140 um. The first
+scan netlist holds 15,958 to 16,254 um2 of standard cells, mostly because the
+design has 27,900 flip-flops (the 128-entry record queue of gap control alone
+holds 5,888). With the same rule the core needs
+(16,254 + 14,747) / 0.66 = 46,971 um2. The die is 2:1 with a margin of
+2.16 um on every side for the pins, so the core is 306.72 x 151.20 um
+(46,376 um2, 66.2% starting utilization) and the die 311.04 x 155.52 um.
+The following table gives the outline of run P8.
 
-The 11,000 um2 estimate does not include the record queue of gap control
-(128 entries of 46 bits). Its 5,888 flip-flops take at least 2,100 um2 as scan
-flip-flops (0.3645 um2 each), and with them the same arithmetic gives a core
-of about 290 x 145 um. The outline is therefore recomputed from the first scan
-netlist.
+.. table:: Outline (run P8)
+
+   ============================  ====================
+   Figure                        Value
+   ============================  ====================
+   Die                           311.04 x 155.52 um
+   Core                          306.72 x 151.20 um
+   Macro area                    14,747 um2
+   Standard cells, scan netlist  16,254 um2
+   Starting utilization          66.2%
+   ============================  ====================
 
 8.2 Regions
 -----------
 
 The floorplan follows the data flow. Descriptors and frame words enter at the
 north edge, and line words leave at the south edge. The following table gives
-the regions at the first cut, in core coordinates with x from the west edge
+the regions, in core coordinates with x from the west edge
 and y from the south edge.
 
-.. table:: Regions at the first cut (core 280 x 140 um)
+.. table:: Regions (core 306.72 x 151.20 um)
 
-   ==================  ===========  ==========  ================================================
-   Region              x (um)       y (um)      Contents
-   ==================  ===========  ==========  ================================================
-   West column         0 to 105     0 to 140    descriptor store macros, intake, scheduler
-                                                (south-west corner excluded)
-   North-east          105 to 280   56 to 140   frame buffer macros in four mirrored pairs,
-                                                frame skid buffer and write queue
-   Centre band         105 to 280   39 to 56    bank read mux, aligner, gap control at the
-                                                west end
-   South band          105 to 280   0 to 39     line FIFO macros as mirrored pairs, line output
-                                                registers in a strip below them, record queue
-                                                west of the macros
-   South-west corner   0 to 30      0 to 30     registers and register port
-   ==================  ===========  ==========  ================================================
+   ==================  ===============  ============  ================================================
+   Region              x (um)           y (um)        Contents
+   ==================  ===============  ============  ================================================
+   West column         0 to 140.6       0 to 151.2    descriptor store macros, intake, scheduler
+                                                      (south-west corner excluded)
+   North-east          140.6 to 306.7   upper half    frame buffer macros in four mirrored pairs,
+                                                      frame skid buffer and write queue
+   Centre band         140.6 to 306.7   under the     bank read mux, aligner, gap control at the
+                                        frame buffer  west end
+   South band          140.6 to 306.7   lower edge    line FIFO macros as mirrored pairs, line output
+                                                      registers in a strip below them
+   South-west corner   0 to 23          0 to 23       registers and register port
+   ==================  ===============  ============  ================================================
 
-Each frame buffer pair holds bank 0 and bank 1 of one 128-bit slice, with an
-8 um channel between them. The four pairs need 4 x (2 x 16.72 + 8) = 165.8 um,
-about 175 um with halos, and this fixes the west column at about 105 um. The
-line FIFO has four pairs for the data bytes and the control column alone at
-the east end with its own channel. Its nine macros take
-4 x (2 x 8.36 + 8) + 8 + 8.36 = 115.2 um, centred under the frame buffer
-above a 10.8 um strip of rows for the line output register.
+Each frame buffer pair holds bank 0 and bank 1 of one 128-bit slice, with a
+channel between them for pin escape and hold cells. The four pairs and their
+channels take 166.2 um, which fixes the west column at 140.6 um. The line FIFO
+has four pairs for the data bytes and the control column alone at the east
+end, centred under the frame buffer above a strip of rows for the line output
+register. The south-west corner is sized from the area of the register file
+and register port at the mean cell density.
 
-At the first cut the west column holds the planned 46,000 cells of intake,
-store and scheduler (about 6,300 um2) in 12,400 um2 of free area, which is a
-density of 51% against the block average of 45%. Region widths are reset from
-the first synthesis so that every region has about the same standard-cell
-density, within the width that the frame buffer leaves. The scheduler's share
-grows with NUM_STREAMS.
+The west column holds intake, store and scheduler, 43,000 of the 80,591
+cells. After detailed placement of run P8 the regions' cell densities are
+56.7% (west column), 55.3% (north-east), 63.7% (centre band), 44.2% (south
+band) and 23.2% (south-west), against 67.6% placed utilization of the whole
+core with macros. The register cells are placed just east of their corner,
+next to the units that they read. Region fences were tried and removed,
+because the placer holds every cell inside a fence, which pushed gap control
+away from the aligner and cost 474 ps of setup.
 
 8.3 Macros
 ----------
@@ -606,15 +617,14 @@ lockup latch is needed. The chains are assigned as the following table shows.
    ========  ========  ======  =================  ===========================
    Chains    Domain    Count   Flip-flops         Length
    ========  ========  ======  =================  ===========================
-   0         cfg_clk   1       about 90           about 90
-   1, 2      tx_clk    2       about 620          about 310
-   3 to 31   core_clk  29      13,000 or more     within 10% of each other
+   0 to 28   core_clk  29      27,190             937 to 938
+   29, 30    tx_clk    2       609                304 to 305
+   31        cfg_clk   1       85                 85
    ========  ========  ======  =================  ===========================
 
-At 13,000 core flip-flops a core chain holds about 450 flip-flops, so no tx or
-cfg chain is longer than the longest core chain as long as the core domain has
-at least 29 x 310 = 8,990 flip-flops. The longest core chain sets the shift
-time, which is about 4.5 us per load at 100 MHz for 450 flip-flops.
+The lengths are those of run P8. No tx or cfg chain is longer than the longest
+core chain, which sets the shift time: 938 flip-flops take 9.4 us per load at
+100 MHz.
 
 The chains are stitched in placement order after the first global placement.
 No chain ends on the first stage (meta_q) of a synchronizer, so that no output
