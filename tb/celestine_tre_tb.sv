@@ -1100,11 +1100,13 @@ module celestine_tre_tb;
     cfg_rst_n = 1'b0;
     wait (branch_done);
     #37.9;
-    cfg_rst_n = 1'b1;
 
-    // A request in the first cycle after the reset ends
-    repeat (4) @(posedge cfg_clk);
+    // A request in the first cycle after the reset ends: driven at the
+    // fourth edge after the release, sampled at the fifth
+    host.launch_edge = 4;
+    cfg_rst_n = 1'b1;
     reg_expect(WINDOW, 32'h7000, "WINDOW after a cfg reset");
+    host.launch_edge = 0;
     reg_expect(START_DELAY, 32'h2_0000, "START_DELAY after a cfg reset");
     reg_expect(CONTROL, 32'h1, "CONTROL after a cfg reset");
     reg_read(STATUS, value);
@@ -1129,9 +1131,10 @@ module celestine_tre_tb;
     cfg_rst_n = 1'b0;
     wait (branch_done);
     #21.0;
+    host.launch_edge = 4;
     cfg_rst_n = 1'b1;
-    repeat (4) @(posedge cfg_clk);
     reg_read(START_DELAY, value);
+    host.launch_edge = 0;
     if (value != 32'h2_0000 && value != 32'h3_0000) begin
       fail($sformatf("START_DELAY reads %h after an abandoned write", value));
     end

@@ -15,14 +15,28 @@ module tre_reg_host (
 
   import tre_tb_pkg::*;
 
-  int     timeout_cycles;
-  int     accesses;
-  int     longest;
-  longint cycle;
-  longint request_cycle;
-  bit     abandoned;
-  bit     busy;
+  typedef enum int {IDLE_HOST, WAIT_ACK, WAIT_RELEASE} host_state_t;
 
+  int          timeout_cycles;
+  int          accesses;
+  int          longest;
+  bit          abandoned;
+
+  // Request from the tasks, served by the clocked process below. A
+  // launch_edge above 0 holds the request until that many edges have
+  // passed since cfg_rst_n rose.
+  bit          pending;
+  bit          pending_write;
+  logic [15:0] pending_address;
+  logic [31:0] pending_wdata;
+  int          launch_edge;
+  bit          finished;
+  logic [31:0] finished_rdata;
+  bit          finished_abandoned;
+
+  host_state_t state;
+  int          waited;
+  int          high_edges;
   logic        last_req;
   logic        last_ack;
   logic [31:0] held_rdata;
@@ -35,68 +49,29 @@ module tre_reg_host (
     timeout_cycles = 2000;
     accesses       = 0;
     longest        = 0;
-    cycle          = 0;
-    busy           = 1'b0;
+    pending        = 1'b0;
+    finished       = 1'b0;
+    launch_edge    = 0;
+    state          = IDLE_HOST;
+    high_edges     = 0;
   end
 
   // --------------------------------------------------------------------------
   // Four-phase access
   // --------------------------------------------------------------------------
 
-  // Returns with abandoned = 1 when a cfg reset ends the access.
   task automatic access(input bit write, input logic [15:0] address,
                         input logic [31:0] wdata, output logic [31:0] rdata);
-    int waited;
-    rdata     = '0;
-    abandoned = 1'b0;
-    busy      = 1'b1;
-
-    // A new request only after cfg_ack has fallen
-    while (cfg_ack) begin
-      @(posedge clk);
-    end
-    cfg_req       <= 1'b1;
-    cfg_we        <= write;
-    cfg_addr      <= address;
-    cfg_wdata     <= wdata;
-    request_cycle  = cycle;
-    @(posedge clk);
-
-    waited = 0;
-    while (!cfg_ack) begin
-      if (!rst_n) begin
-        abandoned = 1'b1;
-        break;
-      end
-      if (waited++ > timeout_cycles) begin
-        fail($sformatf("no cfg_ack for the %s of %h after %0d cfg_clk cycles",
-                       write ? "write" : "read", address, timeout_cycles));
-        break;
-      end
-      @(posedge clk);
-    end
-    rdata = cfg_rdata;
-    if (waited > longest) begin
-      longest = waited;
-    end
-    cfg_req <= 1'b0;
-    accesses++;
-
-    if (!abandoned) begin
-      @(posedge clk);
-      waited = 0;
-      while (cfg_ack) begin
-        if (!rst_n) begin
-          break;
-        end
-        if (waited++ > timeout_cycles) begin
-          fail($sformatf("cfg_ack stays high after the access of %h", address));
-          break;
-        end
-        @(posedge clk);
-      end
-    end
-    busy = 1'b0;
+    pending_write   = write;
+    pending_address = address;
+    pending_wdata   = wdata;
+    finished        = 1'b0;
+    pending         = 1'b1;
+    wait (finished);
+    pending   = 1'b0;
+    finished  = 1'b0;
+    rdata     = finished_rdata;
+    abandoned = finished_abandoned;
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] data);
@@ -117,12 +92,66 @@ module tre_reg_host (
     end
   endtask
 
+  function automatic void complete(input bit dropped);
+    finished_rdata     = cfg_rdata;
+    finished_abandoned = dropped;
+    finished           = 1'b1;
+    accesses++;
+  endfunction
+
+  always @(posedge clk) begin
+    high_edges <= rst_n ? high_edges + 1 : 0;
+    case (state)
+      IDLE_HOST: begin
+        // A new request only after cfg_ack has fallen
+        if (pending && !finished && !cfg_ack
+            && (launch_edge == 0 || high_edges + 1 == launch_edge)) begin
+          cfg_req   <= 1'b1;
+          cfg_we    <= pending_write;
+          cfg_addr  <= pending_address;
+          cfg_wdata <= pending_wdata;
+          waited    <= 0;
+          state     <= WAIT_ACK;
+        end
+      end
+      WAIT_ACK: begin
+        if (!rst_n) begin
+          cfg_req <= 1'b0;
+          complete(1'b1);
+          state <= IDLE_HOST;
+        end else if (cfg_ack) begin
+          finished_rdata = cfg_rdata;
+          cfg_req <= 1'b0;
+          if (waited > longest) begin
+            longest = waited;
+          end
+          state <= WAIT_RELEASE;
+        end else if (waited > timeout_cycles) begin
+          fail($sformatf("no cfg_ack for the %s of %h after %0d cfg_clk cycles",
+                         cfg_we ? "write" : "read", cfg_addr, timeout_cycles));
+          cfg_req <= 1'b0;
+          complete(1'b1);
+          state <= IDLE_HOST;
+        end else begin
+          waited <= waited + 1;
+        end
+      end
+      default: begin
+        if (!cfg_ack || !rst_n) begin
+          finished_abandoned = 1'b0;
+          finished = 1'b1;
+          accesses++;
+          state <= IDLE_HOST;
+        end
+      end
+    endcase
+  end
+
   // --------------------------------------------------------------------------
   // Handshake rules
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    cycle    <= cycle + 1;
     last_req <= cfg_req;
     last_ack <= cfg_ack;
     if (cfg_ack && !last_ack) begin
