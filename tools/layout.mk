@@ -5,7 +5,7 @@
 LAYOUT_WORK    ?= build/layout
 LAYOUT_NETLIST ?= build/synth/celestine_tre.v
 LAYOUT_SDC     ?= constraints/func.sdc
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
 
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/celestine_tre/base
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/celestine_tre/base
@@ -13,10 +13,15 @@ LAYOUT_KEYS    = $(LAYOUT_WORK)/keys
 LAYOUT_CONFIG  = $(CURDIR)/flow/config.mk
 PNR            = $(shell command -v laypnr)
 
+# Options of laypnr's tree builder that OpenROAD lacks: a bound on skew, the
+# slew aimed at register clock pins (SS, ps) and a tree of buffers only.
+CTS_TOOL_ARGS = -max_skew 30 -max_slew 65 -no_inverters
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(LAYOUT_THREADS) \
-  VERILOG_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC))
+  VERILOG_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -35,9 +40,13 @@ KEY_INPUTS_taps      = '$(COMMON_SECTIONS)|Macros' flow/taps.tcl
 KEY_INPUTS_pdn       = '$(COMMON_SECTIONS)|Macros' flow/power_grid.tcl
 KEY_INPUTS_place     = '$(COMMON_SECTIONS)|Placement' flow/layout_plan.tcl flow/scan_cells.tcl \
   flow/post_global_place.tcl flow/scan_stitch.tcl flow/region_density.tcl \
-  flow/post_detail_place.tcl $(wildcard tools/hooks/*.tcl)
-KEY_INPUTS_cts       = '$(COMMON_SECTIONS)|Clock tree' $(wildcard flow/*cts*.tcl)
-KEY_INPUTS_route     = '$(COMMON_SECTIONS)|Routing' $(wildcard flow/*route*.tcl)
+  flow/post_detail_place.tcl $(wildcard tools/hooks/place*.tcl)
+KEY_INPUTS_cts       = '$(COMMON_SECTIONS)|Clock tree' $(wildcard flow/*cts*.tcl) \
+  $(wildcard tools/hooks/cts*.tcl)
+KEY_INPUTS_grt       = '$(COMMON_SECTIONS)|Global route' $(wildcard flow/global_route*.tcl)
+KEY_INPUTS_route     = '$(COMMON_SECTIONS)|Detailed route' $(wildcard flow/detail_route*.tcl)
+KEY_INPUTS_finish    = '$(COMMON_SECTIONS)|Finishing|Reports' $(wildcard flow/finish*.tcl) \
+  flow/supply_layers.tcl
 
 .PHONY: layout-key-check
 layout-key-check:
@@ -77,8 +86,16 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_KEYS)/place.key $(LAYOUT_RESULTS)/2_floo
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_KEYS)/cts.key $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_FLOW) do-cts
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_KEYS)/route.key $(LAYOUT_RESULTS)/4_cts.odb
-	$(LAYOUT_FLOW) do-route
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_KEYS)/grt.key $(LAYOUT_RESULTS)/4_cts.odb
+	$(LAYOUT_FLOW) do-5_1_grt
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_KEYS)/route.key $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report writes 6_final.def, and KLayout merges the cell GDS into
+# the final GDS.
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_KEYS)/finish.key $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_FLOW) do-finish do-gds
 
 # ----------------------------------------------------------------------------
 # Views
@@ -90,8 +107,17 @@ $(LAYOUT_WORK)/%.def: $(LAYOUT_RESULTS)/%.odb
 	printf 'read_db %s\nwrite_def %s\n' $(abspath $<) $(abspath $@) > $(LAYOUT_WORK)/write_def.tcl
 	$(PNR) -exit -threads $(LAYOUT_THREADS) $(LAYOUT_WORK)/write_def.tcl
 
-.PHONY: layout-floorplan layout-place layout-cts layout-route
+# The sign-off views of the finished layout
+$(LAYOUT_WORK)/final.def: $(LAYOUT_RESULTS)/6_final.odb
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+$(LAYOUT_WORK)/final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+.PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final
 layout-floorplan: $(LAYOUT_WORK)/2_floorplan.def
 layout-place: $(LAYOUT_WORK)/3_place.def
 layout-cts: $(LAYOUT_WORK)/4_cts.def
+layout-grt: $(LAYOUT_WORK)/5_1_grt.def
 layout-route: $(LAYOUT_WORK)/5_route.def
+layout-final: $(LAYOUT_WORK)/final.def $(LAYOUT_WORK)/final.gds
