@@ -83,12 +83,57 @@ export DONT_BUFFER_PORTS      = 1
 export SCAN_ENABLE_BUFFER     = BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The muxes are moved to their ports and the SRAM clock pins taken off
+# before the tree, then hung on it ahead of the registers. Timing is repaired
+# in the hook only, once the constraints have been read again with the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/func.sdc
+
+# Strong SLVT buffers keep the core tree within its insertion limit. The
+# router's own options of the tree builder come from CTS_TOOL_ARGS.
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -sink_clustering_enable \
+  -repair_clock_nets $(CTS_TOOL_ARGS)
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 2
+export HOLD_CELL          = HB1xp67_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Setup and hold are repaired once more on the global routes, with the
+# margins of the clock tree stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The fake SRAMs and register files have no layout, so their cells are
+# allowed to stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY = fake.*
 
 # ----------------------------------------------------------------------------
 # Reports
