@@ -630,7 +630,6 @@ module celestine_tre_tb;
     longint      loaded;
     longint      load_cycle;
     longint      wrap_line;
-    logic [31:0] value;
     logic [47:0] slow_frame;
     logic [47:0] keepalive;
     logic [47:0] address;
@@ -865,24 +864,43 @@ module celestine_tre_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_fetch_toggle();
-    int     first_log;
-    int     count;
-    longint offset;
+    int          first_log;
+    int          count;
+    int          idle_cycles;
+    longint      offset;
+    logic [31:0] value;
 
     count = 600;
     fetch.latency = 8;
-    fetch.ready_mode = 1;
     monitor.allow_word_late = 1'b1;
-    start_delay_value = 32'h1_0000;
-    enable_engine();
+
+    // Fill the store with ENABLE at 0. Descriptors without first count
+    // from line time 0 after the reset, so none depends on the capture start.
+    capture_start = 0;
+    for (int stream = 0; stream < 128; stream++) begin
+      cumulative[stream]   = 0;
+      stream_known[stream] = 1'b1;
+    end
     first_log = monitor.log_address.size();
-    offset = 0;
+    offset = 200_000;
     for (int k = 0; k < count; k++) begin
-      int stream;
-      stream = k % 4;
-      void'(offer_frame(stream, offset, 64 + $urandom_range(236), k < 4));
+      void'(offer_frame(k % num_streams, offset, 64 + $urandom_range(236), 1'b0));
       offset += 100 + $urandom_range(300);
     end
+    idle_cycles = 0;
+    while (idle_cycles < 200 && $realtime < deadline) begin
+      @(posedge core_clk);
+      idle_cycles = desc_ready ? 0 : idle_cycles + 1;
+    end
+    reg_expect(STORE_FREE, 32'h0, "STORE_FREE with desc_ready held at 0");
+    $display("fetch_toggle: %0d descriptors taken before desc_ready stayed 0", source.taken);
+    if (source.taken < STORE_ENTRIES || source.taken > STORE_ENTRIES + 2 * num_streams + 2) begin
+      fail($sformatf("fetch_toggle: store full after %0d descriptors", source.taken));
+    end
+
+    // fetch_ready toggling, then random
+    fetch.ready_mode = 1;
+    host.write(CONTROL, 32'h1);
     wait_frames(first_log + count / 2, "fetch_ready toggling");
     fetch.ready_mode = 2;
     fetch.ready_percent = 50;
@@ -1110,8 +1128,9 @@ module celestine_tre_tb;
     reg_expect(START_DELAY, 32'h2_0000, "START_DELAY after a cfg reset");
     reg_expect(CONTROL, 32'h1, "CONTROL after a cfg reset");
     reg_read(STATUS, value);
-    if (value[0] != 1'b1) begin
-      fail($sformatf("STATUS reads %h after a cfg reset, ENABLE lost", value));
+    if (value[1:0] != 2'b01) begin
+      fail($sformatf("STATUS reads %h after a cfg reset with frames waiting, expected enabled and not idle",
+                     value));
     end
     reg_read(DESC_ACCEPTED, value);
     if (value < counter) begin
@@ -1192,7 +1211,6 @@ module celestine_tre_tb;
     int          first_log;
     int          count;
     int          rejected;
-    int          streams [12];
     bit          started [128];
     longint      offset;
     longint      last_end;
@@ -1209,9 +1227,6 @@ module celestine_tre_tb;
     monitor.allow_word_late = 1'b1;
     start_delay_value = 32'h1_0000;
     enable_engine();
-    foreach (streams[k]) begin
-      streams[k] = $urandom_range(num_streams - 1);
-    end
     first_log = monitor.log_address.size();
 
     // Descriptors in time order, so the release order is the offer order
@@ -1226,7 +1241,7 @@ module celestine_tre_tb;
       offset += (choice < 30) ? last_end + 20 + $urandom_range(40)
               : (choice < 90) ? 100 + $urandom_range(2900) : 3000 + $urandom_range(27000);
       last_end = length;
-      stream = streams[$urandom_range(11)];
+      stream = $urandom_range(num_streams - 1);
       void'(offer_frame(stream, offset, length, !started[stream]));
       started[stream] = 1'b1;
       if ($urandom_range(99) < 5) begin
