@@ -162,7 +162,11 @@ byte b is the byte at offset b mod 64 of the word written at line time
 number of tx_clk cycles later, so the distance between two bytes on the line
 port in byte-times equals the distance between their line times.
 
-The line time stops while the tx domain is in reset (section 7.2).
+The line time counts a word when it is launched into the aligner's pipeline,
+at most four words ahead of the FIFO write. A tx reset takes back the words
+still in the pipeline, so the line time steps back by at most 256 byte-times
+when the reset takes effect, and then stops until the reset ends
+(section 7.2).
 
 5 Release timing
 ================
@@ -185,7 +189,9 @@ Times wrap modulo 2^48 byte-times (93.8 minutes).
 
 When ENABLE goes from 0 to 1, the engine sets T0 to the line time plus
 START_DELAY. T0 is 0 after a core reset. START_DELAY gives the fetch block time
-for the first frames.
+for the first frames. Descriptors taken while ENABLE is 0 wait in the
+descriptor store, and a first descriptor among them counts from the T0 set
+when ENABLE next rises.
 
 5.3 Release order
 -----------------
@@ -234,7 +240,7 @@ block boundary S that satisfies all of these:
 
 After each start, D becomes max(0, D + 12 - (S - E)). A frame that starts after
 8P is counted in FRAMES_LATE; every frame that starts is counted in
-FRAMES_STARTED. A late start does not move the planned blocks of later frames,
+FRAMES_STARTED, including a frame that a tx reset later drops. A late start does not move the planned blocks of later frames,
 so later gaps absorb the slip and starts never drift.
 
 Example: 64-byte frames recorded every 84 byte-times from 0 are planned at
@@ -246,7 +252,8 @@ they start on time with D = 0, 0, 4, 0 and 4 after each start.
 
 Registers are 32 bits wide at word-aligned byte addresses; cfg_addr bits 1:0
 are ignored. A read of an address not listed returns 0, and a write to it, or
-to a read-only register, has no effect. Counters are 32 bits, wrap, and are
+to a read-only register, has no effect. Bits that the map does not list read
+as 0, so WINDOW reads 0x3FFF_FFFF after a write of all ones. Counters are 32 bits, wrap, and are
 cleared by a core reset only.
 
 .. table:: Register map
@@ -328,7 +335,7 @@ falls until line words arrive after release. In the core domain the tx reset
 empties the line FIFO and the aligner. The frame in progress, whose start was
 written to the line FIFO but not its terminate, is dropped with its remaining
 frame words and counted in FRAMES_DROPPED. No line word is written during the
-reset, so the line time stops. After the reset the line carries idles, then
+reset, so the line time stops (section 4). After the reset the line carries idles, then
 the frames not yet started, whole and in order, at their planned blocks or
 late. Words that were in the line FIFO are lost; a frame whose terminate had
 been written counts as started. Descriptors and releases continue during a tx
