@@ -39,8 +39,6 @@ class DatasheetExample(unittest.TestCase):
         self.assertFalse(any(item.late for item in result.starts))
 
     def test_section_5_5(self):
-        # The datasheet lists D = 0, 0, 4, 0 and 0. Its own rule gives 4
-        # after the fifth start (S - E = 336 - 328 = 8), which is used here.
         self.check_example([0, 88, 168, 256, 336], [0, 88, 168, 256, 336], [0, 0, 4, 0, 4])
 
     @unittest.expectedFailure
