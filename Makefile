@@ -69,3 +69,11 @@ early: $(PLACED_DEF)
 .PHONY: signoff
 signoff: place
 	signoff run $(SIGNOFF_CONFIG)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
