@@ -66,11 +66,13 @@ def smoke():
     return registers, descriptors, engine
 
 
-def workload(streams=8, frames=250):
-    """64-byte frames at the minimum gap spread over several streams.
+def workload(streams=32, frames=63):
+    """64-byte frames at the minimum gap spread over all 32 streams.
 
     The testbench opens the window to its maximum once the store is full,
-    which changes when frames are released but not their order.
+    which changes when frames are released but not their order. Every
+    stream then waits with a head among the next few frames, so each pick
+    is made between all 32 streams.
     """
     window = 0x4000
     registers = [(WINDOW, window)]
