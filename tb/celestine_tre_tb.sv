@@ -633,6 +633,7 @@ module celestine_tre_tb;
     logic [47:0] slow_frame;
     logic [47:0] keepalive;
     logic [47:0] address;
+    logic [47:0] high_heads [$];
     int          first_log;
     int          stale;
     longint      lead_cycles;
@@ -737,7 +738,41 @@ module celestine_tre_tb;
     core_wait(200);
     monitor.close_epoch();
     check_all_fetched("1 s stream");
-    check_counters(1002 + 199 + 51 + 0, 0, 1252, 1252, monitor.late_total, 0, stale);
+
+    // Phase 5: times on both sides of 2^42. Every other stream holds a head
+    // above 2^42 while stream 0 fills below it, so a fill that takes any
+    // bit of another stream's time into its base moves stream 0 by 2^42.
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    load_line_time(64'h0400_0000_0000 - 64'd65_536 - 64'd50_000);
+    core_wait(200);
+    stale += num_streams;
+    reg_expect(STREAMS_STALE, stale, "STREAMS_STALE after the jump below 2^42");
+    read_line_time(line_before);
+    enable_engine();
+    read_line_time(line_after);
+    first_log = monitor.log_address.size();
+    for (int stream = 1; stream < num_streams; stream++) begin
+      high_heads.push_back(offer_frame(stream, 50_000 + 200 * stream, 64, 1'b1));
+    end
+    for (int k = 0; k < 200; k++) begin
+      expect_fetch.push_back(offer_frame(0, 84 * k, 64, k == 0));
+    end
+    foreach (high_heads[k]) begin
+      expect_fetch.push_back(high_heads[k]);
+    end
+    wait_frames(first_log + 200 + num_streams - 1, "times across 2^42");
+    core_wait(200);
+    monitor.close_epoch();
+    check_all_fetched("times across 2^42");
+    if (line_after + 64'd65_536 + 84 * 199 >= 64'h0400_0000_0000
+        || line_before + 64'd65_536 + 50_200 < 64'h0400_0000_0000) begin
+      fail($sformatf("times across 2^42: capture start between %h and %h does not place the streams across 2^42",
+                     line_before + 64'd65_536, line_after + 64'd65_536));
+    end
+    check_counters(1002 + 199 + 51 + 199 + num_streams, 0, 1252 + 199 + num_streams,
+                   1252 + 199 + num_streams, monitor.late_total, 0, stale);
   endtask
 
   // --------------------------------------------------------------------------
@@ -863,55 +898,107 @@ module celestine_tre_tb;
   // fetch_toggle
   // --------------------------------------------------------------------------
 
+  // Waits until desc_ready has stayed 0 for 200 cycles with ENABLE at 0,
+  // then holds the descriptors taken since taken_before to a full store.
+  task automatic fill_disabled(input int taken_before, input string what);
+    int idle_cycles;
+    int taken;
+
+    idle_cycles = 0;
+    while (idle_cycles < 200 && $realtime < deadline) begin
+      @(posedge core_clk);
+      idle_cycles = desc_ready ? 0 : idle_cycles + 1;
+    end
+    taken = source.taken - taken_before;
+    reg_expect(STORE_FREE, 32'h0, {"STORE_FREE with desc_ready held at 0, ", what});
+    $display("fetch_toggle: %0d descriptors taken before desc_ready stayed 0, %s", taken, what);
+    if (taken != STORE_ENTRIES + INTAKE_HELD) begin
+      fail($sformatf("%s: %0d descriptors taken with ENABLE at 0, expected %0d in the store and %0d in the intake",
+                     what, taken, STORE_ENTRIES, INTAKE_HELD));
+    end
+  endtask
+
   task automatic test_fetch_toggle();
     int          first_log;
     int          count;
-    int          idle_cycles;
+    int          taken_before;
     longint      offset;
-    logic [31:0] value;
+    longint      now;
 
     count = 600;
     fetch.latency = 8;
     monitor.allow_word_late = 1'b1;
 
-    // Fill the store with ENABLE at 0. Descriptors without first count
-    // from line time 0 after the reset, so none depends on the capture start.
+    // Descriptors without first count from line time 0 after the reset,
+    // so none depends on the capture start.
     capture_start = 0;
     for (int stream = 0; stream < 128; stream++) begin
       cumulative[stream]   = 0;
       stream_known[stream] = 1'b1;
     end
     first_log = monitor.log_address.size();
-    offset = 200_000;
+
+    // Three streams backlogged. With entries handed out lowest first from
+    // reset, stream 1 holds entries 224 to 231 between stream 0 and the tail
+    // of stream 2, so its two slot fills free two entries inside that group
+    // while the entries around it stay full.
+    offset = 150_000;
+    for (int k = 0; k < 300; k++) begin
+      void'(offer_frame((k < 2 || k >= 232) ? 2 : (k < 224) ? 0 : 1, offset, 64, 1'b0));
+      offset += 100;
+    end
+    fill_disabled(0, "three streams");
+    host.write(CONTROL, 32'h1);
+    core_wait(200);
+    reg_expect(STORE_FREE, 32'h0, "STORE_FREE with three streams backlogged");
+    if (source.taken != STORE_ENTRIES + 3 * 2 + INTAKE_HELD) begin
+      fail($sformatf("three streams: %0d descriptors taken with ENABLE at 1, expected %0d in the store, 6 in the stream slots and %0d in the intake",
+                     source.taken, STORE_ENTRIES, INTAKE_HELD));
+    end
+    wait_frames(first_log + 300, "three streams");
+    host.write(CONTROL, 32'h0);
+
+    // Fill the store with ENABLE at 0
+    read_line_time(now);
+    offset = now + 100_000;
+    taken_before = source.taken;
     for (int k = 0; k < count; k++) begin
       void'(offer_frame(k % num_streams, offset, 64 + $urandom_range(236), 1'b0));
       offset += 100 + $urandom_range(300);
     end
-    idle_cycles = 0;
-    while (idle_cycles < 200 && $realtime < deadline) begin
-      @(posedge core_clk);
-      idle_cycles = desc_ready ? 0 : idle_cycles + 1;
-    end
-    reg_expect(STORE_FREE, 32'h0, "STORE_FREE with desc_ready held at 0");
-    $display("fetch_toggle: %0d descriptors taken before desc_ready stayed 0", source.taken);
-    if (source.taken < STORE_ENTRIES || source.taken > STORE_ENTRIES + 2 * num_streams + 2) begin
-      fail($sformatf("fetch_toggle: store full after %0d descriptors", source.taken));
-    end
+    fill_disabled(taken_before, "first fill");
 
     // fetch_ready toggling, then random
     fetch.ready_mode = 1;
     host.write(CONTROL, 32'h1);
-    wait_frames(first_log + count / 2, "fetch_ready toggling");
+    wait_frames(first_log + 300 + count / 2, "fetch_ready toggling");
     fetch.ready_mode = 2;
     fetch.ready_percent = 50;
-    wait_frames(first_log + count, "fetch_ready random");
+    wait_frames(first_log + 300 + count, "fetch_ready random");
+    core_wait(100);
+    check_all_fetched("fetch_ready toggling");
+
+    // Second fill, after every entry has been used and freed
+    host.write(CONTROL, 32'h0);
+    read_line_time(now);
+    if (offset < now + 50_000) begin
+      offset = now + 50_000;
+    end
+    taken_before = source.taken;
+    for (int k = 0; k < count; k++) begin
+      void'(offer_frame((k + 7) % num_streams, offset, 64 + $urandom_range(236), 1'b0));
+      offset += 100 + $urandom_range(300);
+    end
+    fill_disabled(taken_before, "second fill");
+    host.write(CONTROL, 32'h1);
+    wait_frames(first_log + 300 + 2 * count, "second fill");
     core_wait(100);
     monitor.close_epoch();
-    check_all_fetched("fetch_ready toggling");
-    if (fetch.taken != count) begin
-      fail($sformatf("fetch_toggle: %0d requests taken, %0d released", fetch.taken, count));
+    check_all_fetched("second fill");
+    if (fetch.taken != 300 + 2 * count) begin
+      fail($sformatf("fetch_toggle: %0d requests taken, %0d released", fetch.taken, 300 + 2 * count));
     end
-    check_counters(count, 0, count, count, monitor.late_total, 0, 0);
+    check_counters(300 + 2 * count, 0, 300 + 2 * count, 300 + 2 * count, monitor.late_total, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -926,7 +1013,6 @@ module celestine_tre_tb;
     longint      ready_cycle;
     int          taken_before;
     logic [47:0] first_after;
-    logic [31:0] value;
 
     fetch.latency = 100;
     start_delay_value = 32'h1_0000;
@@ -999,11 +1085,8 @@ module celestine_tre_tb;
     reg_expect(FRAMES_DROPPED, 32'h0, "FRAMES_DROPPED after the core reset");
     reg_expect(STREAMS_STALE, 32'h0, "STREAMS_STALE after the core reset");
 
-    // The held descriptor may sit in the store or in its stream's slot
-    reg_read(STORE_FREE, value);
-    if (value != STORE_ENTRIES && value != STORE_ENTRIES - 1) begin
-      fail($sformatf("STORE_FREE reads %0d with one descriptor held after the core reset", value));
-    end
+    // ENABLE is 0 after the reset, so the held descriptor stays in the store
+    reg_expect(STORE_FREE, STORE_ENTRIES - 1, "STORE_FREE with one descriptor held after the core reset");
     $display("core_reset: %0d frame words owed at the reset", owed);
 
     // New traffic after the reset
@@ -1032,6 +1115,7 @@ module celestine_tre_tb;
   task automatic test_tx_reset();
     int     first_log;
     int     starts;
+    longint line_before;
     longint during_first;
     longint during_second;
     longint after;
@@ -1044,12 +1128,13 @@ module celestine_tre_tb;
       void'(offer_frame(0, 9300 * k, 9216, k == 0));
     end
 
-    // Reset about sixteen words into the fourth frame
+    // Reset some sixty words into the fourth frame, after a line time read
     starts = monitor.starts_seen;
     while (monitor.starts_seen < starts + 4) begin
       @(posedge tx_clk);
     end
-    repeat (16) @(posedge tx_clk);
+    repeat (8) @(posedge tx_clk);
+    read_line_time(line_before);
     #0.37;
     tx_rst_n = 1'b0;
     #15.3;
@@ -1060,8 +1145,12 @@ module celestine_tre_tb;
     tx_rst_n = 1'b1;
     core_wait(100);
     read_line_time(after);
-    $display("tx_reset: line time %0d and %0d during the reset, %0d after it",
-             during_first, during_second, after);
+    $display("tx_reset: line time %0d before the reset, %0d and %0d during it, %0d after it",
+             line_before, during_first, during_second, after);
+    if (during_first < line_before - 256) begin
+      fail($sformatf("tx reset: line time stepped back from at least %0d to %0d, more than 256",
+                     line_before, during_first));
+    end
     if (during_first != during_second) begin
       fail($sformatf("tx reset: line time moved from %0d to %0d during the reset",
                      during_first, during_second));

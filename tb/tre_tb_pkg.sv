@@ -11,6 +11,10 @@ package tre_tb_pkg;
   localparam int NUM_STREAMS_DEFAULT = 32;
   localparam int STORE_ENTRIES       = 256;
 
+  // Descriptors that the intake's skid buffer and gap pipeline hold ahead
+  // of the store, so the port takes this many more than the store holds.
+  localparam int INTAKE_HELD         = 4;
+
   localparam logic [7:0] IDLE      = 8'h07;
   localparam logic [7:0] START     = 8'hFB;
   localparam logic [7:0] PREAMBLE  = 8'h55;
