@@ -6,10 +6,14 @@ include = "signoff/celestine_tre.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The layout folder can point at a saved copy of a routed database
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/celestine_tre.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
