@@ -359,10 +359,10 @@ Where requests can meet on one resource, the outcome is as follows.
    Case                               Outcome
    =================================  =========================================================
    descriptor store full              desc_ready is 0 until an entry frees; nothing is lost.
-                                      The store holds 256 descriptors. While ENABLE is 1,
-                                      each stream holds up to two more outside it; while
-                                      ENABLE is 0, descriptors stay in the store, because T0
-                                      is not known before ENABLE rises.
+                                      The store holds 256 descriptors and the intake 4 more.
+                                      While ENABLE is 1, each stream holds up to two more in
+                                      the scheduler; while ENABLE is 0, descriptors stay in
+                                      the store, because T0 is not known before ENABLE rises.
    frame buffer full                  the next release waits until the buffer has room for its
                                       whole frame; releases stay in order
    128 frames released, not started   the next release waits
