@@ -215,9 +215,10 @@ while {[llength $items] > $group_size} {
   set next {}
   set index 0
   foreach group [split_by_location $items $group_size] {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # A net may not share its name with a cell, or the written netlist can't
+    # be read back
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
