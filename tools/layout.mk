@@ -17,11 +17,20 @@ PNR            = $(shell command -v laypnr)
 # slew aimed at register clock pins (SS, ps) and a tree of buffers only.
 CTS_TOOL_ARGS = -max_skew 30 -max_slew 65 -no_inverters
 
+# laypnr's hold repair pads ends that meet the margin narrowly unless told
+# not to. In shift mode that put 6,500 delay cells on chain links that met
+# hold already.
+HOLD_TOOL_ARGS = -hold_missed_only
+
+# laypnr repairs the routed design on extracted parasitics in both modes
+ROUTE_REPAIR_HOOK = tools/hooks/route_repair.tcl
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(LAYOUT_THREADS) \
   VERILOG_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-  CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
+  CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' HOLD_TOOL_ARGS='$(HOLD_TOOL_ARGS)' \
+  POST_DETAIL_ROUTE_TCL=$(abspath $(ROUTE_REPAIR_HOOK))
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -42,9 +51,11 @@ KEY_INPUTS_place     = '$(COMMON_SECTIONS)|Placement' flow/layout_plan.tcl flow/
   flow/post_global_place.tcl flow/scan_stitch.tcl flow/region_density.tcl \
   flow/post_detail_place.tcl $(wildcard tools/hooks/place*.tcl)
 KEY_INPUTS_cts       = '$(COMMON_SECTIONS)|Clock tree' $(wildcard flow/*cts*.tcl) \
-  $(wildcard tools/hooks/cts*.tcl)
-KEY_INPUTS_grt       = '$(COMMON_SECTIONS)|Global route' $(wildcard flow/global_route*.tcl)
-KEY_INPUTS_route     = '$(COMMON_SECTIONS)|Detailed route' $(wildcard flow/detail_route*.tcl)
+  flow/repair_modes.tcl tools/layout.mk
+KEY_INPUTS_grt       = '$(COMMON_SECTIONS)|Clock tree|Global route' $(wildcard flow/global_route*.tcl) \
+  flow/repair_modes.tcl flow/cts_report.tcl tools/layout.mk
+KEY_INPUTS_route     = '$(COMMON_SECTIONS)|Detailed route' $(wildcard flow/detail_route*.tcl) \
+  $(ROUTE_REPAIR_HOOK) flow/cts_report.tcl
 KEY_INPUTS_finish    = '$(COMMON_SECTIONS)|Finishing|Reports' $(wildcard flow/finish*.tcl) \
   flow/supply_layers.tcl
 
