@@ -29,16 +29,19 @@ bench:
 # Layout
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan place cts route picture
+.PHONY: floorplan place cts grt route final picture
 floorplan: layout-floorplan
 place: layout-place
 cts: layout-cts
+grt: layout-grt
 route: layout-route
+final: layout-final
 
-# The picture is drawn offscreen from the placed DEF
+# The picture is drawn offscreen from the finished DEF
+FINAL_DEF = $(LAYOUT_WORK)/final.def
 picture: runs/layout.png
-runs/layout.png: $(PLACED_DEF) scripts/layout_picture.tcl
-	DEF=$(abspath $(PLACED_DEF)) PNG=$(abspath $@) WIDTH=800 QT_QPA_PLATFORM=offscreen \
+runs/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+	DEF=$(abspath $(FINAL_DEF)) PNG=$(abspath $@) WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------
@@ -67,7 +70,7 @@ early: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff
-signoff: place
+signoff: final
 	signoff run $(SIGNOFF_CONFIG)
 
 # ----------------------------------------------------------------------------

@@ -87,12 +87,18 @@ export SCAN_ENABLE_BUFFER     = BUFx4_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 # The muxes are moved to their ports and the SRAM clock pins taken off
-# before the tree, then hung on it ahead of the registers. Timing is repaired
-# in the hook only, once the constraints have been read again with the tree.
+# before the trees are built. After them, the tester clock gets a tree that
+# balances the three, the SRAM clock pins are hung on the register trees
+# ahead of the registers, and timing is repaired in both modes once the
+# constraints have been read again with the trees.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/shift.sdc
+export TEST_CLOCK_PORT        = scan_clk
+export TEST_MODE_PORT         = scan_mode
+export TEST_ENABLE_PORT       = scan_en
 
 # Strong SLVT buffers keep the core tree within its insertion limit. The
 # router's own options of the tree builder come from CTS_TOOL_ARGS.
@@ -101,9 +107,12 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
 export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -sink_clustering_enable \
   -repair_clock_nets $(CTS_TOOL_ARGS)
 
+# The delay cells repair hold in both modes. HB4xp67 gives about 1.6 times
+# the delay per area of HB1xp67 at FF, where hold binds.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 2
-export HOLD_CELL          = HB1xp67_ASAP7_75t_R
+export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+  HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -117,15 +126,27 @@ export MAX_ROUTING_LAYER     = M7
 # Global route
 # ----------------------------------------------------------------------------
 
-# Setup and hold are repaired once more on the global routes, with the
-# margins of the clock tree stage.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# Setup and hold are repaired once more on the global routes, in both modes
+# and with the margins of the clock tree stage, by the hook in place of the
+# stock repair. The hook also buffers the inputs that still meet logic.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route_layers.tcl
+export PORT_BUFFER             = BUFx4_ASAP7_75t_R
+export CLOCK_PORT_BUFFER       = BUFx12f_ASAP7_75t_SL
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Timing is repaired once more on extracted parasitics in both modes. The
+# stage clears the margins of the earlier stages, so it has its own, and
+# setup keeps 5 ps for the fill cells and the final extraction, which took
+# 14 ps from it.
 export DETAILED_ROUTE_END_ITERATION = 64
+export ROUTED_SETUP_MARGIN          = 5
+export ROUTED_HOLD_MARGIN           = 2
 
 # ----------------------------------------------------------------------------
 # Finishing
@@ -133,7 +154,8 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # The fake SRAMs and register files have no layout, so their cells are
 # allowed to stay empty in the merged GDS.
-export GDS_ALLOW_EMPTY = fake.*
+export GDS_ALLOW_EMPTY      = fake.*
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_report.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

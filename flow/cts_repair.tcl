@@ -1,8 +1,9 @@
 # ============================================================================
-# cts_repair.tcl    SRAM clock taps, timing repair after the tree
+# cts_repair.tcl    Tester clock tree, SRAM taps and timing repair
 # ============================================================================
 
 set report [open $::env(REPORTS_DIR)/cts_repair.rpt w]
+source $::env(FLOW_DIR)/cts_scan_tree.tcl
 source $::env(FLOW_DIR)/cts_taps.tcl
 
 # ----------------------------------------------------------------------------
@@ -25,19 +26,12 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 report_timing_summary $report "after setup repair"
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Hold repair in both modes
 # ----------------------------------------------------------------------------
 
-# HB1xp67 is the hold cell. It is barred everywhere else, so that setup
-# repair never uses a delay cell as a buffer.
-unset_dont_use $::env(HOLD_CELL)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_dont_use $::env(HOLD_CELL)
+source $::env(FLOW_DIR)/repair_modes.tcl
+repair_hold_modes $report -placement
 
-detailed_placement
-estimate_parasitics -placement
-
-report_timing_summary $report "after hold repair"
 report_tree_arrivals $report "tree after repair"
 close $report
 

@@ -60,6 +60,9 @@ proc tap_candidates {nets aim x y dbu} {
   set found {}
   foreach entry $nets {
     lassign $entry net arrival net_x net_y
+    if {[dict exists $::tap_uses $net] && [dict get $::tap_uses $net] >= $::tap_limit} {
+      continue
+    }
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
     set early [expr {$aim - $arrival}]
     if {$early >= 35.0 && $early <= 110.0} {
@@ -79,7 +82,11 @@ dict for {clock arrivals} [register_arrivals] {
   dict set aims $clock [expr {[mean $arrivals] - $macro_advance}]
 }
 
-# The candidate nets of each tree are listed before any tap is added
+# The candidate nets of each tree are listed before any tap is added. Each
+# net takes two taps while others are left, because seven taps on one leaf
+# net made its registers the latest of the tree.
+set ::tap_uses  [dict create]
+set ::tap_limit 2
 set tree_nets [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry pin_name root_name clock
@@ -106,6 +113,11 @@ foreach entry $::macro_clock_pins {
     set x [expr {[$macro xMax] + 3 * $dbu}]
   }
   set candidates [tap_candidates [dict get $tree_nets $root_name] $aim $x $y $dbu]
+  if {[llength $candidates] == 0} {
+    set ::tap_limit 1000
+    set candidates [tap_candidates [dict get $tree_nets $root_name] $aim $x $y $dbu]
+    set ::tap_limit 2
+  }
   if {[llength $candidates] == 0} {
     utl::error FLW 930 "cts_taps: no tree net can clock $pin_name"
   }
@@ -151,6 +163,7 @@ foreach entry $::macro_clock_pins {
   }
   replace_cell $first [get_lib_cells $cell]
   replace_cell $last [get_lib_cells $cell]
+  dict incr ::tap_uses $net
   lappend taps [list $pin_name $clock $first]
 }
 detailed_placement

@@ -57,10 +57,13 @@ set frame_y0 [snap_down [expr {$core_y1 - $frame_ram_height}] $macro_step]
 # ----------------------------------------------------------------------------
 
 # Both halves face east (MY) and are stacked under the north edge, next to
-# the intake.
+# the intake. A gap of 0.96 um is left between them, because the lowest pin
+# of the upper half (rd_out[0]) lies 0.048 um above its bottom edge, and
+# abutted halves left its M4 wire too close to the lower one.
+set store_gap     0.96
 set store_x0      $core_x0
 set store_high_y0 [snap_down [expr {$core_y1 - $store_ram_height}] $macro_step]
-set store_low_y0  [expr {$store_high_y0 - $store_ram_height}]
+set store_low_y0  [expr {$store_high_y0 - $store_ram_height - $store_gap}]
 
 # ----------------------------------------------------------------------------
 # Line FIFO, south centre
