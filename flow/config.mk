@@ -142,10 +142,10 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_repair.tcl
 
 # Timing is repaired once more on extracted parasitics in both modes. The
 # stage clears the margins of the earlier stages, so it has its own, and
-# setup keeps 5 ps for the fill cells and the final extraction, which took
-# 14 ps from it.
+# setup keeps 15 ps for the fill cells and the final extraction, which took
+# 16 ps from a margin of 5 ps.
 export DETAILED_ROUTE_END_ITERATION = 64
-export ROUTED_SETUP_MARGIN          = 5
+export ROUTED_SETUP_MARGIN          = 15
 export ROUTED_HOLD_MARGIN           = 2
 
 # ----------------------------------------------------------------------------

@@ -10,46 +10,61 @@ estimate_parasitics -global_routing
 report_timing_summary $report "global routes, before repair"
 
 # ----------------------------------------------------------------------------
-# Input port buffers
+# Port buffers
 # ----------------------------------------------------------------------------
 
-# Every input that still meets logic gets a buffer next to its pin, the
-# clocks and the test controls included, because sign-off wants a buffer at
-# each port that switches. Most data inputs start with a hold cell already.
-# A clock port gets a strong buffer, since it adds to the insertion delay.
-# The tester clock port starts its own tree.
+# Every input that still meets logic, and every output that logic drives,
+# gets a buffer next to its pin, because sign-off wants a buffer at each
+# port that switches. Most data inputs start with a hold cell already, and
+# most outputs end in a repair buffer. A clock port gets a strong buffer,
+# since it adds to the insertion delay, and the tester clock port starts its
+# own tree. The buffers are held, so that later repairs keep them.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
-set port_buffers 0
-foreach port [all_inputs] {
-  if {[get_name $port] eq $::env(TEST_CLOCK_PORT)} {
-    continue
-  }
+
+proc meets_logic {port} {
   set net [get_nets -of_objects $port]
-  set logic 0
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    if {![get_property [get_cells -of_objects $load] is_buffer]} {
-      set logic 1
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_pins -of_objects $net -filter "direction==input"]
+  } else {
+    set pins [get_pins -of_objects $net -filter "direction==output"]
+  }
+  foreach pin $pins {
+    if {![get_property [get_cells -of_objects $pin] is_buffer]} {
+      return 1
     }
   }
-  if {!$logic} {
+  return 0
+}
+
+set port_buffers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_name $port] eq $::env(TEST_CLOCK_PORT) || ![meets_logic $port]} {
     continue
   }
   set box [[$block findBTerm [get_name $port]] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set cell $::env(PORT_BUFFER)
   if {[get_name $port] in $clock_ports} {
     set cell $::env(CLOCK_PORT_BUFFER)
   }
-  insert_buffer -net $net -buffer_cell $cell \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name port_buffer -net_name port_buffer
-  incr port_buffers
+  if {[get_property $port direction] eq "input"} {
+    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $cell -location $location \
+      -buffer_name port_buffer -net_name port_buffer]
+  } else {
+    set buffer [insert_buffer -load_pins [list $port] -buffer_cell $cell -location $location \
+      -buffer_name port_buffer -net_name port_buffer]
+  }
+  lappend port_buffers $buffer
 }
-puts "global_route_repair: $port_buffers input ports buffered"
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
+puts "global_route_repair: [llength $port_buffers] ports buffered"
 place_repairs -global_routing
 
 # ----------------------------------------------------------------------------
