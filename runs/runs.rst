@@ -10,11 +10,14 @@ Celestine-TRE Run Table
 ======
 
 Each run below is described in the record named beside it. Slacks are at SS
-(0.63 V, 100 C) with ideal clocks and placement wire estimates, and rest on
-the macros' typical views, so they are estimates. Hold is not timed before the
-clock tree, and DRC is not counted before detailed routing. Overflow is that of
-a trial global route on the placed database, in gcell edges over capacity.
-Area is the standard-cell area, taps excluded. The following table lists the
+(0.63 V, 100 C) for setup and at FF for hold, and rest on the macros' typical
+views, so they are estimates. Placement runs are timed with ideal clocks and
+placement wire estimates, clock tree runs with their propagated trees and
+placement estimates, and routed runs from the flow's extraction of the routed
+wires. Hold is not timed before the clock tree, and DRC is not counted before
+detailed routing. Overflow is in gcell edges over the global router's
+capacity, from a trial global route for placement runs. Area is the
+standard-cell area, taps and fill excluded. The following table lists the
 runs.
 
 .. table:: Runs
@@ -32,6 +35,13 @@ runs.
    C1   clock tree  high     -246.0    -19,625.1   -546.6     n/a       n/a  n/a         cts_stock_trial
    P8   placement   high     +17.0     0           n/a        22        n/a  16,383.6    place_setup_repair
    G1   clock tree  high     n/a       n/a         n/a        n/a       n/a  n/a         grid_drop_estimate
+   C2   clock tree  high     +14.6     0           -26.7      n/a       n/a  17,987.5    cts_own_trees
+   C3   clock tree  high     +14.8     0           +6.0       n/a       n/a  17,712.5    cts_own_trees
+   R1   routing     high     +14.6     0           -0.6       44        1    17,984.8    route_first
+   C4   clock tree  high     +18.2     0           +1.9       n/a       n/a  17,406.4    cts_shift_hold
+   R2   routing     high     +20.9     0           -2.4       0         0    17,417.0    route_closure
+   R3   routing     high     -2.2      -2.2        +2.2       0         0    17,509.0    route_closure
+   R4   routing     high     +24.3     0           +2.0       0         0    17,527.2    route_closure
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
@@ -39,3 +49,8 @@ synthesis (84,297 cells) and high the current one (80,591 cells). P6 to P8
 include the setup repair after detailed placement, and P1 to P5 do not. P8
 has a die of exactly 2:1, and the runs before it a core of 2:1. C1
 is timed with its propagated stock trees after the stage's own repair.
+
+C2, C3 and R1 repair functional mode alone, and C4 and the routed runs after
+it repair hold in both modes. R1 is timed on its global routes, with the hold figure
+from the sign-off timer at FF, because the routed timing report came later.
+R4 is the database in build/layout/final.def and final.gds.
