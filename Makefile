@@ -41,7 +41,7 @@ final: layout-final
 FINAL_DEF = $(LAYOUT_WORK)/final.def
 picture: runs/layout.png
 runs/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
-	DEF=$(abspath $(FINAL_DEF)) PNG=$(abspath $@) WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	DEF=$(abspath $(FINAL_DEF)) PNG=$(abspath $@) WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------

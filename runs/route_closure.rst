@@ -105,7 +105,9 @@ electrical groups passed on R4 (``signoff run signoff/celestine_tre.toml
     figures: period_ns=0.74074 setup_slack_ns=0.029413 hold_slack_ns=0.000503
 
 The same extraction of R3, timed with the typical views, gave core_clk
-216.6 to 253.4 ps with 36.8 ps of skew and 13.2 ps of advance.
+216.6 to 253.4 ps with 36.8 ps of skew and 13.2 ps of advance. On R4,
+``make scan-shift`` shifted all 32 chains of the routed netlist, and
+``make equivalence`` proved it equal to the RTL with scan_en held at 0.
 
 6 Not checked or failed
 =======================
