@@ -2,11 +2,10 @@
 # cts_scan_tree.tcl    Tester clock tree balanced through the clock muxes
 # ============================================================================
 
-# In shift mode the tester clock drives all three trees through their muxes,
-# which stand at their own ports. The functional trees are held as built,
-# and the tester clock net gets a tree of its own that balances the register
-# arrivals through the three muxes, so chain links and paths between the
-# domains see no difference of tree latency in shift mode.
+# The muxes stand at their own ports, far apart, and the three trees differ
+# in latency, so the tester clock would reach the domains at different times
+# in shift mode. Its own tree, built with the functional trees held, evens
+# out the register arrivals through the three muxes.
 
 source $::env(FLOW_DIR)/cts_report.tcl
 
