@@ -150,8 +150,15 @@ foreach number [dict keys $chains] {
   for {set i 1} {$i < [llength $chain]} {incr i} {
     [[lindex $chain $i] findITerm SI] connect [output_net [lindex $chain [expr {$i - 1}]] QN]
   }
+  set constant_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect [output_net [lindex $chain end] QN]
+
+  # A constant net left with the port's name would join the port again in a
+  # written netlist and fight the chain's last flop
+  if {$constant_net ne "NULL" && [$constant_net getName] eq [$scan_out getName]} {
+    $constant_net rename "scan_tie_$number"
+  }
 }
 
 # ----------------------------------------------------------------------------
