@@ -63,7 +63,9 @@ The block has the following ports. Every output is driven by a register.
    ===================  =====  =======  =========  ==========================================
 
 In functional use scan_mode and scan_en are 0. The scan chains are inserted
-after synthesis, so in the RTL scan_in is unused and scan_out is 0.
+after synthesis, so in the RTL scan_in is unused and scan_out is 0. In the
+netlist, scan_out carries the last flip-flop of each chain in both modes, and
+its value has no meaning in functional use.
 
 3 Formats
 =========
