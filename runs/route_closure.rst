@@ -120,8 +120,7 @@ taps with their long wires suffer most from it. The routed wires, extracted,
 give the figures of section 5. The script is not changed here.
 
 The sign-off timer's clock group (clock-pin slew at TT and port skew) had not
-finished on R3 after 40 minutes when this record was written, and was not
-run on R4. The worst hold slack at sign-off is 0.5 ps, so little is left for
+finished on R3 after an hour and was stopped, and it was not run on R4. The worst hold slack at sign-off is 0.5 ps, so little is left for
 any later change.
 
 Static drop was not judged. The flow's own analysis at SS with its default
