@@ -46,8 +46,16 @@ read_sdc $sdc
 # on-chip variation margin as skew.
 unset_timing_derate
 
+# A routed layout is timed on its extracted wires, and an earlier stage on
+# the placement estimate
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  puts "clock_tree_check: parasitics from $::env(SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "clock_tree_check: parasitics estimated from placement"
+}
 
 # ----------------------------------------------------------------------------
 # Sinks
