@@ -153,8 +153,11 @@ check-hold-cells: $(VIEWS_DIR)/celestine_tre.def
 check-outline: $(VIEWS_DIR)/2_floorplan.def
 	python3 scripts/check_targets.py outline --def $<
 
+# The routed stage brings its extracted parasitics
 define clock_tree_run
-DEF=$(abspath $(1)) CORNER=$(2) $(PNR_RUN) scripts/clock_tree_check.tcl > $(3) 2>&1
+DEF=$(abspath $(1)) CORNER=$(2) \
+  SPEF=$$(test "$$(head -1 $(VIEWS_DIR)/stage.txt)" = 6_final && echo $(abspath $(LAYOUT_RESULTS))/6_final.spef) \
+  $(PNR_RUN) scripts/clock_tree_check.tcl > $(3) 2>&1
 endef
 
 # Runs only on a layout with a clock tree, and fails before one exists
