@@ -21,6 +21,11 @@ listed_in_pending() {
   grep -q -E "^$1([[:space:]]|$)" "$PENDING"
 }
 
+# A check's bad case passes when the check fails on it
+expect_failure() {
+  ! "$@"
+}
+
 step() {
   local name=$1
   shift
@@ -53,7 +58,11 @@ step function signoff run signoff/celestine_tre.toml --only lock,design,bench,co
 # ----------------------------------------------------------------------------
 
 step synthesis make synth
-step layout make ${CI_LAYOUT_TARGET:-place}
+step layout make ${CI_LAYOUT_TARGET:-final}
+step routed-timing python3 scripts/check_routed_timing.py \
+  build/layout/reports/asap7/celestine_tre/base/final_timing.rpt
+step routed-timing-case expect_failure python3 scripts/check_routed_timing.py \
+  tests/cases/routed_timing_bad/final_timing.rpt
 step early make early
 step check-floorplan make check-floorplan
 step check-floorplan-case make check-floorplan-case
