@@ -68,7 +68,8 @@ selected with ``+test=NAME``.
      - Region widths are set from the first synthesis at equal density, with
        a first cut of 105 um for the west column and 175 um for the frame
        buffer. The stream count stays adjustable within 8 to 40.
-     - Region density report of the first global placement (runs/)
+     - Region density report after placement, run P8 (Run Record:
+       Placement at 1.35 GHz): 44% to 64% in the main regions
    * - R6
      - With ``fetch_ready`` registered, a request offered while ready rises is
        taken and then offered again, and a fall of ready drops one. The frame
@@ -111,8 +112,9 @@ selected with ``+test=NAME``.
      - Moderate
      - Macro-input hold is budgeted at FF, HB1xp67 is released as the hold
        cell, and the spend is stated as a share of the budget.
-     - Hold repair at FF after the clock tree, with the hold-cell share (not
-       yet run)
+     - Hold repair at FF after the clock tree, runs C4 and R4: SRAM clock
+       pins 22.7 ps early at SS and 7.7 ps at FF, hold and delay cells 3.95%
+       of standard-cell area
    * - R11
      - The cfg_clk domain has about 90 flip-flops and tx_clk about 620,
        against 13,000 or more in core_clk. Thirty-two chains that each stay
@@ -128,7 +130,8 @@ selected with ``+test=NAME``.
      - Not a fault
      - Port delays count from the mean clock arrival at the registers, so the
        insertion delay cancels. The plan now says so.
-     - Sign-off port budget check at SS on the core outputs (not yet run)
+     - Sign-off slack at SS on the port paths, run R4 (42 of 42 slack items
+       passed)
    * - S1
      - A stream that resumes after a long pause can hold a time more than
        2^31 byte-times from the others. The modulo compare is then no longer
