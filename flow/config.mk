@@ -43,10 +43,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Starting utilization counts standard cells and macros after the scan swap.
-# The aspect ratio is the die's height over its width. DIE_AREA and
-# CORE_AREA, once set here, freeze the outline.
-export CORE_UTILIZATION = 66
+# The outline is frozen at RTL freeze. It was computed from the scan
+# netlist at 66% starting utilization (standard cells and macros over the
+# core), with a 2:1 die and a margin of 2.16 um on every side.
+export DIE_AREA         = 0 0 311.04 155.52
+export CORE_AREA        = 2.16 2.16 308.88 153.36
 export DIE_ASPECT_RATIO = 0.5
 export CORE_MARGIN      = 2.16
 
