@@ -341,16 +341,17 @@ table.
    ==================  ============  =====  ==========
 
 The plan's first estimate took 11,000 um2 of standard cells, which gives
-(11,000 + 14,747) / 0.66 = 39,010 um2 of core, about 280 x 140 um. The first
-scan netlist holds 15,958 to 16,254 um2 of standard cells, mostly because the
-design has 27,900 flip-flops (the 128-entry record queue of gap control alone
-holds 5,888). With the same rule the core needs
-(16,254 + 14,747) / 0.66 = 46,971 um2. The die is 2:1 with a margin of
-2.16 um on every side for the pins, so the core is 306.72 x 151.20 um
-(46,376 um2, 66.2% starting utilization) and the die 311.04 x 155.52 um.
-The following table gives the outline of run P8.
+(11,000 + 14,747) / 0.66 = 39,010 um2 of core, about 280 x 140 um. The scan
+netlist of the frozen RTL holds 15,958 um2 of standard cells, mostly because
+the design has 27,900 flip-flops (the 128-entry record queue of gap control
+alone holds 5,888). With the same rule the core needs
+(15,958 + 14,747) / 0.66 = 46,523 um2. The die is 2:1 with a margin of
+2.16 um on every side for the pins, and the core height is rounded to whole
+steps of 2.16 um, so the core is 306.72 x 151.20 um (46,376 um2, 66.2%
+starting utilization) and the die 311.04 x 155.52 um. The outline is frozen
+with the RTL. The following table gives it.
 
-.. table:: Outline (run P8)
+.. table:: Frozen outline
 
    ============================  ====================
    Figure                        Value
@@ -358,7 +359,7 @@ The following table gives the outline of run P8.
    Die                           311.04 x 155.52 um
    Core                          306.72 x 151.20 um
    Macro area                    14,747 um2
-   Standard cells, scan netlist  16,254 um2
+   Standard cells, scan netlist  15,958 um2
    Starting utilization          66.2%
    ============================  ====================
 
