@@ -44,6 +44,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # ----------------------------------------------------------------------------
 
-# The core M5 straps cross every macro and meet its M4 supply pins
+# The line FIFO macros are 8.36 um wide, so the core pitch crosses each with
+# one or two M5 straps, and their supply current then drops 27 mV at the M4
+# pins. Their own grid crosses them with M5 straps every 1.08 um.
+define_pdn_grid -name line_fifo_macros -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid line_fifo_macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.300
+add_pdn_connect -grid line_fifo_macros -layers {M4 M5}
+add_pdn_connect -grid line_fifo_macros -layers {M5 M6}
+
+# The core M5 straps cross every other macro and meet its M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}
