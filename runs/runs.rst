@@ -42,6 +42,8 @@ runs.
    R2   routing     high     +20.9     0           -2.4       0         0    17,417.0    route_closure
    R3   routing     high     -2.2      -2.2        +2.2       0         0    17,509.0    route_closure
    R4   routing     high     +24.3     0           +2.0       0         0    17,527.2    route_closure
+   F1   routing     high     +24.3     0           +2.0       0         0    17,501.2    signoff_first
+   F2   routing     high     -1.9      -1.9        +2.0       0         0    17,630.3    signoff_first
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
@@ -53,4 +55,8 @@ is timed with its propagated stock trees after the stage's own repair.
 C2, C3 and R1 repair functional mode alone, and C4 and the routed runs after
 it repair hold in both modes. R1 is timed on its global routes, with the hold figure
 from the sign-off timer at FF, because the routed timing report came later.
-R4 is the database in build/layout/final.def and final.gds.
+F1 is R4 rebuilt from a clean checkout with the scan stitching's net names
+corrected, and F2 adds the line FIFO macros' own power grid. F2 is the
+database that ``make final`` builds from the frozen RTL, and the sign-off
+timer reads +4.1 ps of setup slack on it where the flow's own report reads
+-1.9 ps (run record signoff_first).

@@ -7,62 +7,91 @@ README.md    Block summary, targets and build
 Celestine-TRE is the frame release engine of one 400GbE test port. It replays
 a recorded capture by fetching each frame in release order and laying it on the
 line at its recorded time, with every start within one 8-byte block (160 ps)
-and no drift. It is one flat ASAP7 block at 1.35 GHz, of about 80,000 cells
-and 19 SRAM macros.
+and no drift. It is one flat ASAP7 block at 1.35 GHz, of 80,591 synthesized
+cells and 19 SRAM macros, with 32 streams.
 
-The layout picture will be placed here (runs/layout.png) once the first
-placement has run.
+<img src="runs/layout.png" alt="Routed layout, run F2" width="480">
+
+The picture shows the routed layout of run F2 (311.04 x 155.52 um): the
+descriptor store at the west edge, the frame buffer pairs in the north-east,
+the line FIFO along the south edge and the scan ports on the east edge.
 
 ## Targets
 
 The following table holds the block's targets against the measured results.
+Figures on SRAM paths rest on the macros' typical-only timing views and are
+estimates.
 
-| Target                                   | Limit                                   | Measured     |
-|------------------------------------------|-----------------------------------------|--------------|
-| Setup at SS (0.63 V, 100 C), 5% OCV      | no negative slack                       | not yet run  |
-| Hold at SS, TT and FF, func and shift    | no negative slack                       | not yet run  |
-| Uncertainty                              | setup 3% of each period, hold 10 ps     | not yet run  |
-| Port budgets, core_clk                   | input 300 ps, output 330 ps             | not yet run  |
-| Port budgets, line and register ports    | line output 640 ps, register 2.5 ns     | not yet run  |
-| Clock skew within each domain            | 60 ps at most                           | not yet run  |
-| Insertion delay, core_clk and tx_clk     | 380 ps at most                          | not yet run  |
-| SLVT cells                               | 25% of cells at most                    | not yet run  |
-| Hold buffers and delay cells             | under 7% of standard-cell area          | not yet run  |
-| Static IR drop                           | 3% per rail at most                     | not yet run  |
-| Release interval                         | 2.0 core cycles at most                 | not yet run  |
-| Line rate, 64-byte frames                | 400 Gb/s at least                       | not yet run  |
-| Cell count                               | near 80,000                             | not yet run  |
-| Die                                      | 2:1, 66% starting utilization           | not yet run  |
+| Target                                   | Limit                              | Measured                                  | Run               |
+|------------------------------------------|------------------------------------|-------------------------------------------|-------------------|
+| Setup at SS (0.63 V, 100 C), 5% OCV      | no negative slack                  | +4.1 ps, all 42 slack items pass          | S3 on F2          |
+| Hold at SS, TT and FF, func and shift    | no negative slack                  | +0.04 ps at FF, +7.3 at TT, +10.9 at SS   | S3 on F2          |
+| Uncertainty                              | setup 3% of period, hold 10 ps     | in the constraints; sdc check passed      | early run on P8   |
+| Port budgets                             | 300/330 ps core, 640 ps line, 2.5 ns register | in the constraints; slack above | S3 on F2 |
+| Clock skew within each domain            | 60 ps                              | core 48.8 / 42.2 / 49.3 ps (SS/TT/FF), tx 42.1, cfg 3.1 | F2, clock tree check |
+| Insertion delay, core_clk and tx_clk     | 380 ps                             | core 352.4 ps, tx 217.6 ps at SS          | F2, clock tree check |
+| SLVT cells                               | 25% of cells                       | 9.3%                                      | F2, target check  |
+| Hold buffers and delay cells             | under 7% of standard-cell area     | 4.34% (767 of 17,656 um2)                 | F2, target check  |
+| Static IR drop                           | 3% per rail                        | 2.70% (18.9 mV), 157.8 mW workload        | S3 on F2          |
+| Release interval                         | 2.0 core cycles                    | 2.00                                      | bench, workload   |
+| Line rate, 64-byte frames                | 400 Gb/s                           | 400.0                                     | bench, workload   |
+| Cell count                               | about 80,000                       | 80,591 (NUM_STREAMS = 32)                 | first synthesis   |
+| Die                                      | 2:1, 66% starting utilization      | 311.04 x 155.52 um, 66.4%                 | F2, target check  |
 
-## Documents
+## Status
 
-The documents in doc/ are the Celestine-TRE Interface Datasheet, the
-Celestine-TRE Specification, the Celestine-TRE Design Review and the
-Celestine-TRE Integration Notes. Runs that decided something are recorded in
-runs/.
+The design is not signed off. The first whole sign-off run (S2, on F1)
+passed every check that ended except the static drop, which F2 brings to
+2.70% with the line FIFO macros' own power grid. F2 was judged on power,
+drop, slack and the layout checks (run S3), not by a whole run, and the
+command's clock, constraint and exception checks had not ended on the routed
+layout when the runs were stopped; the early run passed its constraint and
+exception checks on the placed layout. The hold margin at FF is under 1 ps.
+The open items stand in signoff/pending with their figures. Runs and their records are in runs/, with
+the run table in runs/runs.rst.
+
+## RTL freeze
+
+The RTL is frozen at commit 5d9f69b, with NUM_STREAMS = 32. The outline was
+computed from the scan netlist (15,958 um2 of standard cells and 14,747 um2 of
+macros) at 66% starting utilization and a 2:1 die with 2.16 um margins, and is
+now fixed in flow/config.mk: die 311.04 x 155.52 um (48,373 um2), core
+306.72 x 151.20 um, 66.2% starting utilization. An RTL change from here needs
+a reason from a report, a review or a failing test.
 
 ## Building
 
-The Makefile runs every step from the checkout. Build outputs go under build/.
+The Makefile rebuilds every result from the checkout. Build outputs go under
+build/, which starts empty. The test command that continuous integration runs
+is `make ci` (through .ci/run).
 
-| Target            | Step                                                      |
-|-------------------|-----------------------------------------------------------|
-| `make model`      | self-tests of the reference model                         |
-| `make bench`      | testbench runs on the RTL, through the sign-off command   |
-| `make synth`      | synthesis of the block into build/synth/                  |
-| `make floorplan`  | floorplan, pins, macros, power grid and scan flip-flops   |
-| `make place`      | global and detailed placement with scan stitching         |
-| `make signoff`    | full rebuild to GDS and the whole sign-off run            |
+| Target                  | Step                                                               |
+|-------------------------|--------------------------------------------------------------------|
+| `make model`            | self-tests of the reference model                                  |
+| `make bench`            | testbench runs on the RTL, through the sign-off command            |
+| `make synth`            | synthesis into build/synth/                                        |
+| `make place`            | floorplan, pins, macros, power grid, scan and placement            |
+| `make final`            | clock trees, repair, routing, fill and GDS in build/layout/        |
+| `make equivalence`      | synthesized and latest layout netlists proved equal to the RTL     |
+| `make power-up`         | four-state power-up simulation                                     |
+| `make scan-shift`       | shift simulation through all 32 chains                             |
+| `make check-targets`    | SLVT share, hold-cell share, outline, clock skew and insertion     |
+| `make check-floorplan`  | floorplan and scan targets of the placed design                    |
+| `make early`            | constraints and taps of the placed design, by the sign-off command |
+| `make signoff`          | the whole sign-off run on the finished layout                      |
+| `make ci`               | the steps of continuous integration, with a pass and fail count   |
 
 ## Required tools
 
 The sign-off command `signoff` is required, with its configuration in
 signoff/. The flow is OpenROAD-flow-scripts with its ASAP7 platform, found
-through `$FLOW_HOME`. The reference model needs Python 3.11. The tools that run
-synthesis, place and route, simulation and equivalence checking, with their
-versions, are listed in tools/README.rst.
+through `$FLOW_HOME`, and OpenROAD and KLayout draw the pictures and merge the
+GDS. The reference model needs Python 3.11. The tools that run synthesis,
+place and route, simulation and equivalence checking, with their versions and
+the steps each runs, are listed in tools/README.rst.
 
-## Status
+## Documents
 
-The design is not signed off. The RTL, constraints and layout are in progress,
-and no target above has been measured yet.
+The documents in doc/ are the Celestine-TRE Interface Datasheet, the
+Celestine-TRE Specification, the Celestine-TRE Design Review and the
+Celestine-TRE Integration Notes.
