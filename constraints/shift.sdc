@@ -24,6 +24,10 @@ set_clock_uncertainty -hold  10.0                         [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # The flip-flops take their scan inputs and the clock gates stay open.
 set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are stopped low while the tester shifts. Timed as
+# tester data instead, they reached the deselected inputs of the clock muxes
+# and gave clock gating checks that no edge of theirs can break.
+set_case_analysis 0 [get_ports {core_clk tx_clk cfg_clk}]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -59,11 +63,6 @@ set outside [at_mean_arrival scan_clk]
 set data_inputs [get_ports {scan_in* desc_valid desc_data* fetch_ready frm_valid frm_data* cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_input_delay {*}$outside -max [expr {0.3 * $scan_period}] $data_inputs
 set_input_delay {*}$outside -min 0.0                         $data_inputs
-
-# The functional clocks reach only the deselected inputs of the clock muxes
-set idle_clocks [get_ports {core_clk tx_clk cfg_clk}]
-set_input_delay {*}$outside -max [expr {0.3 * $scan_period}] $idle_clocks
-set_input_delay {*}$outside -min 0.0                         $idle_clocks
 
 set data_outputs [all_outputs]
 set_output_delay {*}$outside -max [expr {0.3 * $scan_period}] $data_outputs

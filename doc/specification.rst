@@ -522,9 +522,10 @@ follows.
    shift   1          1        scan_clk, through all three muxes
    ======  =========  =======  ======================================
 
-In shift mode scan_clk drives three trees of different insertion delay. No
-path crosses between them in that mode, because each chain stays inside one
-domain and scan_en holds the scan flip-flops on their scan inputs.
+In shift mode the functional clocks are held low at their ports, and scan_clk
+drives three trees of different insertion delay. No path crosses between them
+in that mode, because each chain stays inside one domain and scan_en holds the
+scan flip-flops on their scan inputs.
 
 9.2 Clock trees
 ---------------

@@ -109,9 +109,11 @@ export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -sink_clustering_enable \
   -repair_clock_nets $(CTS_TOOL_ARGS)
 
 # The delay cells repair hold in both modes. HB4xp67 gives about 1.6 times
-# the delay per area of HB1xp67 at FF, where hold binds.
+# the delay per area of HB1xp67 at FF, where hold binds. The sign-off timer
+# reads the scan chain links about 2 ps worse than the flow does, so the
+# margin is 6 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 2
+export HOLD_SLACK_MARGIN  = 6
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
   HB4xp67_ASAP7_75t_R
 
@@ -147,7 +149,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_repair.tcl
 # 16 ps from a margin of 5 ps.
 export DETAILED_ROUTE_END_ITERATION = 64
 export ROUTED_SETUP_MARGIN          = 15
-export ROUTED_HOLD_MARGIN           = 2
+export ROUTED_HOLD_MARGIN           = 6
 
 # ----------------------------------------------------------------------------
 # Finishing
