@@ -45,6 +45,24 @@ runs/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,celestine_tre.gds celestine_tre.lef celestine_tre.v \
+  celestine_tre.spef celestine_tre_SS.lib celestine_tre_TT.lib celestine_tre_FF.lib func.sdc shift.sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/celestine_tre.gds: $(LAYOUT_WORK)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

@@ -8,7 +8,7 @@ Celestine-TRE Integration Notes
 
 Celestine-TRE is placed once in each 400GbE test port, between the port's
 frame fetch block and its MAC/PCS. It is a flat hard block with 19 SRAM macros,
-and its first outline estimate is a core of about 280 x 140 um (Celestine-TRE
+on a die of 311.04 x 155.52 um, fixed at RTL freeze (Celestine-TRE
 Specification, section 8). Its ports and registers are specified in the
 Celestine-TRE Interface Datasheet. These notes give what the chip must supply
 and what it receives.
@@ -113,29 +113,36 @@ set on the test pins as the following table shows.
 Only these two modes are timed. A capture cycle (scan_mode at 1, scan_en at 0)
 is not covered by the block's constraints.
 
+The chip's clock control must hold core_clk, tx_clk and cfg_clk low while
+scan_mode is 1. The shift constraints time the block with them held, and the
+clock muxes are not timed against a functional clock that runs in shift mode.
+
 6 Hand-off views
 ================
 
-The Makefile builds the views in the following table from a clean checkout.
-None of them is built yet.
+make handoff builds the views in the following table from a clean checkout,
+in build/handoff.
 
 .. table:: Hand-off views
 
-   ===========  ==============================================  ===============
-   View         Content                                         Status
-   ===========  ==============================================  ===============
-   SDC          constraints of the func and shift modes,        in progress
-                with the crossing list
-   Netlist      synthesized netlist, then the routed netlist    not built yet
-   LEF          abstract with pins and obstructions             not built yet
-   Liberty      timing model at SS, TT and FF                   not built yet
-   SPEF         parasitics of the routed block                  not built yet
-   GDS          merged layout                                   not built yet
-   ===========  ==============================================  ===============
+   ========================  ================================================
+   View                      Content
+   ========================  ================================================
+   func.sdc, shift.sdc       constraints of the two modes, with the crossings
+   celestine_tre.v           routed netlist, without taps, fill and decaps
+   celestine_tre.lef         abstract with pins and obstructions
+   celestine_tre_SS.lib      timing model at SS, and likewise at TT and FF
+   celestine_tre.spef        parasitics of the routed block
+   celestine_tre.gds         merged layout
+   ========================  ================================================
 
-Each Liberty view is written for one corner at a time, from constraints
-without the port driving cells, so that the chip's own drivers are not counted
-twice.
+The timing models are written from the functional constraints, one corner
+to a session, without the port driving cells, so that the chip's own drivers
+are not counted twice. The router's model writer leaves out the exceptions
+that end on a pin (the crossings and the reset synchronizers), so the models
+time those paths more tightly than the block's constraints do. The SRAM
+views are typical only, so every arc that passes an SRAM is an estimate.
+The kit has one set of extraction rules, so one SPEF serves every corner.
 
 7 Power
 =======
