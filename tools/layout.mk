@@ -132,28 +132,3 @@ layout-cts: $(LAYOUT_WORK)/4_cts.def
 layout-grt: $(LAYOUT_WORK)/5_1_grt.def
 layout-route: $(LAYOUT_WORK)/5_route.def
 layout-final: $(LAYOUT_WORK)/final.def $(LAYOUT_WORK)/final.gds
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF_DIR  ?= build/handoff
-HANDOFF_TCL   = $(CURDIR)/flow/handoff_views.tcl
-HANDOFF_ENV   = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DIR=$(abspath $(HANDOFF_DIR)) \
-  LAYOUT_ODB=$(abspath $(LAYOUT_RESULTS))/6_final.odb LAYOUT_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef \
-  FUNC_SDC=$(CURDIR)/constraints/func.sdc
-
-# The abstract and the netlist come from one session
-$(HANDOFF_DIR)/celestine_tre.v: $(HANDOFF_DIR)/celestine_tre.lef
-$(HANDOFF_DIR)/celestine_tre.lef: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_TCL)
-	mkdir -p $(@D)
-	$(HANDOFF_ENV) VIEW=physical $(PNR) -exit -threads $(LAYOUT_THREADS) $(HANDOFF_TCL)
-
-# One session for each corner's timing model
-$(HANDOFF_DIR)/celestine_tre_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_TCL) constraints/func.sdc
-	mkdir -p $(@D)
-	$(HANDOFF_ENV) VIEW=$* $(PNR) -exit -threads $(LAYOUT_THREADS) $(HANDOFF_TCL)
-
-$(HANDOFF_DIR)/celestine_tre.spef: $(LAYOUT_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	cp $(LAYOUT_RESULTS)/6_final.spef $@
