@@ -6,7 +6,7 @@
 
 include tools/synthesis.mk
 include tools/layout.mk
-include tools/checks.mk tools/equivalence.mk
+include tools/checks.mk tools/equivalence.mk tools/handoff.mk
 
 SHELL := /bin/bash
 

@@ -65,6 +65,17 @@ if {[llength $port_buffers] > 0} {
   set_dont_touch $port_buffers
 }
 puts "global_route_repair: [llength $port_buffers] ports buffered"
+
+# The port nets are held as well. Repair on the global routes once removed
+# the buffer that stood alone on fetch_ready and joined its logic to the pin.
+set test_ports [list $::env(TEST_CLOCK_PORT) $::env(TEST_MODE_PORT) $::env(TEST_ENABLE_PORT)]
+set port_nets {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_name $port] ni [concat $clock_ports $test_ports]} {
+    lappend port_nets [get_nets -of_objects $port]
+  }
+}
+set_dont_touch $port_nets
 place_repairs -global_routing
 
 # ----------------------------------------------------------------------------
