@@ -44,6 +44,9 @@ runs.
    R4   routing     high     +24.3     0           +2.0       0         0    17,527.2    route_closure
    F1   routing     high     +24.3     0           +2.0       0         0    17,501.2    signoff_first
    F2   routing     high     -1.9      -1.9        +2.0       0         0    17,630.3    signoff_first
+   F3   routing     high     +15.8     0           +6.2       0         0    17,802.9    route_hold_margin
+   F4   routing     high     -9.3      -23.9       +6.1       0         0    17,799.8    route_hold_margin
+   F5   routing     high     +12.8     0           +6.0       0         0    17,871.9    route_hold_margin
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
@@ -56,7 +59,9 @@ C2, C3 and R1 repair functional mode alone, and C4 and the routed runs after
 it repair hold in both modes. R1 is timed on its global routes, with the hold figure
 from the sign-off timer at FF, because the routed timing report came later.
 F1 is R4 rebuilt from a clean checkout with the scan stitching's net names
-corrected, and F2 adds the line FIFO macros' own power grid. F2 is the
-database that ``make final`` builds from the frozen RTL, and the sign-off
-timer reads +4.1 ps of setup slack on it where the flow's own report reads
--1.9 ps (run record signoff_first).
+corrected, and F2 adds the line FIFO macros' own power grid. The sign-off
+timer reads +4.1 ps of setup slack on F2 where the flow's own report reads
+-1.9 ps (run record signoff_first). F3 to F5 redo F2 from the clock tree on
+with the functional clocks held low in shift mode, a hold margin of 6 ps and
+a buffer at every input (run record route_hold_margin). F5 is the database
+that ``make final`` builds from the frozen RTL.
