@@ -87,9 +87,16 @@ early: $(PLACED_DEF)
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The project's own scripts run after the command, and every one runs even
+# when an earlier one fails
+SIGNOFF_SCRIPTS = equivalence power-up scan-shift check-targets
+
 .PHONY: signoff
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
