@@ -112,9 +112,9 @@ selected with ``+test=NAME``.
      - Moderate
      - Macro-input hold is budgeted at FF, HB1xp67 is released as the hold
        cell, and the spend is stated as a share of the budget.
-     - Hold repair at FF after the clock tree, runs C4 and R4: SRAM clock
-       pins 22.7 ps early at SS and 7.7 ps at FF, hold and delay cells 3.95%
-       of standard-cell area
+     - Hold repair at FF after the clock tree, runs C4, R4 and F5. On F5
+       the SRAM clock pins are 16.0 ps early at SS and 1.8 ps at FF, and
+       hold and delay cells take 5.11% of the standard-cell area
    * - R11
      - The cfg_clk domain has about 90 flip-flops and tx_clk about 620,
        against 13,000 or more in core_clk. Thirty-two chains that each stay
