@@ -64,4 +64,6 @@ timer reads +4.1 ps of setup slack on F2 where the flow's own report reads
 -1.9 ps (run record signoff_first). F3 to F5 redo F2 from the clock tree on
 with the functional clocks held low in shift mode, a hold margin of 6 ps and
 a buffer at every input (run record route_hold_margin). F5 is the database
-that ``make final`` builds from the frozen RTL.
+that ``make final`` builds from the frozen RTL. The sign-off runs S0 to S3 are
+described in the record signoff_first, and the whole run S4 on F5 in the
+record signoff_whole.
