@@ -4,7 +4,10 @@
 
 include = "signoff/celestine_tre.limits.toml"
 design  = "design.json"
-patience = 4
+
+# The constraint audit searches from each of the 1,442 ports twice in each
+# mode, and took 206 minutes in functional mode on F5 (run S4)
+patience = 8
 
 # The layout folder can point at a saved copy of a routed database
 [vars]
