@@ -100,3 +100,11 @@ max    = 2.0
 [[goal]]
 figure = "bench_line_gbps"                 # 64-byte frames, sustained
 min    = 400.0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                    # frozen at RTL freeze: 311.04 x 155.52 um, 66% starting utilization
+max    = 48373.0
