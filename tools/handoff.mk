@@ -114,12 +114,13 @@ handoff-check-copies:
 	    celestine_tre.gds:$(LAYOUT_WORK)/final.gds celestine_tre.spef:$(LAYOUT_RESULTS)/6_final.spef \
 	    func.sdc:constraints/func.sdc shift.sdc:constraints/shift.sdc; do \
 	  view=$(READBACK_DIR)/$${pair%%:*}; source=$${pair#*:}; \
-	  if cmp -s $$view $$source; then echo "copies: $$view equals $$source"; \
+	  if [ ! -f $$view ]; then echo "copies: FAIL, $$view is missing"; status=1; \
+	  elif cmp -s $$view $$source; then echo "copies: $$view equals $$source"; \
 	  else echo "copies: FAIL, $$view differs from $$source"; status=1; fi; \
 	done; \
 	for view in celestine_tre.lef celestine_tre.v $(foreach corner,$(HANDOFF_CORNERS),celestine_tre_$(corner).lib); do \
-	  if [ $(READBACK_DIR)/$$view -nt $(LAYOUT_RESULTS)/6_final.odb ]; then echo "copies: $$view is newer than the database"; \
-	  else echo "copies: FAIL, $(READBACK_DIR)/$$view is older than the database"; status=1; fi; \
+	  if [ $(READBACK_DIR)/$$view -nt $(LAYOUT_RESULTS)/6_final.odb ]; then echo "copies: $(READBACK_DIR)/$$view is newer than the database"; \
+	  else echo "copies: FAIL, $(READBACK_DIR)/$$view is missing or older than the database"; status=1; fi; \
 	done; \
 	exit $$status
 
