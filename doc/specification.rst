@@ -205,32 +205,107 @@ is in bank n mod 2 at row n / 2. Each bank is four 256x128 macros side by side.
 Frame words enter through a two-entry skid buffer into a two-word write queue
 that can write one word into each bank in the same cycle, so a write proceeds
 in every cycle that the aligner reads. The aligner reads at most one word a
-cycle. The buffer counts words written, and frees words as the aligner
-releases them. It reports the number of words neither reserved nor in use.
+cycle, in buffer order. The buffer counts words written, and frees each word
+once its read has been presented. It reports the number of words neither
+reserved nor in use.
 
 4.6 Aligner
 -----------
 
-The aligner writes one line word into the line FIFO in a cycle that has a FIFO
-credit, and an idle word when no frame is due, so the line time advances with
-every write. For each record it computes the frame's first word in the buffer,
-waits until all the frame's words are written, and decides the start block by
-the rule of the Interface Datasheet (section 5.5), with the deficit idle count
-and the end of the last frame. It reads frame words into a four-word prefetch
-buffer ahead of need.
+The aligner writes one line word into the line FIFO for every FIFO credit, and
+an idle word when no frame is due, so the line time advances with every write.
+For each record it computes the frame's first word in the buffer, waits until
+all the frame's words are written, and decides the start block by the rule of
+the Interface Datasheet (section 5.5), with the deficit idle count and the end
+of the last frame.
 
 A line word takes each block from one of: the previous frame's rotated words,
 the next frame's first rotated word, the start block, the terminate block or
 idles. A frame's data is rotated by (S/8 + 1) mod 8 blocks. The rotation is
 split over two pipeline stages, a 2:1 and a 4:1 block select, and the select
-is registered for each 64-bit slice. A line word is launched into the pipeline
-only with a FIFO credit, so the pipeline never stalls, and at most 7 cycles
-pass from the buffer read request to the FIFO write.
+is registered for each 64-bit slice.
 
-The line time counter lives here: 48 bits, plus 64 at each FIFO write,
-loaded from LINE_TIME. A tx reset flushes the aligner: the frame in progress
-is dropped, its remaining words are freed, and the deficit count and the last
-end are cleared.
+Each line word is decided in one cycle, and only while its FIFO credit is in
+hand. The decision applies the start rule to the line word's own blocks,
+reserves its FIFO entry and fixes the frame words that the line word needs.
+Those words are read at fixed offsets from the decision, and nothing after the
+decision waits, so every read is followed by its FIFO write after a fixed
+number of cycles. While no credit arrives, for example while tx_clk is
+stopped, no line word is decided and no frame word is read, and the line words
+already decided are written into their reserved entries.
+
+A line word needs at most two frame words: the next word of the frame in
+progress, and the first word of a frame that starts in it with data after its
+start block. Such a pair is the last word of one frame and the first word of
+the next. The two are consecutive in the buffer and lie in different banks,
+but the buffer still serves one read a cycle, because its write queue relies
+on it. A single word is read two cycles after the decision. For a pair, the
+first word is read one cycle after the decision and the second two cycles
+after it. That first cycle is also the read cycle of a line word decided in
+the cycle before, so a line word that needs a pair waits one cycle, with its
+credit held, when the decision in the cycle before read a word. The wait moves
+the decision but does not change it, because the start rule is applied to the
+line word's own line time and a frame whose words are in the buffer stays
+ready. Every start block is therefore the one that the rule gives.
+
+A pair occurs at most once a frame, in the line word that holds the end of one
+frame and the first data of the next. Over all frame lengths and gaps that the
+start rule allows, at most 51.1% of line words need a pair, and back-to-back
+65-byte frames give 50%. The aligner therefore needs at most 1.51 cycles a
+line word, while credits arrive every 1.73 cycles at line rate. No credit is
+held back. Each FIFO entry is reserved seven cycles before its write, so at
+line rate about four of the 64 entries are reserved and not yet written.
+
+The aligner has no prefetch buffer. Every word read is captured, after the
+bank select, in a 512-bit land register in the cycle after its read. The
+first word of a pair moves on to a 512-bit hold register in the next cycle,
+as the second word lands. Stage 1 takes the word of the frame in progress
+from the hold register for a pair and from the land register otherwise, and
+the first word of a starting frame always from the land register.
+
+A line word is launched three cycles after its decision. At the launch the
+line time advances by 64 and the selects of stage 1 are registered for each
+64-bit slice, four cycles ahead of the FIFO write as the Interface Datasheet
+(section 4) states. The decision compares planned blocks with a block counter
+of its own, which leads the line time by the line words decided and not yet
+launched, at most three. The following table gives the pipeline of one line
+word, where D is the cycle of its decision.
+
+.. table:: Aligner pipeline
+
+   =====  =================================================================
+   Cycle  Work
+   =====  =================================================================
+   D      start rule and pair wait with the credit in hand, FIFO entry
+          reserved, read requests and flags registered
+   D+1    read request for the first word of a pair
+   D+2    read request for a single word or the second word of a pair,
+          first word of a pair captured in the land register
+   D+3    launch (line time plus 64, stage 1 selects registered), word read
+          in D+2 captured in the land register, first word of a pair moved
+          to the hold register
+   D+4    stage 1: hold or land select, rotation by four blocks
+   D+5    stage 2: rotation by zero to three blocks, block flags
+   D+6    merge into the line word register
+   D+7    line FIFO write
+   =====  =================================================================
+
+A frame word is read for exactly one line word, the one that takes its first
+byte. From the word's read request at the frame buffer (read_valid) to the
+line FIFO write (write_valid) of that line word, 5 core cycles pass, or 6 for
+the first word of a pair, and 7 from the decision that requests the read. The
+last blocks of a rotated word go out in the following line word, which is
+written when its own credit arrives. A read that a tx reset cancels has no
+write.
+
+The line time counter lives here: 48 bits, plus 64 at each launch, loaded
+from LINE_TIME. A load also sets the decision's block counter to the loaded
+time plus the line words decided and not yet launched, and it holds decisions
+for two cycles, while the head record's planned block is compared again. A tx
+reset flushes the aligner: the line words decided and not yet written are
+cancelled with their reads, the line time steps back by the launched ones, the
+frame in progress is dropped, its remaining words are freed, and the deficit
+count and the last end are cleared.
 
 4.7 Line FIFO
 -------------
@@ -671,7 +746,9 @@ the 10% derate, and their setup and hold are 50 ps.
 The 5% derate takes a further 30 ps or so from the longest figures. For an
 output the 388 ps covers clock-to-Q and the wire to the pin, because the
 output register drives the pin directly. For an input it covers the skid
-buffer's first stage.
+buffer's first stage. A frame buffer read ends in the aligner's land register
+after the bank select alone, so no rotation logic shares the 448 ps after the
+macro access.
 
 11.3 Hold buffers and threshold voltages
 ----------------------------------------
