@@ -170,6 +170,24 @@ still in the pipeline, so the line time steps back by at most 256 byte-times
 when the reset takes effect, and then stops until the reset ends
 (section 7.2).
 
+4.1 Stopped tx_clk
+------------------
+
+tx_clk may stop in mid-traffic while tx_rst_n stays high and core_clk runs.
+The line port then holds its last word. The line FIFO fills, and the engine
+writes no line word while the FIFO has no free entry, so the line time stops
+with the line. Descriptors are still taken, and frames whose time lies within
+WINDOW of the stopped line time are released and fetched as far as the frame
+buffer has room. When tx_clk runs again, the line continues with the next word
+in the FIFO. No line word is lost, repeated or changed, and every frame leaves
+whole and in release order.
+
+Planned blocks are compared with the line time, which does not advance during
+the stop, so a stop makes no frame late. Frames leave the port later by the
+length of the stop, but their positions on the line in byte-times are those
+they would have had without it. FRAMES_LATE counts only the frames that are
+late by the rule of section 5.5.
+
 5 Release timing
 ================
 

@@ -53,10 +53,26 @@ module celestine_tre_tb;
     end
   end
 
+  // tx_stop skips rising edges of tx_clk, so the clock stops low and resumes
+  // on its own grid. The time without edges is summed in tx_stopped_ns.
+  bit      tx_stop;
+  realtime tx_stopped_ns;
+
   initial begin
     tx_clk = 1'b0;
+    tx_stop = 1'b0;
+    tx_stopped_ns = 0.0;
     #0.31;
-    forever #0.64 tx_clk = ~tx_clk;
+    forever begin
+      #0.64;
+      if (tx_stop) begin
+        tx_stopped_ns += 1.28;
+      end else begin
+        tx_clk = 1'b1;
+      end
+      #0.64;
+      tx_clk = 1'b0;
+    end
   end
 
   initial begin
@@ -333,14 +349,15 @@ module celestine_tre_tb;
   endfunction
 
   // Line rate over starts first to last, with each frame taking its
-  // length plus 20 bytes of line
-  function automatic real line_gbps(input int first, input int last);
+  // length plus 20 bytes of line. stopped_ns is time between the two starts
+  // in which tx_clk was stopped, when no line word can leave.
+  function automatic real line_gbps(input int first, input int last, input real stopped_ns = 0.0);
     real bits;
     bits = 0.0;
     for (int k = first; k < last; k++) begin
       bits += 8.0 * (frames[monitor.log_address[k]].length + 20);
     end
-    return bits / (monitor.log_time[last] - monitor.log_time[first]);
+    return bits / (monitor.log_time[last] - monitor.log_time[first] - stopped_ns);
   endfunction
 
   function automatic int late_between(input int first, input int last);
@@ -1164,6 +1181,110 @@ module celestine_tre_tb;
                      monitor.cut_total, monitor.skipped_total));
     end
     check_counters(12, 0, 12, 12, monitor.late_total, 1, 0);
+
+    line_clock_stop(12);
+  endtask
+
+  // tx_clk stops for about 1 us in mid-traffic with tx_rst_n high. The line
+  // FIFO fills and the line time stops with the line, so no frame may start
+  // late and no line word may be lost or changed. The frames are recorded
+  // back to back, which keeps the FIFO full of frame words when the clock
+  // stops.
+  task automatic line_clock_stop(input int frames_before);
+    int          count;
+    int          first_log;
+    int          starts;
+    int          length;
+    int          lengths [8];
+    longint      offset;
+    longint      stopped_first;
+    longint      stopped_second;
+    longint      resumed;
+    realtime     stop_begin;
+    realtime     stop_end;
+    realtime     stopped_before;
+    real         gbps;
+    logic [47:0] sent [$];
+
+    lengths = '{64, 1518, 300, 65, 777, 128, 1024, 90};
+    count = 240;
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    offset = 0;
+    for (int k = 0; k < count; k++) begin
+      length = lengths[k % 8];
+      sent.push_back(offer_frame(0, offset, length, k == 0));
+      offset += length + 20;
+    end
+
+    // Stop after a third of the frames have started
+    starts = monitor.starts_seen;
+    while (monitor.starts_seen < starts + count / 3 && $realtime < deadline) begin
+      @(posedge tx_clk);
+    end
+    stopped_before = tx_stopped_ns;
+    tx_stop = 1'b1;
+    stop_begin = $realtime;
+    #300.0;
+    read_line_time(stopped_first);
+    #400.0;
+    read_line_time(stopped_second);
+    #(stop_begin + 1000.0 - $realtime);
+    tx_stop = 1'b0;
+    @(posedge tx_clk);
+    stop_end = $realtime;
+    core_wait(100);
+    read_line_time(resumed);
+    $display("tx_reset: tx_clk stopped for %.1f ns from %t, line time %0d and %0d during the stop, %0d after it",
+             tx_stopped_ns - stopped_before, stop_begin, stopped_first, stopped_second, resumed);
+    if (stopped_first != stopped_second) begin
+      fail($sformatf("tx_clk stop: line time moved from %0d to %0d while tx_clk was stopped",
+                     stopped_first, stopped_second));
+    end
+    if (resumed <= stopped_second) begin
+      fail("tx_clk stop: line time does not run after tx_clk resumes");
+    end
+
+    wait_frames(first_log + count, "across the tx_clk stop");
+    core_wait(300);
+    monitor.close_epoch();
+    check_all_fetched("tx_clk stop");
+
+    // Every frame whole and in order, none late
+    for (int k = 0; k < count && first_log + k < monitor.log_address.size(); k++) begin
+      if (monitor.log_address[first_log + k] != sent[k]) begin
+        fail($sformatf("tx_clk stop: line frame %0d is %h, expected %h", k,
+                       monitor.log_address[first_log + k], sent[k]));
+        break;
+      end
+    end
+    if (late_between(first_log, first_log + count) != 0) begin
+      fail($sformatf("tx_clk stop: %0d frames started after their planned blocks",
+                     late_between(first_log, first_log + count)));
+    end
+
+    // The line rate check is suspended over the stop alone. The stopped
+    // time, which lies between the first and last start of the phase, is
+    // taken out of the span. The monitor's gap checks count line bytes,
+    // which do not move while tx_clk is stopped, so they stand unchanged.
+    if (monitor.log_address.size() >= first_log + count) begin
+      if (monitor.log_time[first_log] >= stop_begin
+          || monitor.log_time[first_log + count - 1] <= stop_end) begin
+        fail("tx_clk stop: the stop does not lie between the first and last start of the phase");
+      end
+      gbps = line_gbps(first_log, first_log + count - 1, tx_stopped_ns - stopped_before);
+      $display("tx_reset: %0d frames across the tx_clk stop, %.1f Gb/s outside it, %0d late",
+               count, gbps, late_between(first_log, first_log + count));
+      if (gbps < 399.0) begin
+        fail($sformatf("tx_clk stop: line rate %.1f Gb/s outside the stop", gbps));
+      end
+    end
+    check_counters(frames_before + count, 0, frames_before + count, frames_before + count,
+                   monitor.late_total, 1, 0);
   endtask
 
   // --------------------------------------------------------------------------
