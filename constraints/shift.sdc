@@ -22,8 +22,9 @@ set_clock_uncertainty -hold  10.0                         [get_clocks scan_clk]
 # Test controls
 # The three clock muxes pass scan_clk to the core, tx and cfg trees.
 set_case_analysis 1 [get_ports scan_mode]
-# The flip-flops take their scan inputs and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the capture pulse is timed as well as the
+# shift. Every functional path between the core, tx and cfg trees, the
+# crossings included, is then an ordinary scan_clk path with setup and hold.
 # The functional clocks are stopped low while the tester shifts. Timed as
 # tester data instead, they reached the deselected inputs of the clock muxes
 # and gave clock gating checks that no edge of theirs can break.
@@ -60,7 +61,7 @@ set_load 4.0 [all_outputs]
 # ports and the functional ports alike.
 set outside [at_mean_arrival scan_clk]
 
-set data_inputs [get_ports {scan_in* desc_valid desc_data* fetch_ready frm_valid frm_data* cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set data_inputs [get_ports {scan_en scan_in* desc_valid desc_data* fetch_ready frm_valid frm_data* cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_input_delay {*}$outside -max [expr {0.3 * $scan_period}] $data_inputs
 set_input_delay {*}$outside -min 0.0                         $data_inputs
 

@@ -8,7 +8,7 @@ Celestine-TRE Design Review
 
 The table below holds the faults found when the plan was worked through case by
 case before design work began. Findings R1 to R12 come from the first review
-and S1 to S4 from a second review of the revised plan. Each row gives the
+and S1 to S6 from a second review of the revised plan. Each row gives the
 failing case, its severity, the change made to the plan (or why none was
 made), and the testbench run or layout run that covers it. Testbench runs are
 selected with ``+test=NAME``.
@@ -172,3 +172,15 @@ selected with ``+test=NAME``.
        S - E >= 5 + D.
      - ``late_frame`` and the example of the Celestine-TRE Interface
        Datasheet, section 5.5
+   * - S5
+     - Neither mode timed the capture pulse. In shift mode scan_en was held at
+       1, which cut every functional path, and in functional mode the
+       crossings carry false hold paths, so a capture edge of scan_clk through
+       the core, tx and cfg trees was checked nowhere.
+     - Serious
+     - The shift constraints leave scan_en free and time it as a tester
+       input. Every functional path, those between the trees included, is a
+       scan_clk path with setup and hold, and hold is repaired on it at every
+       corner.
+     - Sign-off timing of the shift mode at SS, TT and FF (run record
+       capture_cycle)

@@ -71,7 +71,7 @@ deliver inputs and take outputs within them.
    desc_*, fetch_*, frm_*         core_clk   300         330
    line_data, line_ctrl           tx_clk                 640
    cfg_*                          cfg_clk    2,500       2,500
-   scan_in, scan_out (shift)      scan_clk   3,000       3,000
+   scan_in, scan_out, scan_en     scan_clk   3,000       3,000
    =============================  =========  ==========  ===========
 
 The minimum input and output delay is 0 ps. The budgets assume a BUFx4 driver
@@ -79,8 +79,8 @@ on each input and a load of 4 fF on each output. fetch_ready drives the load
 enable of the fetch output register inside the block, and has the same input
 budget as the other core_clk inputs.
 
-The reset inputs are asynchronous, and scan_mode and scan_en are static
-within each mode.
+The reset inputs are asynchronous, and scan_mode is static within each mode.
+In shift mode scan_en has the budget of the scan ports.
 
 4 Register port
 ===============
@@ -107,11 +107,13 @@ set on the test pins as the following table shows.
    Mode    scan_mode  scan_en  Clocking
    ======  =========  =======  ==============================================
    func    0          0        core_clk, tx_clk and cfg_clk on their trees
-   shift   1          1        scan_clk on all three trees, at 100 MHz at most
+   shift   1          0 or 1   scan_clk on all three trees, at 100 MHz at most
    ======  =========  =======  ==============================================
 
-Only these two modes are timed. A capture cycle (scan_mode at 1, scan_en at 0)
-is not covered by the block's constraints.
+The shift mode's timing includes the capture pulse. scan_en is timed in that
+mode as a tester input with the scan ports' budget, and every path between the
+core, tx and cfg trees is timed on scan_clk with setup and hold, so a capture
+edge may follow a shift edge directly at 100 MHz.
 
 The chip's clock control must hold core_clk, tx_clk and cfg_clk low while
 scan_mode is 1. The shift constraints time the block with them held, and the

@@ -594,13 +594,19 @@ follows.
    Mode    scan_mode  scan_en  Clocks defined
    ======  =========  =======  ======================================
    func    0          0        core_clk, tx_clk, cfg_clk
-   shift   1          1        scan_clk, through all three muxes
+   shift   1          free     scan_clk, through all three muxes
    ======  =========  =======  ======================================
 
 In shift mode the functional clocks are held low at their ports, and scan_clk
-drives three trees of different insertion delay. No path crosses between them
-in that mode, because each chain stays inside one domain and scan_en holds the
-scan flip-flops on their scan inputs.
+drives the core, tx and cfg trees. scan_en is timed as a tester input rather
+than held, so the shift mode covers the capture pulse as well as the shift.
+Every functional path, including those between the trees, is then a scan_clk
+path with setup and hold: the Gray pointers into their synchronizers, the
+request and acknowledge levels with the held request fields and read data,
+the reset synchronizer outputs and the line FIFO macro pins. The tester clock
+tree is balanced through the three muxes (section 9.2), which keeps the skew
+between the trees small enough that these paths meet hold in the capture
+cycle at every corner.
 
 9.2 Clock trees
 ---------------
