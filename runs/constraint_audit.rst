@@ -1,0 +1,103 @@
+.. ============================================================================
+.. constraint_audit.rst    Cost of the sign-off constraint audit
+.. ============================================================================
+
+=============================================
+Celestine-TRE Run Record: Constraint Audit
+=============================================
+
+1 Problem
+=========
+
+The sign-off checks clocks, sdc, constrained and exceptions share one audit of
+each mode's constraints on the routed layout. The audit searches the paths
+from or to each of the 1,442 port bits, once before the path exceptions are
+applied and once after, so each mode takes 2,884 searches. In run S4 one
+search took 4 to 8 s in functional mode and 6 to 16 s in shift mode, the
+functional audit ended after 206 minutes, and the shift audit reached its
+240-minute time-out after 1,612 searches.
+
+2 Measurement
+=============
+
+The search was timed in a timing session of the project's own, with the
+inputs of run S4: the routed F5 database, the sign-off's extracted parasitics
+and its Liberty views at SS, the mode's constraints read after the clock tree
+is built, propagated clocks and on-chip variation. Each session ran on one
+thread, with 8 to 15 such sessions and other jobs sharing the 15 cores, and
+timed one find_timing_paths -path_delay min_max -from a port for eight
+input ports (two bits each of desc_data and frm_data, cfg_wdata[2],
+scan_in[4], fetch_ready and desc_valid). One ingredient was removed or
+changed in each session. The following table gives the range of the eight
+search times.
+
+.. table:: One port search in shift mode at SS
+
+   ========================================================  ===============
+   Session                                                   Search (s)
+   ========================================================  ===============
+   all ingredients, as in S4                                 13.0 to 21.1
+   without parasitics                                        0.7 to 1.2
+   one path for each group in place of every path            14.5 to 19.7
+   ideal clocks in place of propagated clocks                15.6 to 20.4
+   port delays against the clock, not the mean arrival pin   15.1 to 17.0
+   without derates                                           3.3 to 5.3
+   SRAM derates only                                         3.0 to 3.3
+   net and SRAM derates, no cell derate                      3.7 to 4.5
+   cell and SRAM derates, no net derate                      13.0 to 16.3
+   cell derate given on every library cell, not globally     14.7 to 18.8
+   capture-cycle shift constraints, all ingredients          16.9 to 21.3
+   ========================================================  ===============
+
+The same port searched three times in one session took 11.2, 13.5 and 17.0
+s, so nothing is reused between searches. In functional mode the search took
+6.6 to 9.3 s in the same conditions.
+
+Two ingredients set the cost. The extracted parasitics make a search about
+15 times slower than placement-free timing, and the 5% cell delay derate makes
+it about four times slower again, whether it is given globally or on each
+library cell. The exceptions, the reference pins of the port delays, the
+propagated clocks and the number of paths asked for change little. Both
+costly ingredients are required by the sign-off itself: it extracts the
+parasitics, and its sdc check requires 5% derates on cells and nets, early
+and late. Neither the constraints nor the netlist nor the clock structure of
+the block can remove them without loosening the analysis.
+
+3 Projection
+============
+
+At the 8.5 s average search time of the S4 shift audit, 2,884 searches
+take 6.8 hours, and at 12 s they take 9.6 hours. The capture-cycle shift
+constraints (run record capture_cycle) search at least as slowly. The shift
+audit therefore cannot end within about five hours on this block, and the
+four checks stand in signoff/pending with a reason that starts with 'tool:'.
+
+4 Stand-in
+==========
+
+The command's early run audits the same constraints at bus granularity, with
+ideal clocks and without parasitics. Run E1 is that early run on the routed
+F5 design (its final DEF, since the sign-off timer cannot read the router's
+newer database format) with the capture-cycle shift constraints, on 4 threads
+in 8.3 minutes. It printed::
+
+    PASS  placement    2 of 2 items passed, 39 s
+    PASS  constrained  19 of 19 items passed, 495 s
+    PASS  exceptions   3 of 3 items passed, 495 s
+    PASS  sdc          23 of 23 items passed, 496 s
+    figures: timed_endpoints=1.4633e+05 exceptions=33 excepted_endpoints=436 max_delays_ns=17.021
+
+The early run leaves out what only the whole run judges: slack, legal
+placement, clock latencies, reference pins and what a port delay counts from.
+The clock figures of the clocks check (clock pin slew, registers on port paths
+near the mean arrival) are therefore not judged by the stand-in. The
+project's own clock tree check measures skew and insertion delay on the
+routed trees at SS, TT and FF, but not those two figures.
+
+5 Not run
+=========
+
+No audit of the whole run was repeated on an idle machine, and the search
+times above were taken with the cores fully loaded, so an idle search may be
+faster. Neither the cause inside the timer nor a way to make a search
+cheaper without parasitics or derates was pursued.
