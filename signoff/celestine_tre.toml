@@ -6,9 +6,9 @@ include = "signoff/celestine_tre.limits.toml"
 design  = "design.json"
 
 # The constraint audit cannot end within a run on this block (run record
-# constraint_audit), so the time-outs are kept at twice the default, which
-# leaves every other check several times its run time of S4
-patience = 2
+# constraint_audit), so the time-outs stay at their default, which is still
+# twice the longest run time of any other check in S4
+patience = 1
 
 # The layout folder can point at a saved copy of a routed database
 [vars]
