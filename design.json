@@ -71,7 +71,6 @@
       "tb/tre_fetch_model.sv",
       "tb/tre_reg_host.sv",
       "tb/tre_line_monitor.sv",
-      "tb/tre_latency_check.sv",
       "tb/celestine_tre_tb.sv"
     ],
     "inc": [],

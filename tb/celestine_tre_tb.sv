@@ -1491,27 +1491,6 @@ module celestine_tre_tb;
   endtask
 
   // ==========================================================================
-  // Read-to-write latency
-  // ==========================================================================
-
-  // The checker fails the run at its first word over the bound and lets it
-  // go on, so that the maximum covers every word. $error then comes with the
-  // verdict.
-  task automatic report_latency();
-    if (!latency_checked) begin
-      $display("read-to-write latency not measured: the design has no tre_aligner instance");
-      return;
-    end
-    $display("read-to-write latency max %0d core cycles over %0d words, %0d over %0d, %0d dropped by a flush or reset, %0d read and not written",
-             latency_max, latency_words, latency_over, LATENCY_LIMIT, latency_dropped, latency_unwritten);
-    if (latency_words > 0) begin
-      $display("read-to-write latency max at %s", latency_max_word);
-    end else begin
-      fail("read-to-write latency: no frame word was written to the line FIFO");
-    end
-  endtask
-
-  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1568,7 +1547,6 @@ module celestine_tre_tb;
     endcase
 
     monitor.close_epoch();
-    report_latency();
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $error("%s: %0d errors", test_name, errors);

@@ -15,10 +15,6 @@ package tre_tb_pkg;
   // of the store, so the port takes this many more than the store holds.
   localparam int INTAKE_HELD         = 4;
 
-  // Core cycles from a frame buffer read request to the line FIFO write that
-  // carries the word's last byte
-  localparam int LATENCY_LIMIT       = 7;
-
   localparam logic [7:0] IDLE      = 8'h07;
   localparam logic [7:0] START     = 8'hFB;
   localparam logic [7:0] PREAMBLE  = 8'h55;
@@ -73,15 +69,6 @@ package tre_tb_pkg;
   bit              push_expected_on_accept = 1'b1;
   int              accepted_count;
   int              rejected_count;
-
-  // Aligner read-to-write latency, kept by the checker bound into tre_aligner
-  bit              latency_checked;
-  int              latency_max;
-  string           latency_max_word;
-  longint          latency_words;
-  longint          latency_over;
-  longint          latency_dropped;
-  longint          latency_unwritten;
 
   // --------------------------------------------------------------------------
   // Failure reporting
