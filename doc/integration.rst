@@ -13,7 +13,47 @@ Specification, section 8). Its ports and registers are specified in the
 Celestine-TRE Interface Datasheet. These notes give what the chip must supply
 and what it receives.
 
-1 Clocks
+Every figure below names the run that produced it. F5 is the routed layout
+that ``make final`` builds from the frozen RTL, S4 the whole sign-off run on
+F5, and S5 the sign-off timing of F5 with the shift constraints that include
+the capture pulse. Figures that pass an SRAM pin rest on the macros'
+typical-only views and are estimates.
+
+1 Pins
+======
+
+The signal pins are placed by interface on the edge nearest the logic that
+they serve, and each edge alternates its two pin layers from pin to pin
+(Celestine-TRE Specification, section 8.4). The following table gives the
+pins of F5 by edge, as read from its routed DEF. Exact positions are in the
+abstract.
+
+.. table:: Pins by edge (F5)
+
+   =====  ====================================================  ======  =====
+   Edge   Ports                                                 Layer   Count
+   =====  ====================================================  ======  =====
+   North  desc_*, fetch_* and frm_*, core_clk, core_rst_n       M5      356
+                                                                M7      356
+   South  line_data, line_ctrl, tx_clk, tx_rst_n                M5      289
+                                                                M7      289
+   West   cfg_*, cfg_clk, cfg_rst_n                             M4      43
+                                                                M6      42
+   East   scan_clk, scan_mode, scan_en, scan_in, scan_out       M4      34
+                                                                M6      33
+   Area   VDD, VSS (14 straps each)                             M9      28
+   =====  ====================================================  ======  =====
+
+The 1,442 signal pins are 712 on the north edge, 578 on the south edge, 85 on
+the west edge and 67 on the east edge. On the north edge desc_* and fetch_*
+lie over the west column, and frm_* over the frame buffer with a pitch of
+0.34 um.
+The line_* pins lie under the line FIFO with a pitch of 0.30 um.
+The register port takes the west edge beside the south-west corner, and the
+test pins are spread over the east edge. The supply straps are described in
+section 7.
+
+2 Clocks
 ========
 
 The block takes four clocks, each on its own port, and contains no clock
@@ -32,38 +72,97 @@ following table.
    scan_clk   100 MHz      tester                  shift mode only
    =========  ===========  ======================  ==============================
 
-Inside the block each clock tree has up to 380 ps of insertion delay on
-core_clk and tx_clk. The block's Liberty views carry that delay in their port
-arcs, so the chip's timing with those views needs no separate allowance.
+Each functional clock passes a clock mux that selects scan_clk while
+scan_mode is 1, and then drives its own tree. The trees must keep their skew
+within 60 ps at every corner, and the core_clk and tx_clk trees their
+insertion delay within 380 ps. The following table gives the rising-edge
+arrival at every register and SRAM clock pin of F5, without derates. The SS
+and FF rows come from the flow's final report on its extraction of the routed
+wires, and the TT rows from the project's clock tree check on the same
+wires, with the mean taken in the same way. The mean is that of the register
+clock pins.
 
-2 Resets
+.. table:: Routed clock trees (F5)
+
+   =========  ======  =============  ============  =========  =========  ====
+   Clock      Corner  Earliest (ps)  Latest (ps)   Skew (ps)  Mean (ps)  Run
+   =========  ======  =============  ============  =========  =========  ====
+   core_clk   SS      303.9          351.8         47.9       334.2      F5
+   core_clk   TT      235.0          274.6         39.6       258.3      F5
+   core_clk   FF      185.7          227.7         42.0       205.5      F5
+   tx_clk     SS      177.1          219.2         42.1       214.9      F5
+   tx_clk     TT      132.9          168.2         35.3       164.3      F5
+   tx_clk     FF      102.9          133.0         30.1       129.4      F5
+   cfg_clk    SS      147.3          149.0         1.7        148.1      F5
+   cfg_clk    TT      108.5          111.2         2.7        109.5      F5
+   cfg_clk    FF      79.0           83.5          4.4        80.2       F5
+   =========  ======  =============  ============  =========  =========  ====
+
+The latest arrival is the insertion delay, so core_clk has 28.2 ps of margin
+at SS and tx_clk 160.8 ps. The flow's report takes the early arrival at FF,
+and the clock tree check, which takes the late one at every corner, reads
+46.7 ps of core_clk skew and 32.1 ps of tx_clk skew at FF on F5. In shift mode
+scan_clk reaches the three trees through the muxes, and its tree is balanced
+across them. Before routing its register arrivals lay between 548.8 and
+577.1 ps at SS (clock tree stage of F5 rebuilt for S5, run record
+capture_cycle).
+
+3 Resets
 ========
 
 The block has three active-low reset inputs (core_rst_n, tx_rst_n and
 cfg_rst_n), one for each domain. Each is asserted asynchronously and needs no
-synchronizer outside the block. A reset takes effect and is released on clock
-edges, as the Celestine-TRE Interface Datasheet, section 7, states. Every
-clock must therefore run while any reset is asserted. A core or tx reset also
-acts in the other of those two domains, so core_clk and tx_clk must both run
-during either reset.
+synchronizer outside the block. A reset acts on its domain's logic from the
+third rising edge of the domain's clock after the pin falls, and the logic
+runs normally from the fifth rising edge after the pin rises (Celestine-TRE
+Interface Datasheet, section 7). A reset therefore acts only while its clock
+runs. A core or tx reset also acts in the other of those two domains, so
+core_clk and tx_clk must both run during either reset.
+
+At power-up all three resets must be asserted together, with every clock
+running, and held until each domain's reset has acted, which takes three edges
+of cfg_clk, the slowest clock. A core domain released earlier could read the
+register port's request level before the cfg domain has cleared it, and
+perform an access with an unknown address and data. The datasheet sets no
+order for the release.
+
+After power-up each reset can be asserted alone. No port accepts a transfer
+while the logic behind it is in reset. The following table summarizes what
+each reset alone does at the ports, as the Celestine-TRE Interface Datasheet,
+sections 7.1 to 7.3, specifies it.
+
+.. table:: One domain's reset at the ports
+
+   ==========  ======================================  ============================================
+   Reset       Held during the reset                   Effect at the ports
+   ==========  ======================================  ============================================
+   core_rst_n  desc_ready, frm_ready and fetch_valid   Every descriptor, release, buffered word,
+               at 0, line port idle from the third     register and counter is cleared and the line
+               tx_clk edge until line words follow     time restarts at 0. A frame on the line is
+               the release                             cut without a terminate. A pending register
+                                                       access is performed after the reset.
+   tx_rst_n    line port idle from the third tx_clk    The frame in progress is dropped and counted
+               edge until line words follow the        in FRAMES_DROPPED, and the words in the line
+               release                                 FIFO are lost. Descriptors and releases go
+                                                       on, and the frames not yet started follow in
+                                                       order after the reset, on time or late.
+   cfg_rst_n   cfg_ack at 0                            An access in progress is abandoned and may or
+                                                       may not take effect. The registers keep
+                                                       their values.
+   ==========  ======================================  ============================================
 
 The frame fetch block must be reset with core_rst_n. After a core reset the
 block expects no frame word for any request made before it, and a fetch block
 that kept such words would shift all later frames.
 
-Each reset can be asserted alone. What a reset of one domain does to the
-other interfaces is given in the Celestine-TRE Interface Datasheet, sections
-7.1 to 7.3.
-
-3 Port timing
+4 Port timing
 =============
 
 Every output is driven directly by a register. The budgets in the following
-table are the time allowed outside the block, counted from the mean clock
-arrival at the block's registers of the port's clock. The chip's logic must
-deliver inputs and take outputs within them.
+table are the time allowed outside the block in functional mode. The chip's
+logic must deliver inputs and take outputs within them.
 
-.. table:: Port budgets outside the block
+.. table:: Port budgets outside the block, functional mode
 
    =============================  =========  ==========  ===========
    Ports                          Clock      Input (ps)  Output (ps)
@@ -71,18 +170,39 @@ deliver inputs and take outputs within them.
    desc_*, fetch_*, frm_*         core_clk   300         330
    line_data, line_ctrl           tx_clk                 640
    cfg_*                          cfg_clk    2,500       2,500
-   scan_in, scan_out, scan_en     scan_clk   3,000       3,000
+   scan_in, scan_out 0 to 28      core_clk   296.3       296.3
+   scan_in, scan_out 29, 30       tx_clk     512         512
+   scan_in, scan_out 31           cfg_clk    2,000       2,000
    =============================  =========  ==========  ===========
 
-The minimum input and output delay is 0 ps. The budgets assume a BUFx4 driver
-on each input and a load of 4 fF on each output. fetch_ready drives the load
-enable of the fetch output register inside the block, and has the same input
-budget as the other core_clk inputs.
-
+The scan ports carry no data in functional mode, but they reach the scan
+inputs of the flip-flops, so they are timed against the clock of their chain
+at 40% of its period. In shift mode every data input and output, the
+functional ports and scan_en included, has a budget of 3,000 ps against
+scan_clk. The minimum input and output delay is 0 ps in both modes. The
+budgets assume a BUFx4 driver on each input and a load of 4 fF on each
+output. fetch_ready drives the load enable of the fetch output register
+inside the block, and has the same input budget as the other core_clk inputs.
 The reset inputs are asynchronous, and scan_mode is static within each mode.
-In shift mode scan_en has the budget of the scan ports.
 
-4 Register port
+Each budget counts from the mean arrival of the port's clock at the block's
+registers, not from the clock pin. The block's constraints set every port
+delay against the register clock pin whose arrival lies nearest that mean at
+every corner, so the insertion delay of the tree cancels out of the budgets,
+and only the spread of the port registers around the mean counts against the
+block. The chip must time its side of each port from the same point. Its
+launching or capturing register must see the clock edge at the block's clock
+pin arrival plus the mean in the table of section 2 (334.2 ps on core_clk at
+SS, F5). Where its register sees the edge later, the difference comes out of
+the chip's budget. A chip timing
+session with the hand-off timing models does this by itself, because the
+models carry each port register's clock tree in their arcs.
+
+In run S4 the worst input (frm_data[347]) met setup at SS by 20.7 ps inside
+its 300 ps budget, and the worst output (fetch_valid) by 104.1 ps. The worst
+hold at an output was +50.0 ps (line_data[18], FF).
+
+5 Register port
 ===============
 
 The register port is a four-phase handshake on cfg_clk with a 16-bit byte
@@ -92,14 +212,141 @@ while cfg_ack is 1. The host then lowers cfg_req and may raise the next request
 only after cfg_ack has fallen. The handshake's timing and the register map
 are given in the Celestine-TRE Interface Datasheet, section 6.
 
-5 Scan
+6 Crossings
+===========
+
+Only three kinds of crossing exist inside the block: the Gray-coded pointers
+of the line FIFO, whose words cross inside its two-clock macros, the register
+port's request and acknowledge levels with the fields that they qualify, and
+the reset synchronizers (Celestine-TRE Specification, section 9.3). The
+following table lists each crossing by instance with its scheme and the bound
+that the functional constraints set on it.
+
+.. table:: Crossings
+
+   ===================================  ================  ==========================  ==========  ========================================
+   Instance                             Clocks            Scheme                      Bound (ps)  Reason
+   ===================================  ================  ==========================  ==========  ========================================
+   u_line_fifo.u_write_pointer_sync     core_clk to       Gray pointer, 7 bits,       740.74      one bit changes at each step, so the
+                                        tx_clk            two-flop synchronizer                   reader takes the old or the new pointer
+   u_line_fifo.u_read_pointer_sync      tx_clk to         Gray pointer, 7 bits,       740.74      as above
+                                        core_clk          two-flop synchronizer
+   u_line_fifo.gen_ram[0..8].u_ram      core_clk to       two-clock macro             none        words are read only below the
+                                        tx_clk                                                    synchronized write pointer
+   u_regs.u_request_sync                cfg_clk to        request level, two-flop     740.74      the level holds until the acknowledge
+                                        core_clk          synchronizer                            returns
+   u_cfg_port.u_acknowledge_sync        core_clk to       acknowledge level,          740.74      the level holds until the request falls
+                                        cfg_clk           two-flop synchronizer
+   u_cfg_port.write_q, address_q and    cfg_clk to        held fields, qualified by   740.74      loaded before the request rises and held
+   write_data_q                         core_clk          the request level                       until the acknowledge returns
+   u_regs.read_data_q                   core_clk to       held data, qualified by     740.74      loaded before the acknowledge rises and
+                                        cfg_clk           the acknowledge level                   held until the next request
+   u_core_rst_sync                      core_rst_n to     reset synchronizer          740.74      asserted asynchronously, released
+                                        core_clk                                                  through two flip-flops
+   u_core_rst_tx_sync                   core_rst_n to     reset synchronizer          1,280       as above
+                                        tx_clk
+   u_tx_rst_sync                        tx_rst_n to       reset synchronizer          1,280       as above
+                                        tx_clk
+   u_tx_rst_core_sync                   tx_rst_n to       reset synchronizer          740.74      as above
+                                        core_clk
+   u_cfg_rst_sync                       cfg_rst_n to      reset synchronizer          5,000       as above
+                                        cfg_clk
+   ===================================  ================  ==========================  ==========  ========================================
+
+Each bound is a maximum delay with the clock latencies ignored, paired with a
+false path for hold, and no clock groups or multicycle paths are used. The
+bound between clocks is one core_clk period, so the bits of a pointer, or a
+level and the data that it qualifies, arrive within one capture cycle of each
+other. A reset path is bounded by one period of the synchronizer's clock. In
+shift mode the reset paths are bounded by one scan_clk period (10,000 ps), and
+every other path between the trees is an ordinary scan_clk path (section 8).
+The sign-off crossing check found no crossing outside this list in run S4
+(10 of 10 items).
+
+The hand-off folder carries crossings.rst, which ``make handoff`` generates
+from the sign-off configuration and both modes' constraints, with the
+flip-flops of each crossing counted in the hand-off netlist. Its generator
+fails when an exception of the constraints belongs to no listed crossing, or a
+crossing has no bound.
+
+7 Power
+=======
+
+The block's supplies are VDD and VSS at 0.70 V typical. Its supply pins are
+the M9 straps of its power mesh, 14 for each net. They are 1.6 um wide and run
+north to south over the core from y = 2.15 to 153.37 um. Each VDD strap has a
+VSS strap 3.2 um to its west, and the pairs repeat every 21.6 um (F5). The
+chip's grid must connect to every strap. Inside the block the grid runs from
+the M1 and M2 rails through straps on M5, M6 and M7 to the M8 and M9 mesh
+(Celestine-TRE Specification, section 8.6). The block uses M1 to M7 for
+signals and M8 and M9 for its grid over its whole area, so the chip cannot
+route across it.
+
+The block's static drop must stay within 3% of the supply on each rail
+(21 mV), measured from its own M9 pins. The following table gives the drop of
+F5 in run S4, with the workload's activity at TT.
+
+.. table:: Static drop (S4 on F5)
+
+   =====  ============  ==========  =====  ====================================================
+   Rail   Average (mV)  Worst (mV)  Worst  Worst point
+   =====  ============  ==========  =====  ====================================================
+   VDD    2.3           18.9        2.70%  u_line_fifo.gen_ram[5].u_ram at (238.21, 26.88) um
+   VSS    2.0           17.0        2.43%  u_line_fifo.gen_ram[5].u_ram at (238.21, 26.88) um
+   =====  ============  ==========  =====  ====================================================
+
+The block drew 158.1 mW on the workload in S4, about 226 mA at 0.70 V. Of this
+the analysis gave the SRAM macros 132.2 mW, the power that their typical-only
+views yield at the workload's activity, so the drop is an estimate. The
+following table compares those powers with the specification's powers for IR
+analysis.
+
+.. table:: SRAM power in the drop analysis
+
+   ==================  =====  ====================  ===================
+   Macro               Count  Specification (mW)    Used in S4 (mW)
+   ==================  =====  ====================  ===================
+   fakeram_256x128     8      3.0 each              6.78 each
+   fakeram_256x64      2      2.0 each              5.79 each
+   fakeregfile_64x64   9      1.5 each              7.38 each
+   Total               19     41.5                  132.2
+   ==================  =====  ====================  ===================
+
+The macro power used is about three times the specification's, so the drop
+of S4 is larger than the specification's powers would give. No drop analysis
+of F5 with the specification's macro powers was run.
+
+The drop of the chip's grid up to the block's M9 pins adds to the block's own.
+The block takes 3% of the chip's drop limit, so the chip's grid must keep its
+own drop at the block's pins within the chip's total limit less 3%. S4 leaves
+2.1 mV of the block's share unused on VDD and 4.0 mV on VSS. The chip must not
+count on that margin, since the block is allowed the whole 3%.
+
+8 Test
 ======
 
 Every flip-flop except the asynchronously cleared stages of the reset
-synchronizers is on one of 32 scan chains, from scan_in[i] to scan_out[i]. Each
-chain inverts once at each flip-flop. The chains and their lengths by domain
-are given in the Celestine-TRE Specification, section 10. The two modes are
-set on the test pins as the following table shows.
+synchronizers is on one of 32 scan chains, from scan_in[i] to scan_out[i].
+Each chain stays inside one clock domain, so no chain crosses between trees.
+The following table gives the chains of F5.
+
+.. table:: Scan chains (F5)
+
+   ========  ========  ======  ==========  ==============
+   Chains    Domain    Count   Flip-flops  Length
+   ========  ========  ======  ==========  ==============
+   0 to 28   core_clk  29      27,196      937 to 938
+   29, 30    tx_clk    2       609         304 to 305
+   31        cfg_clk   1       85          85
+   ========  ========  ======  ==========  ==============
+
+The scan flip-flop has only an inverted output, so a chain inverts once at
+each flip-flop. A bit at scan_in[i] appears at scan_out[i] after exactly the
+chain's length in shift cycles, complemented when the length is odd, and test
+patterns must take the parity of each position from the chain order of the
+hand-off netlist.
+
+The two modes are set on the test pins as the following table shows.
 
 .. table:: Test modes
 
@@ -110,52 +357,125 @@ set on the test pins as the following table shows.
    shift   1          0 or 1   scan_clk on all three trees, at 100 MHz at most
    ======  =========  =======  ==============================================
 
-The shift mode's timing includes the capture pulse. scan_en is timed in that
-mode as a tester input with the scan ports' budget, and every path between the
-core, tx and cfg trees is timed on scan_clk with setup and hold, so a capture
-edge may follow a shift edge directly at 100 MHz.
+A test is applied in shift mode as the following table shows. scan_mode
+stays at 1 after the set-up, and the reset inputs are held high.
+
+.. table:: Test sequence
+
+   ========  =========  =======  =====================================================
+   Step      scan_mode  scan_en  scan_clk
+   ========  =========  =======  =====================================================
+   set-up    0 to 1     1        held low, with core_clk, tx_clk and cfg_clk stopped
+                                 low before scan_mode rises
+   shift     1          1        938 pulses load every chain (9.38 us at 100 MHz)
+   capture   1          0        one pulse
+   unload    1          1        938 pulses, while the next pattern shifts in
+   ========  =========  =======  =====================================================
 
 The chip's clock control must hold core_clk, tx_clk and cfg_clk low while
 scan_mode is 1. The shift constraints time the block with them held, and the
 clock muxes are not timed against a functional clock that runs in shift mode.
 
-6 Hand-off views
+The shift mode's timing includes the capture pulse. scan_en is timed as a
+tester input with the 3,000 ps budget of the scan ports, and every path
+between the core, tx and cfg trees, the crossings included, is timed on
+scan_clk with setup and hold (run record capture_cycle). A capture edge may
+therefore follow a shift edge directly at 100 MHz. The following table gives
+the worst slack of shift mode in run S5. The worst setup end is scan_en at the
+test enable of a clock gate, and the worst crossing is the line FIFO read
+pointer, launched on the tx tree and captured on the core tree.
+
+.. table:: Shift mode slack (S5 on F5)
+
+   ======  ==========  =========  ====================
+   Corner  Setup (ps)  Hold (ps)  Crossing hold (ps)
+   ======  ==========  =========  ====================
+   SS      +5,135.8    +11.5      +60.6
+   TT      +5,627.0    +10.8      +31.6
+   FF      +5,893.2    +4.4       +13.0
+   ======  ==========  =========  ====================
+
+9 Hand-off views
 ================
 
-make handoff builds the views in the following table from a clean checkout,
-in build/handoff.
+``make handoff`` builds the views in the following table from a clean
+checkout, in build/handoff.
 
 .. table:: Hand-off views
 
-   ========================  ================================================
+   ========================  ===================================================
    View                      Content
-   ========================  ================================================
-   func.sdc, shift.sdc       constraints of the two modes, with the crossings
+   ========================  ===================================================
+   celestine_tre.odb         routed database of the layout
+   celestine_tre.def         routed layout in DEF, for tools that cannot read
+                             the database
+   celestine_tre.gds         merged layout, top cell celestine_tre
+   celestine_tre.lef         abstract with pins, obstructions and the M9 straps
    celestine_tre.v           routed netlist, without taps, fill and decaps
-   celestine_tre.lef         abstract with pins and obstructions
-   celestine_tre_SS.lib      timing model at SS, and likewise at TT and FF
    celestine_tre.spef        parasitics of the routed block
-   celestine_tre.gds         merged layout
-   ========================  ================================================
+   celestine_tre_SS.lib      timing model at SS, and likewise at TT and FF
+   func.sdc, shift.sdc       constraints of the two modes, with the crossings
+   crossings.rst             crossing list (section 6)
+   hold/                     hold reports of SS, TT and FF in both modes
+   README.txt                one line for each view
+   ========================  ===================================================
 
 The timing models are written from the functional constraints, one corner
 to a session, without the port driving cells, so that the chip's own drivers
 are not counted twice. The router's model writer leaves out the exceptions
 that end on a pin (the crossings and the reset synchronizers), so the models
-time those paths more tightly than the block's constraints do. The SRAM
-views are typical only, so every arc that passes an SRAM is an estimate.
-The kit has one set of extraction rules, so one SPEF serves every corner.
+time those paths more tightly than the block's constraints do, and the reset
+inputs carry setup and hold checks. Shift mode has no model. The SRAM views
+are typical only, so every arc that passes an SRAM is an estimate. The kit has
+one set of extraction rules, so one SPEF serves every corner.
 
-7 Power
-=======
+The hold reports come from scripts/hold_report.tcl, one timing session for
+each corner and mode on the routed layout and its extraction. Each gives the
+worst hold paths, every end within 20 ps of a miss and the worst path through
+each class of hold cell, and a summary gives the hold cells' share of the
+standard-cell area against its limit of 7%. On F5 hold and delay cells take
+5.11% (913.7 of 17,871.9 um2).
 
-The block's supplies are VDD and VSS. Its supply pins are the M9 straps of its
-power mesh, and the chip's grid must connect to every one of them. The block
-uses M1 to M7 for signals and M8 and M9 for its grid over its whole area, so
-the chip cannot route across it.
+``make handoff-check`` reads each view back with a tool that uses it. The
+database, DEF, GDS, parasitics and constraints are compared byte for byte
+with the layout's own files, the GDS is read against the die and the
+abstract's pins, the abstract and each timing model are linked in a top timing
+session at their corner, and the netlist is proved equal to the RTL. In run
+H1 every view of F5 read back, and the crossing list held 15 rows (run record
+handoff_views). The hold reports are not read back, and no session read the
+SPEF against the netlist.
 
-The block is signed off with a static drop of at most 3% of the supply on each
-rail, measured from its own M9 pins. The chip's drop up to those pins adds to
-the block's, so the chip's grid must keep its own drop at the block's pins
-within the chip's total limit less 3%. The SRAM macros alone draw 41.5 mW, of
-which 24 mW is in the frame buffer in the north-east of the block.
+10 Sign-off status
+==================
+
+The block is not signed off. The whole sign-off run S4 on F5 passed 24
+checks and ended in SIGNOFF FAIL on the four checks that share the audit of
+the constraints. The following table lists what is not signed off.
+
+.. table:: Items not signed off
+
+   ================================  ==============================================  ===========
+   Item                              Reason and stand-in                             Run
+   ================================  ==============================================  ===========
+   clocks, sdc, constrained,         The shift-mode audit reached its 240-minute     S4, E1
+   exceptions                        limit. It needs 2,884 path searches of 8.5 to
+                                     12 s each with the extracted parasitics and
+                                     the 5% cell derate, 6.8 to 9.6 hours in all.
+                                     The early run E1 on the routed F5 design, with
+                                     the shift constraints of S5, passed sdc (23 of
+                                     23), constrained (19 of 19) and exceptions (3
+                                     of 3).
+   SRAM figures                      The SRAM views are typical only, so every       S4, S5
+                                     timing figure through an SRAM pin, the SRAM
+                                     clock advance and the SRAM power in the drop
+                                     analysis are estimates.
+   ================================  ==============================================  ===========
+
+The four audit checks stand in signoff/pending as rows marked 'tool:', with
+the cost of one search as their figure (run record constraint_audit). The
+early run leaves out what only the whole run judges, which includes the slew
+at the clock pins and whether the registers on port paths lie near the mean
+arrival that the port budgets count from. S5 ran the slack and electrical
+checks alone, so the whole run's audit has not run on the shift constraints
+that include the capture pulse, which only E1 audited. The project's own
+checks (equivalence, power-up, scan shift and the targets) pass on F5.
