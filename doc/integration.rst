@@ -295,26 +295,23 @@ F5 in run S4, with the workload's activity at TT.
    VSS    2.0           17.0        2.43%  u_line_fifo.gen_ram[5].u_ram at (238.21, 26.88) um
    =====  ============  ==========  =====  ====================================================
 
-The block drew 158.1 mW on the workload in S4, about 226 mA at 0.70 V. Of this
-the analysis gave the SRAM macros 132.2 mW, the power that their typical-only
-views yield at the workload's activity, so the drop is an estimate. The
-following table compares those powers with the specification's powers for IR
-analysis.
+The block drew 158.1 mW on the workload in S4, about 226 mA at 0.70 V. The
+sign-off configuration gives the SRAM macros the specification's powers for IR
+analysis, and the sign-off's power report of S4 lists the macros' power at
+the workload's activity from their typical-only views. The following table
+gives both. The sign-off notes that the SRAM power is only what those views
+and the configured powers state, so the drop is an estimate.
 
 .. table:: SRAM power in the drop analysis
 
-   ==================  =====  ====================  ===================
-   Macro               Count  Specification (mW)    Used in S4 (mW)
-   ==================  =====  ====================  ===================
-   fakeram_256x128     8      3.0 each              6.78 each
-   fakeram_256x64      2      2.0 each              5.79 each
-   fakeregfile_64x64   9      1.5 each              7.38 each
-   Total               19     41.5                  132.2
-   ==================  =====  ====================  ===================
-
-The macro power used is about three times the specification's, so the drop
-of S4 is larger than the specification's powers would give. No drop analysis
-of F5 with the specification's macro powers was run.
+   ==================  =====  ====================  ======================
+   Macro               Count  Specification (mW)    S4 power report (mW)
+   ==================  =====  ====================  ======================
+   fakeram_256x128     8      3.0 each              3.78 each
+   fakeram_256x64      2      2.0 each              3.79 each
+   fakeregfile_64x64   9      1.5 each              5.88 each
+   Total               19     41.5                  90.7
+   ==================  =====  ====================  ======================
 
 The drop of the chip's grid up to the block's M9 pins adds to the block's own.
 The block takes 3% of the chip's drop limit, so the chip's grid must keep its
