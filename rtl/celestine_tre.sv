@@ -254,7 +254,7 @@ module celestine_tre #(
   logic [8:0]   buffer_read_address;
   logic [511:0] buffer_read_data;
   logic         line_credit;
-  logic         line_launch;
+  logic         line_reserve;
   logic         line_word_valid;
   logic [511:0] line_word_data;
   logic [63:0]  line_word_ctrl;
@@ -297,7 +297,7 @@ module celestine_tre #(
     .read_address    (buffer_read_address),
     .read_data       (buffer_read_data),
     .credit          (line_credit),
-    .launch          (line_launch),
+    .reserve         (line_reserve),
     .line_valid      (line_word_valid),
     .line_word_data  (line_word_data),
     .line_word_ctrl  (line_word_ctrl),
@@ -314,7 +314,7 @@ module celestine_tre #(
     .core_clk      (core_clock),
     .core_reset    (core_reset),
     .tx_reset_core (tx_reset_core),
-    .launch        (line_launch),
+    .reserve       (line_reserve),
     .credit        (line_credit),
     .write_valid   (line_word_valid),
     .write_data    (line_word_data),

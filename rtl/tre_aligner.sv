@@ -23,7 +23,7 @@ module tre_aligner (
 
   // Line FIFO
   input  logic         credit,
-  output logic         launch,
+  output logic         reserve,
   output logic         line_valid,
   output logic [511:0] line_word_data,
   output logic [63:0]  line_word_ctrl,
@@ -53,21 +53,24 @@ module tre_aligner (
   assign flush = tx_reset_core & ~core_reset;
 
   // ==========================================================================
-  // Declarations of the launch stage
+  // Declarations of the decision stage
   // ==========================================================================
 
-  logic        launch_ok;
+  logic        decide;
   logic        start;
   logic        late;
   logic        move;
-  logic        a_pop;
-  logic        b_pop;
-  logic [1:0]  pop_count;
+  logic        a_read;
+  logic        b_read;
 
-  // Line time
+  // Line time and the decision's block counter
   logic [47:0] line_time_q;
-  logic        time_loaded_q;
-  logic [31:0] line_block;
+  logic [34:0] decide_time_q;
+  logic [31:0] decide_block;
+  logic        load_pending_q;
+  logic        load_done_q;
+  logic        load_hold;
+  logic        load_now;
 
   // Record queue
   logic [2:0]  record_present;
@@ -79,8 +82,6 @@ module tre_aligner (
   logic        record_ready_q;
 
   // Head record state
-  logic        head_ready_q;
-  logic        plan_due_q;
   logic        plan_late_q;
   logic [2:0]  plan_offset_q;
 
@@ -95,19 +96,28 @@ module tre_aligner (
   logic [7:0]  frame_words_q;
   logic [2:0]  frame_rotation_q;
 
-  // Buffer pointers and prefetch
+  // Flags of the next decision
+  logic        start_ok_q;
+  logic        a_read_q;
+  logic        has_data_q;
+  logic        pair_q;
+
+  // Buffer pointers and reads
   logic [9:0]  frame_pointer_q;
-  logic [9:0]  pop_pointer_q;
   logic [9:0]  read_pointer_q;
+  logic        read_due_q;
   logic        read_valid_q;
+  logic        read_hold_q;
   logic [8:0]  read_address_q;
-  logic        land_q;
-  logic [2:0]  prefetch_count_q;
-  logic [1:0]  prefetch_head_q;
-  logic [1:0]  prefetch_tail_q;
-  logic [511:0] prefetch_data [4];
+  logic        land_due_q;
+  logic        hold_due_q;
+  logic [511:0] land_word;
+  logic [511:0] hold_word;
 
   // Pipeline valids
+  logic        decided_1;
+  logic        decided_2;
+  logic        decided_3;
   logic        valid_1;
   logic        valid_2;
   logic        valid_3;
@@ -117,70 +127,78 @@ module tre_aligner (
   // Line time
   // ==========================================================================
 
-  assign line_block = line_time_q[34:3];
-
   // The line time counts words launched. A flush takes back the words still
   // in the pipeline, because they are never written to the line FIFO.
   logic [2:0]  words_in_flight;
+  logic [47:0] line_time_back;
 
   assign words_in_flight = {2'd0, valid_1} + {2'd0, valid_2} + {2'd0, valid_3} + {2'd0, line_valid_q};
+  assign line_time_back  = line_time_q - {39'd0, words_in_flight, 6'd0};
 
-  // A loaded line time holds launches for one cycle, while the planned block
-  // of the head record is compared again against the new time.
+  // A load waits until every decided word has launched, so that the loaded
+  // time belongs to the next word decided. Decisions stop from the load
+  // request to the cycle after the load, while the head record's planned
+  // block is compared again. The register file holds line_time_value far
+  // longer than the three cycles of the wait.
+  assign load_now  = (line_time_load | load_pending_q) & ~decided_1 & ~decided_2 & ~decided_3;
+  assign load_hold = line_time_load | load_pending_q | load_done_q;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      line_time_q   <= '0;
-      time_loaded_q <= 1'b0;
+      load_pending_q <= 1'b0;
+      load_done_q    <= 1'b0;
     end else begin
-      if (line_time_load) begin
-        line_time_q <= line_time_value;
-      end else if (flush) begin
-        line_time_q <= line_time_q - {39'd0, words_in_flight, 6'd0};
-      end else if (launch_ok) begin
-        line_time_q <= line_time_q + 48'd64;
-      end
-      time_loaded_q <= line_time_load;
+      load_pending_q <= (line_time_load | load_pending_q) & ~load_now;
+      load_done_q    <= load_now;
     end
   end
 
-  assign line_time = line_time_q;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      line_time_q   <= '0;
+      decide_time_q <= '0;
+    end else if (load_now) begin
+      line_time_q   <= line_time_value;
+      decide_time_q <= line_time_value[34:0];
+    end else if (flush) begin
+      line_time_q   <= line_time_back;
+      decide_time_q <= line_time_back[34:0];
+    end else begin
+      if (decided_3) begin
+        line_time_q <= line_time_q + 48'd64;
+      end
+      if (decide) begin
+        decide_time_q <= decide_time_q + 35'd64;
+      end
+    end
+  end
+
+  assign line_time    = line_time_q;
+  assign decide_block = decide_time_q[34:3];
 
   // ==========================================================================
-  // Start decision
+  // Decision
   // ==========================================================================
 
-  logic        next_due;
   logic [2:0]  plan_start;
   logic        at_next;
   logic [2:0]  start_block;
-  logic        start_has_data;
-  logic        can_start;
-  logic        need_two;
-  logic        need_one;
-  logic        prefetch_ok;
   logic        term_here;
   logic [6:0]  frame_high;
 
-  assign next_due   = next_passed_q | (next_offset_q[11:3] == 9'd0);
-  assign plan_start = plan_late_q ? 3'd0 : plan_offset_q;
-  assign at_next    = ~next_passed_q & (next_offset_q[2:0] >= plan_start);
+  // A line word whose pair of reads would meet the read of the word decided
+  // in the cycle before waits one cycle with its credit held.
+  assign decide = credit & ~flush & ~load_hold & ~(pair_q & read_due_q);
+  assign start  = decide & start_ok_q;
+  assign a_read = decide & a_read_q;
+  assign b_read = start & has_data_q;
+
+  assign reserve = decide;
+
+  assign plan_start  = plan_late_q ? 3'd0 : plan_offset_q;
+  assign at_next     = ~next_passed_q & (next_offset_q[2:0] >= plan_start);
   assign start_block = at_next ? next_offset_q[2:0] : plan_start;
-  assign start_has_data = at_next ? (next_offset_q[2:0] != 3'd7) : (plan_start != 3'd7);
-  assign can_start  = record_present[0] & head_ready_q & plan_due_q & next_due;
-  assign late       = plan_late_q | (at_next & (next_offset_q[2:0] != plan_start));
-
-  assign a_pop       = frame_active_q & (frame_words_q != 8'd0);
-  assign need_two    = a_pop & can_start & start_has_data;
-  assign need_one    = a_pop | (can_start & start_has_data);
-  assign prefetch_ok = need_two ? (prefetch_count_q >= 3'd2) : (~need_one | (prefetch_count_q != 3'd0));
-
-  // The launch waits rather than go without a word that the line word needs,
-  // so that a frame whose words are in the buffer never starts late.
-  assign launch_ok = credit & ~flush & ~line_time_load & ~time_loaded_q & prefetch_ok;
-  assign start     = launch_ok & can_start;
-  assign b_pop     = start & start_has_data;
-  assign pop_count = {1'b0, a_pop & launch_ok} + {1'b0, b_pop};
-  assign launch    = launch_ok;
+  assign late        = plan_late_q | (at_next & (next_offset_q[2:0] != plan_start));
 
   assign term_here  = frame_active_q & (frame_end_q[13:6] == 8'd0);
   assign frame_high = ~frame_active_q ? 7'd0 : (term_here ? {1'b0, frame_end_q[5:0]} : 7'd64);
@@ -256,8 +274,11 @@ module tre_aligner (
   // Head record state
   // ==========================================================================
 
-  // Planned block against the line block of the next word, for both the
-  // present head and the record behind it, and for a launch or none
+  // Every flag of the head record is prepared for the next decision, once
+  // for a decision in this cycle and once for none, and the decision picks
+  // one at the edge.
+  logic        move_decided;
+  logic        move_held;
   logic [31:0] head_distance;
   logic [31:0] second_distance;
   logic        head_below_0;
@@ -268,9 +289,20 @@ module tre_aligner (
   logic        second_below_16;
   logic [9:0]  words_available;
   logic [8:0]  words_two;
+  logic        due_decided;
+  logic        due_held;
+  logic        late_decided;
+  logic        late_held;
+  logic [2:0]  offset_decided;
+  logic [2:0]  offset_held;
+  logic        ready_decided;
+  logic        ready_held;
 
-  assign head_distance   = record_block_q[0] - line_block;
-  assign second_distance = record_block_q[1] - line_block;
+  assign move_decided = start_ok_q | ~record_present[0];
+  assign move_held    = ~record_present[0];
+
+  assign head_distance   = record_block_q[0] - decide_block;
+  assign second_distance = record_block_q[1] - decide_block;
   assign head_below_0    = head_distance[31];
   assign head_below_8    = head_distance[31] | (head_distance[30:3] == 28'd0);
   assign head_below_16   = head_distance[31] | (head_distance[30:4] == 27'd0);
@@ -281,50 +313,63 @@ module tre_aligner (
   assign words_available = write_pointer - frame_pointer_q;
   assign words_two       = {1'b0, record_words_q[0]} + {1'b0, record_words_q[1]};
 
+  assign due_decided    = move_decided ? second_below_16 : head_below_16;
+  assign due_held       = move_held ? second_below_8 : head_below_8;
+  assign late_decided   = move_decided ? second_below_8 : head_below_8;
+  assign late_held      = move_held ? second_below_0 : head_below_0;
+  assign offset_decided = move_decided ? second_distance[2:0] : head_distance[2:0];
+  assign offset_held    = move_held ? second_distance[2:0] : head_distance[2:0];
+
+  assign ready_held    = move_held ? (words_available >= {2'd0, record_words_q[1]})
+                                   : (words_available >= {2'd0, record_words_q[0]});
+  assign ready_decided = start_ok_q ? (words_available >= {1'b0, words_two}) : ready_held;
+
   always_ff @(posedge clk) begin
-    if (move) begin
-      plan_due_q    <= launch_ok ? second_below_16 : second_below_8;
-      plan_late_q   <= launch_ok ? second_below_8 : second_below_0;
-      plan_offset_q <= second_distance[2:0];
-      head_ready_q  <= start ? (words_available >= {1'b0, words_two})
-                             : (words_available >= {2'd0, record_words_q[1]});
-    end else begin
-      plan_due_q    <= launch_ok ? head_below_16 : head_below_8;
-      plan_late_q   <= launch_ok ? head_below_8 : head_below_0;
-      plan_offset_q <= head_distance[2:0];
-      head_ready_q  <= words_available >= {2'd0, record_words_q[0]};
-    end
+    plan_late_q   <= decide ? late_decided : late_held;
+    plan_offset_q <= decide ? offset_decided : offset_held;
   end
 
   // ==========================================================================
   // End of the last frame and deficit idle count
   // ==========================================================================
 
-  // next_offset is the first block allowed for the next start, counted from
-  // the first block of the next word. next_deficit is the deficit count that
-  // a start exactly at that block leaves.
+  // next_offset is the first block allowed for the next start, counted down
+  // from the first block of the next word decided. next_deficit is the
+  // deficit count that a start exactly at that block leaves.
   logic [3:0]  deficit_sum;
   logic [11:0] next_from_plan;
   logic [11:0] next_from_end;
+  logic [11:0] offset_after;
+  logic        passed_after;
 
   assign deficit_sum    = {1'b0, record_rest_q[0]} + {1'b0, next_deficit_q};
   assign next_from_plan = {1'b0, record_span_q[0]} + {9'd0, plan_start} - 12'd7;
   assign next_from_end  = {1'b0, record_span_q[0]} + {9'd0, next_offset_q[2:0]} + {11'd0, deficit_sum[3]} - 12'd7;
+
+  // Values after a decision in this cycle
+  always_comb begin
+    offset_after = next_offset_q;
+    passed_after = next_passed_q;
+    if (start_ok_q) begin
+      offset_after = at_next ? next_from_end : next_from_plan;
+      passed_after = 1'b0;
+    end else if (next_offset_q[11:3] == 9'd0) begin
+      passed_after = 1'b1;
+    end else begin
+      offset_after = next_offset_q - 12'd8;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset | flush) begin
       next_offset_q  <= '0;
       next_passed_q  <= 1'b1;
       next_deficit_q <= '0;
-    end else if (start) begin
-      next_offset_q  <= at_next ? next_from_end : next_from_plan;
-      next_passed_q  <= 1'b0;
-      next_deficit_q <= at_next ? deficit_sum[2:0] : record_rest_q[0];
-    end else if (launch_ok) begin
-      if (next_offset_q[11:3] == 9'd0) begin
-        next_passed_q <= 1'b1;
-      end else begin
-        next_offset_q <= next_offset_q - 12'd8;
+    end else if (decide) begin
+      next_offset_q <= offset_after;
+      next_passed_q <= passed_after;
+      if (start_ok_q) begin
+        next_deficit_q <= at_next ? deficit_sum[2:0] : record_rest_q[0];
       end
     end
   end
@@ -338,7 +383,7 @@ module tre_aligner (
       frame_active_q <= 1'b0;
     end else if (start) begin
       frame_active_q <= 1'b1;
-    end else if (launch_ok & term_here) begin
+    end else if (decide & term_here) begin
       frame_active_q <= 1'b0;
     end
   end
@@ -346,84 +391,144 @@ module tre_aligner (
   always_ff @(posedge clk) begin
     if (start) begin
       frame_end_q      <= record_length_q[0] + {8'd0, start_block, 3'd0} - 14'd56;
-      frame_words_q    <= record_words_q[0] - {7'd0, start_has_data};
+      frame_words_q    <= record_words_q[0] - {7'd0, has_data_q};
       frame_rotation_q <= start_block + 3'd1;
-    end else if (launch_ok) begin
+    end else if (decide) begin
       frame_end_q      <= frame_end_q - 14'd64;
-      frame_words_q    <= frame_words_q - {7'd0, a_pop};
+      frame_words_q    <= frame_words_q - {7'd0, a_read_q};
     end
   end
 
   // ==========================================================================
-  // Buffer pointers and prefetch
+  // Flags of the next decision
   // ==========================================================================
 
-  logic issue;
-  logic [2:0] prefetch_used;
+  logic       present_decided;
+  logic       present_held;
+  logic       start_ok_decided;
+  logic       start_ok_held;
+  logic       a_read_decided;
+  logic       has_data_decided;
+  logic       has_data_held;
+  logic       next_due_decided;
+  logic       next_due_held;
 
-  assign prefetch_used = prefetch_count_q + {2'd0, read_valid_q} + {2'd0, land_q};
-  assign issue         = ~flush & (read_pointer_q != write_pointer) & (prefetch_used < 3'd4);
+  assign present_decided = move_decided ? record_present[1] : record_present[0];
+  assign present_held    = move_held ? record_present[1] : record_present[0];
+
+  assign next_due_decided = passed_after | (offset_after[11:3] == 9'd0);
+  assign next_due_held    = next_passed_q | (next_offset_q[11:3] == 9'd0);
+
+  assign start_ok_decided = present_decided & ready_decided & due_decided & next_due_decided;
+  assign start_ok_held    = present_held & ready_held & due_held & next_due_held;
+
+  // A start leaves data in its line word unless its block is the last one
+  assign has_data_decided = ~(~passed_after & (offset_after[2:0] == 3'd7))
+                          & (late_decided | (offset_decided != 3'd7));
+  assign has_data_held    = ~(~next_passed_q & (next_offset_q[2:0] == 3'd7))
+                          & (late_held | (offset_held != 3'd7));
+
+  always_comb begin
+    if (start_ok_q) begin
+      a_read_decided = (record_words_q[0] != 8'd1) | ~has_data_q;
+    end else begin
+      a_read_decided = frame_active_q & ~term_here & (frame_words_q != {7'd0, a_read_q});
+    end
+  end
 
   always_ff @(posedge clk) begin
+    if (core_reset | flush) begin
+      start_ok_q <= 1'b0;
+      a_read_q   <= 1'b0;
+      has_data_q <= 1'b0;
+      pair_q     <= 1'b0;
+    end else if (decide) begin
+      start_ok_q <= start_ok_decided;
+      a_read_q   <= a_read_decided;
+      has_data_q <= has_data_decided;
+      pair_q     <= a_read_decided & start_ok_decided & has_data_decided;
+    end else begin
+      start_ok_q <= start_ok_held;
+      has_data_q <= has_data_held;
+      pair_q     <= a_read_q & start_ok_held & has_data_held;
+    end
+  end
+
+  // ==========================================================================
+  // Buffer pointers and reads
+  // ==========================================================================
+
+  // A single word is read two cycles after its decision. A pair reads its
+  // first word one cycle after the decision, into the hold register, and
+  // its second word two cycles after it. Words are read in buffer order and
+  // freed once their read is presented.
+  always_ff @(posedge clk) begin
     if (core_reset) begin
-      frame_pointer_q  <= '0;
-      pop_pointer_q    <= '0;
-      read_pointer_q   <= '0;
-      read_valid_q     <= 1'b0;
-      land_q           <= 1'b0;
-      prefetch_count_q <= '0;
-      prefetch_head_q  <= '0;
-      prefetch_tail_q  <= '0;
+      frame_pointer_q <= '0;
+      read_pointer_q  <= '0;
+      read_due_q      <= 1'b0;
+      read_valid_q    <= 1'b0;
+      read_hold_q     <= 1'b0;
+      land_due_q      <= 1'b0;
+      hold_due_q      <= 1'b0;
     end else if (flush) begin
-      pop_pointer_q    <= frame_pointer_q;
-      read_pointer_q   <= frame_pointer_q;
-      read_valid_q     <= 1'b0;
-      land_q           <= 1'b0;
-      prefetch_count_q <= '0;
-      prefetch_head_q  <= '0;
-      prefetch_tail_q  <= '0;
+      read_pointer_q  <= frame_pointer_q;
+      read_due_q      <= 1'b0;
+      read_valid_q    <= 1'b0;
+      read_hold_q     <= 1'b0;
+      land_due_q      <= 1'b0;
+      hold_due_q      <= 1'b0;
     end else begin
       if (start) begin
         frame_pointer_q <= frame_pointer_q + {2'd0, record_words_q[0]};
       end
-      pop_pointer_q    <= pop_pointer_q + {8'd0, pop_count};
-      read_pointer_q   <= read_pointer_q + {9'd0, issue};
-      read_valid_q     <= issue;
-      land_q           <= read_valid_q;
-      prefetch_count_q <= prefetch_count_q + {2'd0, land_q} - {1'b0, pop_count};
-      prefetch_head_q  <= prefetch_head_q + pop_count;
-      prefetch_tail_q  <= prefetch_tail_q + {1'b0, land_q};
+      read_due_q   <= a_read | b_read;
+      read_valid_q <= (decide & pair_q) | read_due_q;
+      read_hold_q  <= decide & pair_q;
+      if ((decide & pair_q) | read_due_q) begin
+        read_pointer_q <= read_pointer_q + 10'd1;
+      end
+      land_due_q <= read_valid_q & ~read_hold_q;
+      hold_due_q <= read_valid_q & read_hold_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if ((decide & pair_q) | read_due_q) begin
       read_address_q <= read_pointer_q[8:0];
     end
   end
 
-  assign free_pointer = pop_pointer_q;
+  assign free_pointer = read_pointer_q;
   assign read_valid   = read_valid_q;
   assign read_address = read_address_q;
 
-  for (genvar e = 0; e < 4; e++) begin : gen_prefetch
-    logic entry_clk;
+  // Land and hold registers, loaded from the bank select
+  logic land_clk;
+  logic hold_clk;
 
-    tre_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (land_q & (prefetch_tail_q == e[1:0])),
-      .reset       (core_reset),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  tre_clock_gate u_land_gate (
+    .clk         (clk),
+    .enable      (land_due_q),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (land_clk)
+  );
 
-    logic [511:0] entry_q;
+  tre_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_due_q),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry_q <= read_data;
-    end
+  always_ff @(posedge land_clk) begin
+    land_word <= read_data;
+  end
 
-    assign prefetch_data[e] = entry_q;
+  always_ff @(posedge hold_clk) begin
+    hold_word <= read_data;
   end
 
   // ==========================================================================
@@ -455,15 +560,60 @@ module tre_aligner (
   assign back_idle     = back_idle_q;
 
   // ==========================================================================
-  // Stage 1: prefetch select and rotation by four blocks
+  // Decided words up to the launch
   // ==========================================================================
 
-  // Selects are registered once per 64-bit slice, so that each copy drives
-  // one slice of the rotation.
+  logic        a_pop_d     [3];
+  logic        b_pop_d     [3];
+  logic [2:0]  rotation_d  [3];
+  logic [2:0]  b_rotation_d [3];
+  logic [6:0]  frame_high_d [3];
+  logic        term_d      [3];
+  logic        start_d     [3];
+  logic [2:0]  start_block_d [3];
+
+  always_ff @(posedge clk) begin
+    if (core_reset | flush) begin
+      decided_1 <= 1'b0;
+      decided_2 <= 1'b0;
+      decided_3 <= 1'b0;
+    end else begin
+      decided_1 <= decide;
+      decided_2 <= decided_1;
+      decided_3 <= decided_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_pop_d[0]       <= a_read_q;
+    b_pop_d[0]       <= start_ok_q & has_data_q;
+    rotation_d[0]    <= frame_rotation_q;
+    b_rotation_d[0]  <= start_block + 3'd1;
+    frame_high_d[0]  <= frame_high;
+    term_d[0]        <= term_here;
+    start_d[0]       <= start_ok_q;
+    start_block_d[0] <= start_block;
+    for (int k = 1; k < 3; k++) begin
+      a_pop_d[k]       <= a_pop_d[k-1];
+      b_pop_d[k]       <= b_pop_d[k-1];
+      rotation_d[k]    <= rotation_d[k-1];
+      b_rotation_d[k]  <= b_rotation_d[k-1];
+      frame_high_d[k]  <= frame_high_d[k-1];
+      term_d[k]        <= term_d[k-1];
+      start_d[k]       <= start_d[k-1];
+      start_block_d[k] <= start_block_d[k-1];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 1: hold or land select and rotation by four blocks
+  // ==========================================================================
+
+  // The launch registers the selects once per 64-bit slice, so that each
+  // copy drives one slice of the rotation.
   logic        a_pop_1;
   logic        b_pop_1;
-  logic [3:0]  a_select_1 [8];
-  logic [3:0]  b_select_1 [8];
+  logic [7:0]  a_hold_1;
   logic [7:0]  a_half_1;
   logic [7:0]  b_half_1;
   logic [1:0]  a_quarter_1;
@@ -473,35 +623,29 @@ module tre_aligner (
   logic        term_1;
   logic        start_1;
   logic [2:0]  start_block_1;
-  logic [1:0]  b_entry;
-  logic [2:0]  b_rotation;
-
-  assign b_entry    = prefetch_head_q + {1'b0, a_pop};
-  assign b_rotation = start_block + 3'd1;
 
   always_ff @(posedge clk) begin
     if (core_reset | flush) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= launch_ok;
+      valid_1 <= decided_3;
     end
   end
 
   always_ff @(posedge clk) begin
-    a_pop_1       <= a_pop;
-    b_pop_1       <= b_pop;
-    a_quarter_1   <= frame_rotation_q[1:0];
-    b_quarter_1   <= b_rotation[1:0];
-    rotation_1    <= frame_rotation_q;
-    frame_high_1  <= frame_high;
-    term_1        <= term_here;
-    start_1       <= start;
-    start_block_1 <= start_block;
+    a_pop_1       <= a_pop_d[2];
+    b_pop_1       <= b_pop_d[2];
+    a_quarter_1   <= rotation_d[2][1:0];
+    b_quarter_1   <= b_rotation_d[2][1:0];
+    rotation_1    <= rotation_d[2];
+    frame_high_1  <= frame_high_d[2];
+    term_1        <= term_d[2];
+    start_1       <= start_d[2];
+    start_block_1 <= start_block_d[2];
     for (int s = 0; s < 8; s++) begin
-      a_select_1[s] <= 4'd1 << prefetch_head_q;
-      b_select_1[s] <= 4'd1 << b_entry;
-      a_half_1[s]   <= frame_rotation_q[2];
-      b_half_1[s]   <= b_rotation[2];
+      a_hold_1[s] <= a_pop_d[2] & b_pop_d[2];
+      a_half_1[s] <= rotation_d[2][2];
+      b_half_1[s] <= b_rotation_d[2][2];
     end
   end
 
@@ -529,28 +673,16 @@ module tre_aligner (
   for (genvar s = 0; s < 8; s++) begin : gen_stage_1
     logic [63:0] a_straight;
     logic [63:0] a_crossed;
-    logic [63:0] b_straight;
-    logic [63:0] b_crossed;
 
-    always_comb begin
-      a_straight = '0;
-      a_crossed  = '0;
-      b_straight = '0;
-      b_crossed  = '0;
-      for (int e = 0; e < 4; e++) begin
-        a_straight = a_straight | ({64{a_select_1[s][e]}} & prefetch_data[e][64*s +: 64]);
-        a_crossed  = a_crossed  | ({64{a_select_1[s][e]}} & prefetch_data[e][64*((s+4)%8) +: 64]);
-        b_straight = b_straight | ({64{b_select_1[s][e]}} & prefetch_data[e][64*s +: 64]);
-        b_crossed  = b_crossed  | ({64{b_select_1[s][e]}} & prefetch_data[e][64*((s+4)%8) +: 64]);
-      end
-    end
+    assign a_straight = a_hold_1[s] ? hold_word[64*s +: 64] : land_word[64*s +: 64];
+    assign a_crossed  = a_hold_1[s] ? hold_word[64*((s+4)%8) +: 64] : land_word[64*((s+4)%8) +: 64];
 
     always_ff @(posedge a_clk_1) begin
       a_word_1[64*s +: 64] <= a_half_1[s] ? a_crossed : a_straight;
     end
 
     always_ff @(posedge b_clk_1) begin
-      b_word_1[64*s +: 64] <= b_half_1[s] ? b_crossed : b_straight;
+      b_word_1[64*s +: 64] <= b_half_1[s] ? land_word[64*((s+4)%8) +: 64] : land_word[64*s +: 64];
     end
   end
 
@@ -760,5 +892,149 @@ module tre_aligner (
   assign line_valid     = line_valid_q;
   assign line_word_data = line_data_q;
   assign line_word_ctrl = line_ctrl_q;
+
+  // ==========================================================================
+  // Read-to-write latency check
+  // ==========================================================================
+
+  // Checking registers only. They drive no output, so synthesis removes them.
+  logic [15:0] check_cycle_q;
+  logic [15:0] check_open_q;
+  logic [40:0] check_read_q [4];
+  logic [1:0]  check_head_q;
+  logic [1:0]  check_tail_q;
+  logic [40:0] check_a_q [4];
+  logic [40:0] check_b_q [4];
+  logic [3:0]  check_a_valid_q;
+  logic [3:0]  check_b_valid_q;
+  logic [3:0]  check_pair_q;
+  logic [40:0] check_previous_q;
+  logic        check_previous_valid_q;
+  logic [40:0] check_tail_word_q;
+  logic        check_tail_valid_q;
+  logic [15:0] check_maximum_q;
+  logic [15:0] check_tail_maximum_q;
+  logic        check_open;
+  logic        check_tail_taken;
+  logic [1:0]  check_pops;
+  logic        check_a_due;
+  logic        check_b_due;
+  logic [15:0] check_a_latency;
+  logic [15:0] check_b_latency;
+  logic [15:0] check_a_expected;
+  logic [15:0] check_tail_latency;
+  logic        check_a_highest;
+  logic        check_b_highest;
+
+  // Cycles with credit and without a load hold
+  assign check_open = credit & ~load_hold;
+
+  assign check_pops         = {1'b0, decided_3 & a_pop_d[2]} + {1'b0, decided_3 & b_pop_d[2]};
+  assign check_a_due        = line_valid_q & check_a_valid_q[3];
+  assign check_b_due        = line_valid_q & check_b_valid_q[3];
+  assign check_a_latency    = check_cycle_q - check_a_q[3][40:25];
+  assign check_b_latency    = check_cycle_q - check_b_q[3][40:25];
+  assign check_a_expected   = check_pair_q[3] ? 16'd6 : 16'd5;
+  assign check_tail_latency = check_open_q - check_tail_word_q[24:9];
+  assign check_a_highest    = (check_a_latency > check_maximum_q) & (~check_b_due | (check_a_latency >= check_b_latency));
+  assign check_b_highest    = (check_b_latency > check_maximum_q) & (~check_a_due | (check_b_latency > check_a_latency));
+
+  always_comb begin
+    check_tail_taken = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      check_tail_taken = check_tail_taken | (in_frame_3[i] & from_previous_3[i/8]);
+    end
+  end
+
+  // Reads are taken by launches in buffer order
+  always_ff @(posedge clk) begin
+    check_cycle_q <= check_cycle_q + 16'd1;
+    check_open_q  <= check_open_q + {15'd0, check_open};
+    if (core_reset | flush) begin
+      check_head_q           <= '0;
+      check_tail_q           <= '0;
+      check_a_valid_q        <= '0;
+      check_b_valid_q        <= '0;
+      check_previous_valid_q <= 1'b0;
+      check_tail_valid_q     <= 1'b0;
+    end else begin
+      check_tail_q       <= check_tail_q + {1'b0, read_valid_q};
+      check_head_q       <= check_head_q + check_pops;
+      check_a_valid_q    <= {check_a_valid_q[2:0], decided_3 & a_pop_d[2]};
+      check_b_valid_q    <= {check_b_valid_q[2:0], decided_3 & b_pop_d[2]};
+      check_tail_valid_q <= valid_3 & check_tail_taken & check_previous_valid_q;
+      if (valid_3 & (a_pop_3 | b_pop_3)) begin
+        check_previous_valid_q <= 1'b1;
+      end
+    end
+    if (read_valid_q) begin
+      check_read_q[check_tail_q] <= {check_cycle_q, check_open_q, read_address_q};
+    end
+    check_a_q[0]    <= check_read_q[check_head_q];
+    check_b_q[0]    <= check_read_q[check_head_q + {1'b0, a_pop_d[2]}];
+    check_pair_q[0] <= a_pop_d[2] & b_pop_d[2];
+    for (int k = 1; k < 4; k++) begin
+      check_a_q[k]    <= check_a_q[k-1];
+      check_b_q[k]    <= check_b_q[k-1];
+      check_pair_q[k] <= check_pair_q[k-1];
+    end
+    check_tail_word_q <= check_previous_q;
+    if (valid_3 & (a_pop_3 | b_pop_3)) begin
+      check_previous_q <= b_pop_3 ? check_b_q[2] : check_a_q[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      check_maximum_q      <= '0;
+      check_tail_maximum_q <= '0;
+    end else begin
+      if (check_a_due & check_a_highest) begin
+        check_maximum_q <= check_a_latency;
+      end else if (check_b_due & check_b_highest) begin
+        check_maximum_q <= check_b_latency;
+      end
+      if (check_tail_valid_q & (check_tail_latency > check_tail_maximum_q)) begin
+        check_tail_maximum_q <= check_tail_latency;
+      end
+    end
+  end
+
+  // A word is written with the line word that takes its first byte, exactly
+  // 5 cycles after its read, or 6 for the first word of a pair. Its tail
+  // follows in the next line word, at most 7 cycles after the read when
+  // cycles without credit or under a load hold are left out.
+  always_ff @(posedge clk) begin
+    if (~core_reset & ~flush & check_a_due) begin
+      read_to_write_first : assert (check_a_latency == check_a_expected) begin
+        if (check_a_highest) begin
+          $info("read-to-write latency reached %0d core cycles", check_a_latency);
+        end
+      end else begin
+        $error("read-to-write latency of %0d core cycles for buffer word %0d, expected %0d",
+               check_a_latency, check_a_q[3][8:0], check_a_expected);
+      end
+    end
+    if (~core_reset & ~flush & check_b_due) begin
+      read_to_write_second : assert (check_b_latency == 16'd5) begin
+        if (check_b_highest) begin
+          $info("read-to-write latency reached %0d core cycles", check_b_latency);
+        end
+      end else begin
+        $error("read-to-write latency of %0d core cycles for buffer word %0d, expected 5",
+               check_b_latency, check_b_q[3][8:0]);
+      end
+    end
+    if (~core_reset & ~flush & check_tail_valid_q) begin
+      read_to_write_tail : assert (check_tail_latency <= 16'd7) begin
+        if (check_tail_latency > check_tail_maximum_q) begin
+          $info("read-to-write latency of a tail reached %0d core cycles with credit", check_tail_latency);
+        end
+      end else begin
+        $error("read-to-write latency of the tail of buffer word %0d is %0d core cycles with credit, above 7",
+               check_tail_word_q[8:0], check_tail_latency);
+      end
+    end
+  end
 
 endmodule

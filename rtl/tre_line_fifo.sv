@@ -7,7 +7,7 @@ module tre_line_fifo (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         tx_reset_core,
-  input  logic         launch,
+  input  logic         reserve,
   output logic         credit,
   input  logic         write_valid,
   input  logic [511:0] write_data,
@@ -37,7 +37,7 @@ module tre_line_fifo (
   logic [6:0]   read_pointer_core;
   logic [6:0]   read_pointer_decoded;
   logic         credit_hold;
-  logic         credit_launch;
+  logic         credit_reserve;
   logic         credit_q;
 
   logic         read_reset;
@@ -53,11 +53,14 @@ module tre_line_fifo (
 
   assign write_reset          = core_reset | tx_reset_core;
   assign write_pointer_next   = write_pointer + {6'd0, write_valid};
-  assign reserve_pointer_next = reserve_pointer + {6'd0, launch};
+  assign reserve_pointer_next = reserve_pointer + {6'd0, reserve};
 
-  // Launch arrives late in the cycle, so both outcomes are compared first
-  assign credit_hold   = (reserve_pointer - read_pointer_core) < 7'd64;
-  assign credit_launch = (reserve_pointer - read_pointer_core) < 7'd63;
+  // An entry is reserved when the aligner decides its line word, seven
+  // cycles before the write. A credit needs an entry that is neither
+  // reserved nor written and unread. The reservation arrives late in the
+  // cycle, so both outcomes are compared first.
+  assign credit_hold    = (reserve_pointer - read_pointer_core) < 7'd64;
+  assign credit_reserve = (reserve_pointer - read_pointer_core) < 7'd63;
 
   // Gray to binary
   for (genvar i = 0; i < 7; i++) begin : gen_gray_decode
@@ -77,7 +80,7 @@ module tre_line_fifo (
       write_gray        <= write_pointer_next ^ (write_pointer_next >> 1);
       reserve_pointer   <= reserve_pointer_next;
       read_pointer_core <= read_pointer_decoded;
-      credit_q          <= launch ? credit_launch : credit_hold;
+      credit_q          <= reserve ? credit_reserve : credit_hold;
     end
   end
 
