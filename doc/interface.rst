@@ -256,7 +256,13 @@ block boundary S that satisfies all of these:
 - S - E >= 5 + D, so the gap from the terminate is at least 12 bytes on
   average and never below 5;
 - all of the frame's words are in the frame buffer when the line word holding
-  S is written.
+  S is decided, seven core cycles before it is written into the line FIFO.
+
+A frame word taken at frm_* counts for a decision four core cycles after its
+transfer at the earliest, and later while the frame buffer's writes wait
+behind its reads. A frame held back by its words therefore starts no earlier
+than the first line word written 11 core cycles after the transfer of its last
+word.
 
 After each start, D becomes max(0, D + 12 - (S - E)). A frame that starts after
 8P is counted in FRAMES_LATE; every frame that starts is counted in
@@ -352,14 +358,17 @@ take effect before the reset, after it, or both.
 
 The line port carries idle words from the third tx_clk edge after tx_rst_n
 falls until line words arrive after release. In the core domain the tx reset
-empties the line FIFO and the aligner. The frame in progress, whose start was
-written to the line FIFO but not its terminate, is dropped with its remaining
-frame words and counted in FRAMES_DROPPED. No line word is written during the
-reset, so the line time stops (section 4). After the reset the line carries idles, then
-the frames not yet started, whole and in order, at their planned blocks or
-late. Words that were in the line FIFO are lost; a frame whose terminate had
-been written counts as started. Descriptors and releases continue during a tx
-reset.
+empties the line FIFO and the aligner. The engine decides each line word seven
+core cycles before it writes the word into the line FIFO, and the reset acts
+on what has been decided. The frame in progress, whose start has been decided
+but not its terminate, is dropped with its remaining frame words and counted
+in FRAMES_DROPPED, and it has been counted in FRAMES_STARTED when its start
+was decided. A frame whose terminate had been decided is not dropped, even
+where some of its line words are lost. No line word is written during the
+reset, so the line time stops (section 4). After the reset the line carries
+idles, then the frames whose start had not been decided, whole and in order,
+at their planned blocks or late. Words that were in the line FIFO are lost.
+Descriptors and releases continue during a tx reset.
 
 7.3 cfg reset
 -------------

@@ -217,7 +217,9 @@ an idle word when no frame is due, so the line time advances with every write.
 For each record it computes the frame's first word in the buffer, waits until
 all the frame's words are written, and decides the start block by the rule of
 the Interface Datasheet (section 5.5), with the deficit idle count and the end
-of the last frame.
+of the last frame. Readiness is taken from the buffer's registered write
+count in the cycle before the decision, so a word written into its bank at
+the end of cycle c counts for a decision in cycle c + 2.
 
 A line word takes each block from one of: the previous frame's rotated words,
 the next frame's first rotated word, the start block, the terminate block or
@@ -227,7 +229,8 @@ is registered for each 64-bit slice.
 
 Each line word is decided in one cycle, and only while its FIFO credit is in
 hand. The decision applies the start rule to the line word's own blocks,
-reserves its FIFO entry and fixes the frame words that the line word needs.
+reserves its FIFO entry (reserve, section 4.7) and fixes the frame words that
+the line word needs.
 Those words are read at fixed offsets from the decision, and nothing after the
 decision waits, so every read is followed by its FIFO write after a fixed
 number of cycles. While no credit arrives, for example while tx_clk is
@@ -251,17 +254,28 @@ ready. Every start block is therefore the one that the rule gives.
 A pair occurs at most once a frame, in the line word that holds the end of one
 frame and the first data of the next. Over all frame lengths and gaps that the
 start rule allows, at most 51.1% of line words need a pair, and back-to-back
-65-byte frames give 50%. The aligner therefore needs at most 1.51 cycles a
-line word, while credits arrive every 1.73 cycles at line rate. No credit is
-held back. Each FIFO entry is reserved seven cycles before its write, so at
+65-byte frames give 43 pairs in 85 line words (50.6%). The aligner therefore
+needs at most 1.51 cycles a line word, while credits arrive every 1.73 cycles
+at line rate, so the one cycle for which a pair holds its credit never slows
+the line. Each FIFO entry is reserved seven cycles before its write, so at
 line rate about four of the 64 entries are reserved and not yet written.
 
-The aligner has no prefetch buffer. Every word read is captured, after the
-bank select, in a 512-bit land register in the cycle after its read. The
-first word of a pair moves on to a 512-bit hold register in the next cycle,
-as the second word lands. Stage 1 takes the word of the frame in progress
-from the hold register for a pair and from the land register otherwise, and
-the first word of a starting frame always from the land register.
+The decision itself must stay short, because it fans out to the load enables
+of the record queue, the frame state and the reads. The flags that it needs
+(start allowed, data after the start block, a word of the frame in progress to
+read, pair) are therefore registered a cycle ahead, once for a decision in the
+cycle before and once for none, as the head record's planned block already
+is. The decision is then credit and no hold and no pair wait, about two gate
+levels.
+
+The aligner has no prefetch buffer. Every word read is captured from the bank
+select in the cycle after its read: the first word of a pair in a 512-bit hold
+register, every other word in a 512-bit land register. The hold register
+keeps its word until stage 1 has taken it in cycle D+4, so no path runs from
+the land register to the hold register. Stage 1 takes the word of the frame
+in progress from the hold register for a pair and from the land register
+otherwise, and the first word of a starting frame always from the land
+register.
 
 A line word is launched three cycles after its decision. At the launch the
 line time advances by 64 and the selects of stage 1 are registered for each
@@ -280,10 +294,9 @@ word, where D is the cycle of its decision.
           reserved, read requests and flags registered
    D+1    read request for the first word of a pair
    D+2    read request for a single word or the second word of a pair,
-          first word of a pair captured in the land register
+          first word of a pair captured in the hold register
    D+3    launch (line time plus 64, stage 1 selects registered), word read
-          in D+2 captured in the land register, first word of a pair moved
-          to the hold register
+          in D+2 captured in the land register
    D+4    stage 1: hold or land select, rotation by four blocks
    D+5    stage 2: rotation by zero to three blocks, block flags
    D+6    merge into the line word register
@@ -293,19 +306,47 @@ word, where D is the cycle of its decision.
 A frame word is read for exactly one line word, the one that takes its first
 byte. From the word's read request at the frame buffer (read_valid) to the
 line FIFO write (write_valid) of that line word, 5 core cycles pass, or 6 for
-the first word of a pair, and 7 from the decision that requests the read. The
-last blocks of a rotated word go out in the following line word, which is
-written when its own credit arrives. A read that a tx reset cancels has no
-write.
+the first word of a pair, and 7 from the decision that requests the read. A
+read that a tx reset cancels has no write.
+
+The requirement's bound of 7 core cycles from read request to FIFO write is
+taken in this sense, for the line word that takes the word's first byte, which
+fixes the word's place on the line as the scheduler's lookahead assumes. A
+word straddles two line words unless its frame starts in block 7, and its
+last blocks go out in the following line word, written 7 cycles after that
+word's own decision. The tail therefore reaches the FIFO 5 + d cycles after
+its read, where d is the distance between the two decisions: 6 or 7 cycles at
+line rate, 8 or 9 across the hold of a LINE_TIME load, and the whole stop
+while tx_clk is stopped. No design that reads each word once can bound the
+tail during a stop, and reading the tail a second time would take about 1.16
+reads a cycle, more than the one read a cycle that the write queue leaves
+(section 4.5). An assertion in the aligner checks every word in every
+testbench run: 5 or 6 cycles to its first byte, and at most 7 to its tail
+when cycles without credit or under a load hold are not counted.
 
 The line time counter lives here: 48 bits, plus 64 at each launch, loaded
-from LINE_TIME. A load also sets the decision's block counter to the loaded
-time plus the line words decided and not yet launched, and it holds decisions
-for two cycles, while the head record's planned block is compared again. A tx
-reset flushes the aligner: the line words decided and not yet written are
-cancelled with their reads, the line time steps back by the launched ones, the
-frame in progress is dropped, its remaining words are freed, and the deficit
-count and the last end are cleared.
+from LINE_TIME. A load stops decisions and waits until the line words decided
+before it have launched, at most three cycles. It then loads the line time
+and the block counter together, so the loaded time is that of the next word
+decided, and decisions stay stopped for one more cycle. In those two cycles
+the head record's planned block is compared again with the new time. The end
+of the last frame is kept as a distance that counts down by one word at every
+decision (the first block allowed for the next start, from the first block of
+the word being decided), so a load does not disturb the test S - E >= 5 + D.
+
+A tx reset flushes the aligner, and every part of the flush is defined at the
+decision. The line words decided and not yet written are cancelled with their
+reads. The line time steps back by the words launched and not yet written,
+and the block counter returns to that time. The frame in progress, whose start
+has been decided and whose terminate has not, is dropped. The free pointer
+jumps to the first word of the next frame not started, which frees the dropped
+frame's remaining words and, where a pair's read is cancelled, the last word
+of the frame before it. The deficit count and the last end are cleared.
+frame_started and frame_late pulse in the cycle after the decision of a
+start, and frame_dropped in the first cycle of a flush with a frame in
+progress. A frame whose start was decided therefore counts as started, and
+one whose terminate was decided is not dropped, even where the flush loses
+some of its line words.
 
 4.7 Line FIFO
 -------------
@@ -313,8 +354,12 @@ count and the last end are cleared.
 The FIFO is 64 words of 576 bits in nine 64x64 two-clock macros: macro i holds
 line bytes 8i to 8i+7 (line_data bits 64i+63:64i), and macro 8 holds line_ctrl.
 The write pointer and read pointer are 7-bit binary counters with Gray copies;
-each Gray copy crosses through a two-flop synchronizer. The write side gives
-the aligner a credit for every free entry. The read side reads one word a
+each Gray copy crosses through a two-flop synchronizer. The aligner reserves
+one entry with reserve for every line word that it decides, seven cycles
+before the word's write. A reservation pointer counts the reservations, and
+the registered credit is 1 while at least one entry is neither reserved nor
+written and unread, with the reservation of the same cycle counted, so a
+credit is never granted beyond the free entries. The read side reads one word a
 tx_clk cycle while the FIFO is not empty, registers the macro output in the
 line output register, and drives an idle word when the FIFO is empty. Words
 are read only below the synchronized write pointer.
@@ -359,6 +404,21 @@ buffer, aligner, line FIFO) meet at these core_clk signals.
    start_delay              sched  32      START_DELAY
    line_time_load           align  1       load the line time this cycle
    line_time_value          align  48      the value loaded
+   =======================  =====  ======  ==========================================
+
+The aligner and the line FIFO meet at these core_clk signals.
+
+.. table:: Aligner to line FIFO
+
+   =======================  =====  ======  ==========================================
+   Signal                   From   Width   Meaning
+   =======================  =====  ======  ==========================================
+   credit                   lfifo  1       an entry is neither reserved nor in use
+   reserve                  align  1       a line word is decided; its entry is
+                                           reserved
+   write_valid              align  1       the line word decided seven cycles before
+                                           is written
+   write_data, write_ctrl   align  576     the line word
    =======================  =====  ======  ==========================================
 
 Each counter of the register map counts a one-cycle event pulse from its unit:
@@ -752,9 +812,9 @@ the 10% derate, and their setup and hold are 50 ps.
 The 5% derate takes a further 30 ps or so from the longest figures. For an
 output the 388 ps covers clock-to-Q and the wire to the pin, because the
 output register drives the pin directly. For an input it covers the skid
-buffer's first stage. A frame buffer read ends in the aligner's land register
-after the bank select alone, so no rotation logic shares the 448 ps after the
-macro access.
+buffer's first stage. A frame buffer read ends in the aligner's land or hold
+register after the bank select alone, so no rotation logic shares the 448 ps
+after the macro access.
 
 11.3 Hold buffers and threshold voltages
 ----------------------------------------
