@@ -47,8 +47,10 @@ selected with ``+test=NAME``.
        write a cycle, writes reach at most 0.707 a cycle and the buffer
        drains in about 2.3 us. Lengths up to 74 bytes behave alike.
      - Serious
-     - The aligner reads at most one word a cycle into a prefetch buffer. A
-       two-word write queue writes one word into each bank in the same cycle.
+     - The aligner reads at most one word a cycle, at fixed offsets from the
+       decision of the line word that needs it, into its land and hold
+       registers. A two-word write queue writes one word into each bank in
+       the same cycle.
      - ``bank_stress``
    * - R4
      - Frame A (64 bytes) is planned at byte 0 and B at byte 80. A arrives
@@ -184,3 +186,23 @@ selected with ``+test=NAME``.
        corner.
      - Sign-off timing of the shift mode at SS, TT and FF (run record
        capture_cycle)
+   * - S6
+     - The plan's prefetch buffer read a frame word as soon as it was in the
+       frame buffer and the prefetch had room, whatever the FIFO credit, so a
+       word could wait there for a whole gap or a tx_clk stop. Measured from
+       read request to FIFO write, every testbench run broke the 7-cycle
+       bound, by up to 1,361 core cycles.
+     - Serious
+     - Each line word is decided only with its FIFO credit in hand, and its
+       frame words are read at fixed offsets, so each word reaches the FIFO
+       exactly 5 core cycles after its read, or 6 for the first word of a
+       pair. The bound is read for the line word that takes the word's first
+       byte; its tail follows after 5 + d cycles. Entries are reserved at the
+       decision, the hold register loads from the bank select, and a
+       LINE_TIME load and a tx reset are defined at the decision. The frame
+       buffer's write queue still keeps up with no margin: after a 200-cycle
+       fetch stall at line rate with 65-byte frames the buffer's lead falls
+       from 201 words to 27 and does not recover, and a second stall makes
+       later frames late. This is a known weakness, not changed here.
+     - The aligner's read-to-write assertion in every testbench run (run
+       record aligner_read_path)
