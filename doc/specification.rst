@@ -343,8 +343,8 @@ jumps to the first word of the next frame not started, which frees the dropped
 frame's remaining words and, where a pair's read is cancelled, the last word
 of the frame before it. The deficit count and the last end are cleared.
 frame_started and frame_late pulse in the cycle after the decision of a
-start, and frame_dropped in the first cycle of a flush with a frame in
-progress. A frame whose start was decided therefore counts as started, and
+start, and frame_dropped in the cycle after the first cycle of a flush that
+finds a frame in progress. A frame whose start was decided therefore counts as started, and
 one whose terminate was decided is not dropped, even where the flush loses
 some of its line words.
 
