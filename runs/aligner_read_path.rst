@@ -147,8 +147,15 @@ with two fetch stalls would answer it. Neither is part of this change.
 =========
 
 - The layout was not rerun, so gate simulation, equivalence, timing and the
-  other layout checks of the new RTL are still to come. The rtl check of the
-  last layout against this RTL is expected to fail for that reason.
+  other layout checks of the new RTL are still to come. The rtl check
+  (``--only rtl -j 4``, 544 s) compared the last routed netlist with this RTL
+  and failed as it must, every difference coming through the aligner's
+  changed registers:
+
+  .. code-block:: text
+
+     fail registers: 1406 of 25822 registers' next states differ from the RTL: u_aligner.a_half_1[0], u_aligner.a_half_1[1], u_aligner.a_half_1[2], u_aligner.a_half_1[3], u_aligner.a_half_1[4] and 1401 more
+     note: 1147 registers of the RTL have no partner: u_aligner.start_block_d[0][1], u_aligner.start_block_d[0][0], u_aligner.start_block_d[1][1], u_aligner.start_block_d[1][0], u_aligner.start_block_d[2][1] and 1142 more
 - The assertion is not in the netlist, so gate-level runs do not check the
   bound.
 - The bench loads LINE_TIME only while ENABLE is 0 (long_gap), as the
