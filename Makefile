@@ -62,6 +62,34 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
+# Hold reports per corner and mode. The timer extracts the routed layout's
+# parasitics once, then each corner and mode is timed in a session of its own
+# with only that corner's views loaded.
+HOLD_DIR      = $(HANDOFF_DIR)/hold
+HOLD_SESSIONS = $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)_$(mode)))
+HOLD_REPORT   = HOLD_DIR=$(abspath $(HOLD_DIR)) LAYOUT_DEF=$(abspath $(LAYOUT_WORK))/final.def \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  openroad -no_init -exit -threads 1 scripts/hold_report.tcl
+
+handoff: $(HOLD_DIR)/summary.txt
+
+$(HOLD_DIR)/parasitics.spef: $(LAYOUT_WORK)/final.def scripts/hold_report.tcl
+	mkdir -p $(@D)
+	HOLD_STEP=extract $(HOLD_REPORT) > $(HOLD_DIR)/extract.log 2>&1 || { tail -20 $(HOLD_DIR)/extract.log; exit 1; }
+
+$(HOLD_DIR)/%.dump: $(HOLD_DIR)/parasitics.spef scripts/hold_report.tcl constraints/func.sdc constraints/shift.sdc
+	HOLD_CORNER=$(word 1,$(subst _, ,$*)) HOLD_MODE=$(word 2,$(subst _, ,$*)) $(HOLD_REPORT) \
+	  > $(HOLD_DIR)/$*.log 2>&1 || { tail -20 $(HOLD_DIR)/$*.log; exit 1; }
+
+$(HOLD_DIR)/summary.txt: $(HOLD_SESSIONS:%=$(HOLD_DIR)/%.dump) scripts/hold_classes.py
+	python3 scripts/hold_classes.py summary $(HOLD_DIR)
+
+# Each bad dump or cell list must fail the classes script with its message
+.PHONY: hold-report-case
+hold-report-case:
+	mkdir -p build/hold_report_case
+	sh tests/cases/hold_report_bad/run.sh $(abspath build/hold_report_case)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -91,10 +119,13 @@ early: $(PLACED_DEF)
 # when an earlier one fails
 SIGNOFF_SCRIPTS = equivalence power-up scan-shift check-targets
 
+# For example SIGNOFF_FLAGS='--record -j 12' to write runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 

@@ -78,6 +78,7 @@ for check in check-slvt check-hold-cells check-outline check-clock-tree; do
   step "$check" make "$check"
 done
 step check-targets-case make check-targets-case
+step hold-report-case make hold-report-case
 
 echo "listed misses: $listed (see signoff/pending)"
 if [ "$failed" -gt 0 ]; then
