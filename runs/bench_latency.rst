@@ -197,3 +197,12 @@ on the copy.
 - The bound has not been seen to pass on an aligner that meets it.
 - The stop phase ran at the bench's core_clk period, with one stop and one
   seed.
+
+7 Later change
+==============
+
+The checker was taken out of the bench again, since the design check refuses
+the bind. The bound is now asserted inside the aligner, where the same
+check failed on the frozen aligner in every run and passes on the changed
+one, with 5 or 6 cycles to the first byte (run record aligner_read_path).
+The stopped tx_clk phase stays in the tx_reset run.

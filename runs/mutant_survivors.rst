@@ -131,6 +131,14 @@ tx_clk is a free-running reference in the datasheet, which says nothing of
 the line port while it stops, so that copy was not kept. The mutant stays a
 survivor within the bars.
 
+The Interface Datasheet now states what the block does while tx_clk stops
+with tx_rst_n high (section 4.1), and the tx_reset run stops tx_clk for
+about 1 us in mid-traffic. A copy of the RTL with the write enable of macro 4
+held at 1 fails that run 32 ns after the clock resumes (run record
+bench_latency). After the aligner's change of its read path, the mutant draw
+of that RTL had no survivor: 30 of 30 and 20 of 20 were caught (run record
+aligner_read_path).
+
 6 Other datasheet changes
 =========================
 
