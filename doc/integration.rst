@@ -13,9 +13,12 @@ Specification, section 8). Its ports and registers are specified in the
 Celestine-TRE Interface Datasheet. These notes give what the chip must supply
 and what it receives.
 
-Every figure below names the run that produced it. F5 is the routed layout
-that ``make final`` builds from the frozen RTL, S4 the whole sign-off run on
-F5, and S5 the sign-off timing of F5 with the shift constraints that include
+Every figure below names the run that produced it. F6 is the routed layout
+that ``make final`` builds from the current RTL, in which the aligner reads
+its frame words at fixed offsets (Celestine-TRE Specification, section 4.6),
+and S6 the sign-off's slack and electrical checks on F6. Figures not yet taken
+on F6 are those of the previous layout F5, with S4 the whole sign-off run on
+F5 and S5 the sign-off timing of F5 with the shift constraints that include
 the capture pulse. Figures that pass an SRAM pin rest on the macros'
 typical-only views and are estimates.
 
@@ -25,10 +28,10 @@ typical-only views and are estimates.
 The signal pins are placed by interface on the edge nearest the logic that
 they serve, and each edge alternates its two pin layers from pin to pin
 (Celestine-TRE Specification, section 8.4). The following table gives the
-pins of F5 by edge, as read from its routed DEF. Exact positions are in the
+pins of F6 by edge, as read from its routed DEF. Exact positions are in the
 abstract.
 
-.. table:: Pins by edge (F5)
+.. table:: Pins by edge (F6)
 
    =====  ====================================================  ======  =====
    Edge   Ports                                                 Layer   Count
@@ -53,6 +56,10 @@ The register port takes the west edge beside the south-west corner, and the
 test pins are spread over the east edge. The supply straps are described in
 section 7.
 
+F6 keeps the pin counts and layers of F5. The 80 address and data pins of
+the register port and cfg_rst_n moved along the west edge by up to 0.51 um,
+so their positions must be taken from the abstract of F6.
+
 2 Clocks
 ========
 
@@ -76,36 +83,36 @@ Each functional clock passes a clock mux that selects scan_clk while
 scan_mode is 1, and then drives its own tree. The trees must keep their skew
 within 60 ps at every corner, and the core_clk and tx_clk trees their
 insertion delay within 380 ps. The following table gives the rising-edge
-arrival at every register and SRAM clock pin of F5, without derates. The SS
+arrival at every register and SRAM clock pin of F6, without derates. The SS
 and FF rows come from the flow's final report on its extraction of the routed
 wires, and the TT rows from the project's clock tree check on the same
-wires, with the mean taken in the same way. The mean is that of the register
-clock pins.
+wires. The mean is that of the register clock pins. The clock tree check
+gives no mean, so the TT rows have none for F6.
 
-.. table:: Routed clock trees (F5)
+.. table:: Routed clock trees (F6)
 
    =========  ======  =============  ============  =========  =========  ====
    Clock      Corner  Earliest (ps)  Latest (ps)   Skew (ps)  Mean (ps)  Run
    =========  ======  =============  ============  =========  =========  ====
-   core_clk   SS      303.9          351.8         47.9       334.2      F5
-   core_clk   TT      235.0          274.6         39.6       258.3      F5
-   core_clk   FF      185.7          227.7         42.0       205.5      F5
-   tx_clk     SS      177.1          219.2         42.1       214.9      F5
-   tx_clk     TT      132.9          168.2         35.3       164.3      F5
-   tx_clk     FF      102.9          133.0         30.1       129.4      F5
-   cfg_clk    SS      147.3          149.0         1.7        148.1      F5
-   cfg_clk    TT      108.5          111.2         2.7        109.5      F5
-   cfg_clk    FF      79.0           83.5          4.4        80.2       F5
+   core_clk   SS      285.7          339.4         53.7       322.7      F6
+   core_clk   TT      219.5          261.4         41.9       n/a        F6
+   core_clk   FF      173.1          207.6         34.5       197.1      F6
+   tx_clk     SS      178.2          201.9         23.6       199.8      F6
+   tx_clk     TT      136.6          153.5         16.9       n/a        F6
+   tx_clk     FF      107.5          119.7         12.2       118.0      F6
+   cfg_clk    SS      149.3          152.4         3.1        150.8      F6
+   cfg_clk    TT      109.9          113.9         3.9        n/a        F6
+   cfg_clk    FF      80.2           85.7          5.5        81.9       F6
    =========  ======  =============  ============  =========  =========  ====
 
-The latest arrival is the insertion delay, so core_clk has 28.2 ps of margin
-at SS and tx_clk 160.8 ps. The flow's report takes the early arrival at FF,
-and the clock tree check, which takes the late one at every corner, reads
-46.7 ps of core_clk skew and 32.1 ps of tx_clk skew at FF on F5. In shift mode
-scan_clk reaches the three trees through the muxes, and its tree is balanced
-across them. Before routing its register arrivals lay between 548.8 and
-577.1 ps at SS (clock tree stage of F5 rebuilt for S5, run record
-capture_cycle).
+The latest arrival is the insertion delay, so core_clk has 40.6 ps of margin
+at SS and tx_clk 178.1 ps (F6). The flow's report takes the early arrival at
+FF, and the clock tree check, which takes the late one at every corner, reads
+38.7 ps of core_clk skew and 13.0 ps of tx_clk skew at FF on F6. The TT means
+of F5 were 258.3 ps on core_clk, 164.3 ps on tx_clk and 109.5 ps on cfg_clk.
+In shift mode scan_clk reaches the three trees through the muxes, and its
+tree is balanced across them. Before routing its register arrivals lay
+between 494.4 and 523.2 ps at SS (clock tree stage of F6).
 
 3 Resets
 ========
@@ -192,15 +199,17 @@ every corner, so the insertion delay of the tree cancels out of the budgets,
 and only the spread of the port registers around the mean counts against the
 block. The chip must time its side of each port from the same point. Its
 launching or capturing register must see the clock edge at the block's clock
-pin arrival plus the mean in the table of section 2 (334.2 ps on core_clk at
-SS, F5). Where its register sees the edge later, the difference comes out of
-the chip's budget. A chip timing
-session with the hand-off timing models does this by itself, because the
-models carry each port register's clock tree in their arcs.
+pin arrival plus the mean in the table of section 2 (322.7 ps on core_clk at
+SS, F6). Where its register sees the edge later, the difference comes out of
+the chip's budget. A chip timing session with the hand-off timing models does
+this by itself, because the models carry each port register's clock tree in
+their arcs.
 
-In run S4 the worst input (frm_data[347]) met setup at SS by 20.7 ps inside
-its 300 ps budget, and the worst output (fetch_valid) by 104.1 ps. The worst
-hold at an output was +50.0 ps (line_data[18], FF).
+In run S6 the worst output (fetch_valid) met setup at SS by 144.2 ps, and the
+worst hold at an output was +50.3 ps (fetch_data[63], FF). S6 times each end
+by its worst path. Of those that start at an input, the worst runs from
+fetch_ready into the gap control and met setup at SS by 33.5 ps inside its
+300 ps budget.
 
 5 Register port
 ===============
@@ -275,7 +284,7 @@ crossing has no bound.
 The block's supplies are VDD and VSS at 0.70 V typical. Its supply pins are
 the M9 straps of its power mesh, 14 for each net. They are 1.6 um wide and run
 north to south over the core from y = 2.15 to 153.37 um. Each VDD strap has a
-VSS strap 3.2 um to its west, and the pairs repeat every 21.6 um (F5). The
+VSS strap 3.2 um to its west, and the pairs repeat every 21.6 um (F6). The
 chip's grid must connect to every strap. Inside the block the grid runs from
 the M1 and M2 rails through straps on M5, M6 and M7 to the M8 and M9 mesh
 (Celestine-TRE Specification, section 8.6). The block uses M1 to M7 for
@@ -283,8 +292,10 @@ signals and M8 and M9 for its grid over its whole area, so the chip cannot
 route across it.
 
 The block's static drop must stay within 3% of the supply on each rail
-(21 mV), measured from its own M9 pins. The following table gives the drop of
-F5 in run S4, with the workload's activity at TT.
+(21 mV), measured from its own M9 pins. The whole sign-off run on F6 has not
+finished, so the drop and power figures of this section are those of F5. The
+following table gives the drop of F5 in run S4, with the workload's activity
+at TT.
 
 .. table:: Static drop (S4 on F5)
 
@@ -325,14 +336,14 @@ count on that margin, since the block is allowed the whole 3%.
 Every flip-flop except the asynchronously cleared stages of the reset
 synchronizers is on one of 32 scan chains, from scan_in[i] to scan_out[i].
 Each chain stays inside one clock domain, so no chain crosses between trees.
-The following table gives the chains of F5.
+The following table gives the chains of F6.
 
-.. table:: Scan chains (F5)
+.. table:: Scan chains (F6)
 
    ========  ========  ======  ==========  ==============
    Chains    Domain    Count   Flip-flops  Length
    ========  ========  ======  ==========  ==============
-   0 to 28   core_clk  29      27,196      937 to 938
+   0 to 28   core_clk  29      26,200      903 to 904
    29, 30    tx_clk    2       609         304 to 305
    31        cfg_clk   1       85          85
    ========  ========  ======  ==========  ==============
@@ -364,9 +375,9 @@ stays at 1 after the set-up, and the reset inputs are held high.
    ========  =========  =======  =====================================================
    set-up    0 to 1     1        held low, with core_clk, tx_clk and cfg_clk stopped
                                  low before scan_mode rises
-   shift     1          1        938 pulses load every chain (9.38 us at 100 MHz)
+   shift     1          1        904 pulses load every chain (9.04 us at 100 MHz)
    capture   1          0        one pulse
-   unload    1          1        938 pulses, while the next pattern shifts in
+   unload    1          1        904 pulses, while the next pattern shifts in
    ========  =========  =======  =====================================================
 
 The chip's clock control must hold core_clk, tx_clk and cfg_clk low while
@@ -378,18 +389,19 @@ tester input with the 3,000 ps budget of the scan ports, and every path
 between the core, tx and cfg trees, the crossings included, is timed on
 scan_clk with setup and hold (run record capture_cycle). A capture edge may
 therefore follow a shift edge directly at 100 MHz. The following table gives
-the worst slack of shift mode in run S5. The worst setup end is scan_en at the
-test enable of a clock gate, and the worst crossing is the line FIFO read
-pointer, launched on the tx tree and captured on the core tree.
+the worst slack of shift mode in run S6, with the crossing hold taken as the
+worst hold at a synchronizer input. The worst setup end is scan_en at the
+test enable of a clock gate, and the worst crossing is the register port's
+acknowledge level, launched on the core tree and captured on the cfg tree.
 
-.. table:: Shift mode slack (S5 on F5)
+.. table:: Shift mode slack (S6 on F6)
 
    ======  ==========  =========  ====================
    Corner  Setup (ps)  Hold (ps)  Crossing hold (ps)
    ======  ==========  =========  ====================
-   SS      +5,135.8    +11.5      +60.6
-   TT      +5,627.0    +10.8      +31.6
-   FF      +5,893.2    +4.4       +13.0
+   SS      +5,204.9    +9.1       +40.8
+   TT      +5,684.2    +8.8       +24.0
+   FF      +5,945.7    +4.2       +15.8
    ======  ==========  =========  ====================
 
 9 Hand-off views
@@ -430,8 +442,11 @@ The hold reports come from scripts/hold_report.tcl, one timing session for
 each corner and mode on the routed layout and its extraction. Each gives the
 worst hold paths, every end within 20 ps of a miss and the worst path through
 each class of hold cell, and a summary gives the hold cells' share of the
-standard-cell area against its limit of 7%. On F5 hold and delay cells take
-5.11% (913.7 of 17,871.9 um2).
+standard-cell area against its limit of 7%. On F6 hold and delay cells take
+4.36% (747.9 of 17,141.2 um2). The worst hold of F6 in these reports is at
+SS +5.90 ps, at TT +5.98 ps and at FF +3.50 ps in both modes, with no end
+below 0 ps, and at FF 1,502 ends in functional mode and 1,504 in shift mode
+lie below 10 ps.
 
 ``make handoff-check`` reads each view back with a tool that uses it. The
 database, DEF, GDS, parasitics and constraints are compared byte for byte
@@ -439,15 +454,21 @@ with the layout's own files, the GDS is read against the die and the
 abstract's pins, the abstract and each timing model are linked in a top timing
 session at their corner, and the netlist is proved equal to the RTL. In run
 H1 every view of F5 read back, and the crossing list held 15 rows (run record
-handoff_views). The hold reports are not read back, and no session read the
-SPEF against the netlist.
+handoff_views). The views of F6 have been built but not read back. Its
+crossing list also holds 15 rows, and its netlist is the routed netlist that
+the project's equivalence check proved equal to the RTL on F6. The hold
+reports are not read back, and no session read the SPEF against the
+netlist.
 
 10 Sign-off status
 ==================
 
 The block is not signed off. The whole sign-off run S4 on F5 passed 24
 checks and ended in SIGNOFF FAIL on the four checks that share the audit of
-the constraints. The following table lists what is not signed off.
+the constraints. On F6 the sign-off's slack and electrical checks (S6) passed
+42 of 42 and 13 of 13 items, with a worst setup slack of +24.0 ps at SS and a
+worst hold slack of +4.24 ps at FF. The whole sign-off run on F6 (S7) has not
+finished. The following table lists what is not signed off.
 
 .. table:: Items not signed off
 
@@ -462,7 +483,7 @@ the constraints. The following table lists what is not signed off.
                                      the shift constraints of S5, passed sdc (23 of
                                      23), constrained (19 of 19) and exceptions (3
                                      of 3).
-   SRAM figures                      The SRAM views are typical only, so every       S4, S5
+   SRAM figures                      The SRAM views are typical only, so every       S4, S6
                                      timing figure through an SRAM pin, the SRAM
                                      clock advance and the SRAM power in the drop
                                      analysis are estimates.
@@ -472,7 +493,10 @@ The four audit checks stand in signoff/pending as rows marked 'tool:', with
 the cost of one search as their figure (run record constraint_audit). The
 early run leaves out what only the whole run judges, which includes the slew
 at the clock pins and whether the registers on port paths lie near the mean
-arrival that the port budgets count from. S5 ran the slack and electrical
-checks alone, so the whole run's audit has not run on the shift constraints
-that include the capture pulse, which only E1 audited. The project's own
-checks (equivalence, power-up, scan shift and the targets) pass on F5.
+arrival that the port budgets count from. S5 and S6 ran the slack and
+electrical checks alone, so the whole run's audit has not run on the shift
+constraints that include the capture pulse, which only E1 audited, nor on F6.
+The project's own checks (equivalence, power-up, scan shift and the targets)
+pass on F5. On F6 the equivalence of the synthesized and routed netlists with
+the RTL and the targets pass, and the power-up and scan shift simulations
+have not run.
