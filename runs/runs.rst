@@ -47,6 +47,7 @@ runs.
    F3   routing     high     +15.8     0           +6.2       0         0    17,802.9    route_hold_margin
    F4   routing     high     -9.3      -23.9       +6.1       0         0    17,799.8    route_hold_margin
    F5   routing     high     +12.8     0           +6.0       0         0    17,871.9    route_hold_margin
+   F6   routing     high     +15.4     0           +6.2       0         0    17,115.2    final_layout
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
@@ -64,6 +65,9 @@ timer reads +4.1 ps of setup slack on F2 where the flow's own report reads
 -1.9 ps (run record signoff_first). F3 to F5 redo F2 from the clock tree on
 with the functional clocks held low in shift mode, a hold margin of 6 ps and
 a buffer at every input (run record route_hold_margin). F5 is the database
-that ``make final`` builds from the frozen RTL. The sign-off runs S0 to S3 are
-described in the record signoff_first, and the whole run S4 on F5 in the
-record signoff_whole.
+that ``make final`` built from the frozen RTL. F6 is built from a clean
+checkout after the aligner's read path changed (run record aligner_read_path)
+and is the database that ``make final`` builds now. The sign-off runs S0 to S3
+are described in the record signoff_first, the whole run S4 on F5 in the
+record signoff_whole, S5 in the record capture_cycle, and S6 and the whole run
+S7 on F6 in the record final_layout.
