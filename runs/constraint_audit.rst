@@ -72,12 +72,22 @@ constraints (run record capture_cycle) search at least as slowly. The shift
 audit therefore cannot end within about five hours on this block, and the
 four checks stand in signoff/pending with a reason that starts with 'tool:'.
 
-4 Stand-in
+4 Whole run on F6
+=================
+
+In the whole run S7 on F6 (run record final_layout) the audit had 60 minutes.
+The functional audit searched all 1,442 ports once in that time, at about
+2.3 s a search, and the shift audit with the capture-cycle constraints
+searched 347 ports, at about 8.1 s a search. At that rate the shift audit's
+2,884 searches take 6.5 hours.
+
+5 Stand-in
 ==========
 
 The command's early run audits the same constraints at bus granularity, with
-ideal clocks and without parasitics. Run E1 is that early run on the routed
-F5 design (its final DEF, since the sign-off timer cannot read the router's
+ideal clocks and without parasitics. Run E2 on F6's final DEF passed lock,
+placement, sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3) in
+5.7 minutes on 4 threads. Run E1 is the same early run on the routed F5 design (its final DEF, since the sign-off timer cannot read the router's
 newer database format) with the capture-cycle shift constraints, on 4 threads
 in 8.3 minutes. It printed::
 
@@ -94,7 +104,7 @@ near the mean arrival) are therefore not judged by the stand-in. The
 project's own clock tree check measures skew and insertion delay on the
 routed trees at SS, TT and FF, but not those two figures.
 
-5 Not run
+6 Not run
 =========
 
 No audit of the whole run was repeated on an idle machine, and the search

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ======================================================
-Celestine-TRE Run Record: Hold Reports per Corner (F5)
+Celestine-TRE Run Record: Hold Reports per Corner
 ======================================================
 
 1 Report
@@ -257,7 +257,49 @@ A session on F5 given the flow's own parasitics stopped with exit 1::
 
     hold_report: ERROR build/layout/results/asap7/celestine_tre/base/6_final.spef leaves 82011 drivers without parasitics and 20802 partly, which points to unmatched names
 
-7 Not run
+7 Results on F6
+===============
+
+Run H2 is the same report on F6, built by ``make -j 6 handoff`` in a clean
+checkout of commit f1c0c87 (8.3 minutes for every view, the hold report
+included). The following table gives its hold by mode and corner.
+
+.. table:: Hold on F6
+
+   =====  ======  ==========  ========  =========  =========
+   Mode   Corner  Worst (ps)  Below 0   Below 10   Below 20
+   =====  ======  ==========  ========  =========  =========
+   func   SS      +5.90       0         1          2
+   func   TT      +5.98       0         1          279
+   func   FF      +3.50       0         1,502      14,926
+   shift  SS      +5.90       0         1          2
+   shift  TT      +5.98       0         1          282
+   shift  FF      +3.50       0         1,504      14,966
+   =====  ======  ==========  ========  =========  =========
+
+The following table gives the hold and delay cells of F6 by class, against
+17,141.2 um2 of standard cells, with the worst setup slack left at SS through
+each class in functional mode.
+
+.. table:: Hold and delay cells by class on F6
+
+   ==============  ======  ==========  ======  ===============
+   Class           Cells   Area (um2)  Share   Setup SS (ps)
+   ==============  ======  ==========  ======  ===============
+   scan_link       6,528   440.1       2.57%   +37.0
+   sram_input      1,634   139.3       0.81%   +248.5
+   sram_output     60      4.0         0.02%   +40.0
+   cross_tree      75      4.7         0.03%   +169.2
+   aligner_select  1       0.1         0.00%   +308.6
+   port            1,924   156.4       0.91%   +37.8
+   other           53      3.3         0.02%   +60.1
+   Total           10,275  747.9       4.36%
+   ==============  ======  ==========  ======  ===============
+
+The worst hold through the cross_tree class in shift mode, which holds the
+capture paths between the trees, is +15.2 ps at FF.
+
+8 Not run
 =========
 
 No session was run on a database with an untraced or unclassed cell, so
