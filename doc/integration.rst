@@ -16,10 +16,10 @@ and what it receives.
 Every figure below names the run that produced it. F6 is the routed layout
 that ``make final`` builds from the current RTL, in which the aligner reads
 its frame words at fixed offsets (Celestine-TRE Specification, section 4.6),
-and S6 the sign-off's slack and electrical checks on F6. Figures not yet taken
-on F6 are those of the previous layout F5, with S4 the whole sign-off run on
-F5 and S5 the sign-off timing of F5 with the shift constraints that include
-the capture pulse. Figures that pass an SRAM pin rest on the macros'
+S6 the sign-off's slack and electrical checks on F6, and S7 the whole
+sign-off run on F6. Figures not yet taken on F6 are those of the previous
+layout F5, with S4 the whole sign-off run on F5 and S5 the sign-off timing of
+F5 with the shift constraints that include the capture pulse. Figures that pass an SRAM pin rest on the macros'
 typical-only views and are estimates.
 
 1 Pins
@@ -269,8 +269,8 @@ level and the data that it qualifies, arrive within one capture cycle of each
 other. A reset path is bounded by one period of the synchronizer's clock. In
 shift mode the reset paths are bounded by one scan_clk period (10,000 ps), and
 every other path between the trees is an ordinary scan_clk path (section 8).
-The sign-off crossing check found no crossing outside this list in run S4
-(10 of 10 items).
+The sign-off crossing check found no crossing outside this list in run S7
+(12 of 12 items).
 
 The hand-off folder carries crossings.rst, which ``make handoff`` generates
 from the sign-off configuration and both modes' constraints, with the
@@ -292,23 +292,21 @@ signals and M8 and M9 for its grid over its whole area, so the chip cannot
 route across it.
 
 The block's static drop must stay within 3% of the supply on each rail
-(21 mV), measured from its own M9 pins. The whole sign-off run on F6 has not
-finished, so the drop and power figures of this section are those of F5. The
-following table gives the drop of F5 in run S4, with the workload's activity
-at TT.
+(21 mV), measured from its own M9 pins. The following table gives the drop of
+F6 in run S7, with the workload's activity at TT.
 
-.. table:: Static drop (S4 on F5)
+.. table:: Static drop (S7 on F6)
 
    =====  ============  ==========  =====  ====================================================
    Rail   Average (mV)  Worst (mV)  Worst  Worst point
    =====  ============  ==========  =====  ====================================================
-   VDD    2.3           18.9        2.70%  u_line_fifo.gen_ram[5].u_ram at (238.21, 26.88) um
-   VSS    2.0           17.0        2.43%  u_line_fifo.gen_ram[5].u_ram at (238.21, 26.88) um
+   VDD    2.3           18.8        2.68%  u_line_fifo.gen_ram[5].u_ram at (238.21, 26.88) um
+   VSS    1.9           16.9        2.41%  u_line_fifo.gen_ram[5].u_ram at (238.21, 26.88) um
    =====  ============  ==========  =====  ====================================================
 
-The block drew 158.1 mW on the workload in S4, about 226 mA at 0.70 V. The
+The block drew 156.2 mW on the workload in S7, about 223 mA at 0.70 V. The
 sign-off configuration gives the SRAM macros the specification's powers for IR
-analysis, and the sign-off's power report of S4 lists the macros' power at
+analysis, and the sign-off's power report of S7 lists the macros' power at
 the workload's activity from their typical-only views. The following table
 gives both. The sign-off notes that the SRAM power is only what those views
 and the configured powers state, so the drop is an estimate.
@@ -316,7 +314,7 @@ and the configured powers state, so the drop is an estimate.
 .. table:: SRAM power in the drop analysis
 
    ==================  =====  ====================  ======================
-   Macro               Count  Specification (mW)    S4 power report (mW)
+   Macro               Count  Specification (mW)    S7 power report (mW)
    ==================  =====  ====================  ======================
    fakeram_256x128     8      3.0 each              3.78 each
    fakeram_256x64      2      2.0 each              3.79 each
@@ -326,8 +324,8 @@ and the configured powers state, so the drop is an estimate.
 
 The drop of the chip's grid up to the block's M9 pins adds to the block's own.
 The block takes 3% of the chip's drop limit, so the chip's grid must keep its
-own drop at the block's pins within the chip's total limit less 3%. S4 leaves
-2.1 mV of the block's share unused on VDD and 4.0 mV on VSS. The chip must not
+own drop at the block's pins within the chip's total limit less 3%. S7 leaves
+2.2 mV of the block's share unused on VDD and 4.1 mV on VSS. The chip must not
 count on that margin, since the block is allowed the whole 3%.
 
 8 Test
@@ -463,27 +461,24 @@ netlist.
 10 Sign-off status
 ==================
 
-The block is not signed off. The whole sign-off run S4 on F5 passed 24
-checks and ended in SIGNOFF FAIL on the four checks that share the audit of
-the constraints. On F6 the sign-off's slack and electrical checks (S6) passed
-42 of 42 and 13 of 13 items, with a worst setup slack of +24.0 ps at SS and a
-worst hold slack of +4.24 ps at FF. The whole sign-off run on F6 (S7) has not
-finished. The following table lists what is not signed off.
+The block is not signed off. The whole sign-off run S7 on F6 ended in SIGNOFF
+OPEN: 23 checks passed, with a worst setup slack of +24.0 ps at SS and a worst
+hold slack of +4.24 ps at FF, and the four checks that share the audit of the
+constraints stand open. The following table lists what is not signed off.
 
 .. table:: Items not signed off
 
    ================================  ==============================================  ===========
    Item                              Reason and stand-in                             Run
    ================================  ==============================================  ===========
-   clocks, sdc, constrained,         The shift-mode audit reached its 240-minute     S4, E1
-   exceptions                        limit. It needs 2,884 path searches of 8.5 to
-                                     12 s each with the extracted parasitics and
-                                     the 5% cell derate, 6.8 to 9.6 hours in all.
-                                     The early run E1 on the routed F5 design, with
-                                     the shift constraints of S5, passed sdc (23 of
-                                     23), constrained (19 of 19) and exceptions (3
-                                     of 3).
-   SRAM figures                      The SRAM views are typical only, so every       S4, S6
+   clocks, sdc, constrained,         The shift-mode audit ends in its time-out. It   S7, E2
+   exceptions                        needs 2,884 path searches of about 8 s each
+                                     with the extracted parasitics and the 5% cell
+                                     derate (8.1 s in S7), 6.5 hours in all. The
+                                     early run E2 on the routed F6 design passed
+                                     sdc (23 of 23), constrained (19 of 19) and
+                                     exceptions (3 of 3).
+   SRAM figures                      The SRAM views are typical only, so every       S7
                                      timing figure through an SRAM pin, the SRAM
                                      clock advance and the SRAM power in the drop
                                      analysis are estimates.
@@ -493,10 +488,6 @@ The four audit checks stand in signoff/pending as rows marked 'tool:', with
 the cost of one search as their figure (run record constraint_audit). The
 early run leaves out what only the whole run judges, which includes the slew
 at the clock pins and whether the registers on port paths lie near the mean
-arrival that the port budgets count from. S5 and S6 ran the slack and
-electrical checks alone, so the whole run's audit has not run on the shift
-constraints that include the capture pulse, which only E1 audited, nor on F6.
-The project's own checks (equivalence, power-up, scan shift and the targets)
-pass on F5. On F6 the equivalence of the synthesized and routed netlists with
-the RTL and the targets pass, and the power-up and scan shift simulations
-have not run.
+arrival that the port budgets count from. The project's own checks
+(equivalence, power-up, scan shift through all 32 chains and the targets)
+pass on F6 (S7).
