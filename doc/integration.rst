@@ -451,12 +451,9 @@ database, DEF, GDS, parasitics and constraints are compared byte for byte
 with the layout's own files, the GDS is read against the die and the
 abstract's pins, the abstract and each timing model are linked in a top timing
 session at their corner, and the netlist is proved equal to the RTL. In run
-H1 every view of F5 read back, and the crossing list held 15 rows (run record
-handoff_views). The views of F6 have been built but not read back. Its
-crossing list also holds 15 rows, and its netlist is the routed netlist that
-the project's equivalence check proved equal to the RTL on F6. The hold
-reports are not read back, and no session read the SPEF against the
-netlist.
+H1 every view of F5 read back, and in run H2 every view of F6, whose crossing
+list holds 15 rows (run record handoff_views). The hold reports are not read
+back, and no session read the SPEF against the netlist.
 
 10 Sign-off status
 ==================

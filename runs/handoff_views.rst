@@ -225,8 +225,30 @@ The following table gives the time of each goal in H1, on 4 threads.
 The three goals took 2 minutes 44 seconds together. Copying the routed
 layout (3.0 GB) into the build folder took 7 s more in the first run.
 
-9 Not checked
+9 Views of F6
 =============
+
+Run H2 built the views of F6 with ``make -j 6 handoff`` in a clean checkout of
+commit f1c0c87 (8.3 minutes, the hold reports included), and
+``make handoff-check`` read every view back in 1.0 minute on 2 threads. Every
+reader passed. The copies equal their sources, the GDS has the one top cell
+celestine_tre with a bounding box of 311.040 x 155.520 um and 1,444 pin
+labels against 1,444 pins in the abstract, each timing model passed its top
+session, and the netlist was proved equal to the RTL in 50 s. The following
+table gives the top sessions' figures, with no budget outside the block.
+
+.. table:: Timing models of F6 in the top session
+
+   ======  ===============  ==============  ================================
+   Corner  Setup (ps)       Hold (ps)       core_clk minimum period (ps)
+   ======  ===============  ==============  ================================
+   SS      +427.8           +129.2          725.36
+   TT      +519.0           +90.7           599.89
+   FF      +570.6           +69.3           543.30
+   ======  ===============  ==============  ================================
+
+10 Not checked
+==============
 
 The hold reports per corner and the hold-buffer share are not part of these
 goals. The SPEF was compared only byte for byte, and no session read it
