@@ -760,13 +760,13 @@ lockup latch is needed. The chains are assigned as the following table shows.
    ========  ========  ======  =================  ===========================
    Chains    Domain    Count   Flip-flops         Length
    ========  ========  ======  =================  ===========================
-   0 to 28   core_clk  29      27,190             937 to 938
+   0 to 28   core_clk  29      26,200             903 to 904
    29, 30    tx_clk    2       609                304 to 305
    31        cfg_clk   1       85                 85
    ========  ========  ======  =================  ===========================
 
-The lengths are those of run P8. No tx or cfg chain is longer than the longest
-core chain, which sets the shift time: 938 flip-flops take 9.4 us per load at
+The lengths are those of run F6. No tx or cfg chain is longer than the longest
+core chain, which sets the shift time: 904 flip-flops take 9.04 us per load at
 100 MHz.
 
 The chains are stitched in placement order after the first global placement.
