@@ -7,60 +7,75 @@ README.md    Block summary, targets and build
 Celestine-TRE is the frame release engine of one 400GbE test port. It replays
 a recorded capture by fetching each frame in release order and laying it on the
 line at its recorded time, with every start within one 8-byte block (160 ps)
-and no drift. It is one flat ASAP7 block at 1.35 GHz, of 80,591 synthesized
+and no drift. It is one flat ASAP7 block at 1.35 GHz, of 80,764 synthesized
 cells and 19 SRAM macros, with 32 streams.
 
-<img src="runs/layout.png" alt="Routed layout, run F5" width="480">
+<img src="runs/layout.png" alt="Routed layout, run F6" width="480">
 
-The picture shows the routed layout of run F5 (311.04 x 155.52 um): the
+The picture shows the routed layout of run F6 (311.04 x 155.52 um): the
 descriptor store at the west edge, the frame buffer pairs in the north-east,
 the line FIFO along the south edge and the scan ports on the east edge.
 
 ## Targets
 
-The following table holds the block's targets against the measured results.
-Figures on SRAM paths rest on the macros' typical-only timing views and are
-estimates.
+The following table holds the block's targets against the measured results
+of release 1.0, on layout F6 and its whole sign-off run S7, both from commit
+f1c0c87. Figures on SRAM paths rest on the macros' typical-only timing views
+and are estimates.
 
 | Target                                   | Limit                              | Measured                                  | Run               |
 |------------------------------------------|------------------------------------|-------------------------------------------|-------------------|
-| Setup at SS (0.63 V, 100 C), 5% OCV      | no negative slack                  | +20.7 ps, all 42 slack items pass         | S4 on F5          |
-| Hold at SS, TT and FF, func and shift    | no negative slack                  | +4.4 ps at FF, +10.9 at TT, +11.5 at SS   | S4 on F5          |
-| Uncertainty                              | setup 3% of period, hold 10 ps     | in the constraints; sdc check passed      | early run on P8   |
-| Port budgets                             | 300/330 ps core, 640 ps line, 2.5 ns register | in the constraints; slack above | S4 on F5 |
-| Clock skew within each domain            | 60 ps                              | core 47.9 / 39.6 / 46.7 ps (SS/TT/FF), tx 42.1, cfg 3.3 | F5, clock tree check |
-| Insertion delay, core_clk and tx_clk     | 380 ps                             | core 351.8 ps, tx 219.2 ps at SS          | F5, clock tree check |
-| SLVT cells                               | 25% of cells                       | 10.8%                                     | F5, target check  |
-| Hold buffers and delay cells             | under 7% of standard-cell area     | 5.11% (914 of 17,898 um2)                 | F5, target check  |
-| Static IR drop                           | 3% per rail                        | 2.70% (18.9 mV), 158.1 mW workload        | S4 on F5          |
-| Release interval                         | 2.0 core cycles                    | 2.00                                      | bench, workload   |
-| Line rate, 64-byte frames                | 400 Gb/s                           | 400.0                                     | bench, workload   |
-| Cell count                               | about 80,000                       | 80,591 (NUM_STREAMS = 32)                 | first synthesis   |
-| Die                                      | 2:1, 66% starting utilization      | 311.04 x 155.52 um, 66.4%                 | F5, target check  |
+| Setup at SS (0.63 V, 100 C), 5% OCV      | no negative slack, func and shift  | +24.0 ps func, +5,204.9 ps shift; 42 of 42 slack items | S7 on F6 |
+| Hold at SS, TT and FF, func and shift (capture pulse included) | no negative slack | +9.1 / +8.8 / +4.2 ps (SS/TT/FF), both modes | S7 on F6 |
+| Uncertainty                              | setup 3% of period, hold 10 ps     | in the constraints; sdc check passed      | E2 on F6 (early run) |
+| Port budgets                             | 300/330 ps core, 640 ps line, 2.5 ns register | in the constraints; slack above; audit open ('tool:') | S7, E2 on F6 |
+| Clock skew within each domain            | 60 ps                              | core 53.7 / 41.9 / 38.7 ps (SS/TT/FF), tx 23.6, cfg 3.1 | F6, clock tree check |
+| Insertion delay, core_clk and tx_clk     | 380 ps                             | core 339.4 ps, tx 201.9 ps at SS          | F6, clock tree check |
+| SLVT cells                               | 25% of cells                       | 10.0%                                     | F6, target check  |
+| Hold buffers and delay cells             | under 7% of standard-cell area     | 4.36% (748 of 17,141 um2)                 | F6, target check  |
+| Static IR drop                           | 3% per rail                        | 2.68% VDD (18.8 mV), 2.41% VSS; 156.2 mW workload | S7 on F6 |
+| Frame-buffer read to line FIFO write     | 7 core cycles                      | 5, or 6 for the first word of a pair, in every bench run | aligner assertion, S7 bench |
+| Release interval                         | 2.0 core cycles                    | 2.00                                      | S7 bench, workload |
+| Line rate, 64-byte frames                | 400 Gb/s                           | 400.0                                     | S7 bench, workload |
+| Cell count                               | about 80,000                       | 80,764 (NUM_STREAMS = 32)                 | synthesis of F6   |
+| Die                                      | 2:1, at most 48,373 um2            | 311.04 x 155.52 um (48,372.9 um2), goal passed | S7 on F6    |
 
 ## Status
 
-The design is not signed off. The whole sign-off run S4 on F5, the database
-that `make final` builds, passed 24 checks, among them the bench, coverage,
-mutants, gate simulation, equivalence, crossings, slack in both modes at
-every corner, electrical, power, static drop, DRC and LVS. Its clocks, sdc,
-constrained and exceptions checks share one audit of the constraints for
-each mode, and the shift-mode audit reached its 240-minute limit, so those
-four checks failed with a time-out. The early run passes sdc, constrained and
-exceptions in both modes on the placed layout. The four items stand in
-signoff/pending, and the next whole run has patience 8. The project's own
-checks (equivalence, power-up, scan shift and the targets) pass on F5. Runs
-and their records are in runs/, with the run table in runs/runs.rst and the
-whole run in runs/signoff_whole.rst.
+Release 1.0 is layout F6, built by `make final` from a clean checkout of
+commit f1c0c87, whose RTL, constraints, scripts and sign-off configuration the
+release carries unchanged. It is not signed off: its whole sign-off run S7
+(`make signoff`) ended with SIGNOFF OPEN, and the release run R1
+(`signoff run --release`) with SIGNOFF FAIL on the same four checks, since no
+pending row counts at a release. In S7, 23 checks passed, among them the bench, coverage, mutants (no survivor),
+gate simulation, equivalence, crossings, slack in both modes at every corner,
+electrical, power, static drop, DRC, LVS and the die-area goal. The clocks,
+sdc, constrained and exceptions checks stand open as 'tool:' rows in
+signoff/pending. They share one audit of the constraints, which searches
+each of the 1,442 port bits twice in each mode, and with the extracted
+parasitics and the 5% cell derate that the sign-off itself requires one
+search in shift mode takes about 8 s (S7), so that audit needs about 6.5
+hours and ends in its time-out. The early run of the sign-off command on the
+routed layout stands in for them and passes sdc, constrained and exceptions
+in both modes (E2), but it does not judge the clock pin slew or whether the
+port registers lie near the mean clock arrival. The project's own checks
+(equivalence, power-up, scan shift through all 32 chains and the targets)
+pass on F6. The release and its two runs are recorded in runs/release.rst.
+Runs and their records are in runs/, with the run table in runs/runs.rst and
+the final layout in runs/final_layout.rst.
+
+Known weakness: the frame buffer's write queue keeps up with line-rate reads
+of 65-byte frames with no margin, so after a long fetch stall the buffer's
+lead does not recover (Celestine-TRE Design Review, row S6).
 
 ## RTL freeze
 
-The RTL is frozen at commit 5d9f69b, with NUM_STREAMS = 32. The outline was
-computed from the scan netlist (15,958 um2 of standard cells and 14,747 um2 of
-macros) at 66% starting utilization and a 2:1 die with 2.16 um margins, and is
-now fixed in flow/config.mk: die 311.04 x 155.52 um (48,373 um2), core
-306.72 x 151.20 um, 66.2% starting utilization. An RTL change from here needs
-a reason from a report, a review or a failing test.
+The RTL was frozen at commit 5d9f69b, with NUM_STREAMS = 32. After the
+freeze the aligner's read path was changed, because a check of the
+read-to-write bound failed in every bench run (run record aligner_read_path).
+The outline was computed from the scan netlist at 66% starting utilization
+and a 2:1 die with 2.16 um margins, and is fixed in flow/config.mk: die
+311.04 x 155.52 um (48,373 um2), core 306.72 x 151.20 um.
 
 ## Building
 
@@ -81,8 +96,9 @@ is `make ci` (through .ci/run).
 | `make check-targets`    | SLVT share, hold-cell share, outline, clock skew and insertion     |
 | `make check-floorplan`  | floorplan and scan targets of the placed design                    |
 | `make early`            | constraints and taps of the placed design, by the sign-off command |
-| `make handoff`          | GDS, LEF, netlist, SPEF, Liberty at three corners and SDC in build/handoff/ |
-| `make signoff`          | the whole sign-off run on the finished layout, then the own checks |
+| `make handoff`          | routed database, DEF, GDS, LEF, netlist, SPEF, Liberty at three corners, SDC, crossing list and hold reports per corner in build/handoff/ |
+| `make handoff-check`    | each hand-off view read back by a tool that uses it                |
+| `make signoff`          | the whole sign-off run on the finished layout, then the own checks (`SIGNOFF_FLAGS='--record -j 12'` records the figures) |
 | `make ci`               | the steps of continuous integration, with a pass and fail count   |
 
 ## Required tools
