@@ -202,12 +202,52 @@ count is kept in the aligner, where the actual ends are known.
 
 The buffer holds 512 words in two banks of 256; word n of the circular buffer
 is in bank n mod 2 at row n / 2. Each bank is four 256x128 macros side by side.
-Frame words enter through a two-entry skid buffer into a two-word write queue
-that can write one word into each bank in the same cycle, so a write proceeds
-in every cycle that the aligner reads. The aligner reads at most one word a
-cycle, in buffer order. The buffer counts words written, and frees each word
-once its read has been presented. It reports the number of words neither
-reserved nor in use.
+Frame words enter through a two-entry skid buffer into a write queue of one
+slot per bank. The queue holds the two oldest unwritten words, which are
+consecutive and so lie in different banks. A slot writes in every cycle in
+which the aligner does not read its bank, so both slots write in a cycle
+without a read, and the younger word may write first when a read holds the
+older word's bank. A slot is refilled from the skid buffer in the same cycle
+in which it writes. The aligner reads at most one word a cycle, in buffer
+order. The buffer counts words written, and frees each word once its read has
+been presented. It reports the number of words neither reserved nor in use.
+
+The write rate follows from the bank of the next read. Because reads follow
+buffer order, consecutive reads alternate banks. While the skid buffer holds a
+word, the queue is in one of three states, as the following table shows, where
+the oldest word is the one the write count points to and the other bank is
+the one of the word after it. A read in the oldest word's bank happens only
+while one word waits in the queue, and it leaves two waiting, so the next
+cycle without a read writes both slots. In every state the slot of the next
+word is free or writes in that cycle, so the queue takes a word from the skid
+buffer in every cycle, and frm_ready stays high while the fetch block sends
+at most one word a cycle, whatever the aligner reads.
+
+.. table:: Write queue states with a word waiting in the skid buffer
+
+   ==========  ==============  ============================  ============================
+   Words in    Next read in    Cycle with a read             Cycle without a read
+   the queue
+   ==========  ==============  ============================  ============================
+   2           other bank      oldest writes, its slot       both write, one slot
+                               refilled, stays 2             refilled, becomes 1
+   1           other bank      oldest writes, other slot     oldest writes, other slot
+                               filled, stays 1               filled, next read now in
+                                                             the oldest word's bank
+   1           oldest's bank   no write, other slot filled,  oldest writes, other slot
+                               becomes 2, next read now in   filled, next read now in
+                               the other bank                the other bank
+   ==========  ==============  ============================  ============================
+
+The lead of the buffer, the words written and not yet read, therefore grows
+by 1 - r words a cycle while the fetch block delivers a word every cycle and
+the aligner reads r words a cycle. At line rate with back-to-back 65-byte
+frames each frame takes 85 byte-times (1.70 ns, 2.295 core cycles) and two
+words, so r = 0.8715. A fetch stall of T core cycles costs r x T words of
+lead, which return after r x T / (1 - r) cycles at the fetch block's full
+rate: 174 words in 1,356 cycles for T = 200. Release 1.0 refilled a slot only
+in the cycle after its write, because it decided the refill from the
+registered write count (Design Review, row S7).
 
 4.6 Aligner
 -----------
