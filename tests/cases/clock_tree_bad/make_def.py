@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# make_def.py    Small placed layout with an unbalanced core_clk tree
+# make_def.py    Small placed layout with bad clock trees
 # ============================================================================
 
 import sys
@@ -9,6 +9,8 @@ UNITS = 1000
 ROW_HEIGHT = 270
 SITE = 54
 CHAIN_LENGTH = 40
+TX_FLOPS = 2
+TX_COLUMN = 1800
 
 
 def main():
@@ -39,20 +41,37 @@ def main():
         name = "core_far_%d" % index
         place(name, "DFFHQNx1_ASAP7_75t_R", 20 + 8 * CHAIN_LENGTH + 30 * index, 4)
         connect(previous, (name, "CLK"))
-    components.append("- core_ram fakeram_256x64 + PLACED ( 60000 10000 ) N ;")
-    connect(previous, ("core_ram", "clk"))
+    place("core_ram_buffer", "BUFx12f_ASAP7_75t_R", 20 + 8 * CHAIN_LENGTH, 6)
+    connect(previous, ("core_ram_buffer", "A"))
+    components.append("- core_ram fakeram_256x64 + PLACED ( 21000 4000 ) FS ;")
+    connect("core_ram_clk", ("core_ram_buffer", "Y"), ("core_ram", "clk"))
 
-    # tx_clk and cfg_clk reach their flops directly
-    for clock, count in (("tx_clk", 2), ("cfg_clk", 1)):
-        for index in range(count):
-            name = "%s_flop_%d" % (clock.split("_")[0], index)
-            place(name, "DFFHQNx1_ASAP7_75t_R", 10 + 30 * index, 8 if clock == "tx_clk" else 10)
-            connect(clock, (name, "CLK"))
+    # The input register core_near is clocked far ahead of the mean core_clk
+    # arrival
+    connect("desc_valid", ("core_near", "D"))
 
-    inputs = ["core_clk", "tx_clk", "cfg_clk", "scan_clk", "scan_mode", "scan_en"]
-    pins = ["- %s + NET %s + DIRECTION INPUT + USE SIGNAL\n  + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 %d ) N ;"
-            % (name, name, 3000 + 1000 * index) for index, name in enumerate(inputs)]
-    for name in inputs:
+    # tx_clk reaches a distant pair of flops through one hold buffer, so
+    # its skew is small but its clock pin slew misses
+    place("tx_buffer", "HB1xp67_ASAP7_75t_R", 4, 8)
+    connect("tx_clk", ("tx_buffer", "A"))
+    for index in range(TX_FLOPS):
+        name = "tx_flop_%d" % index
+        place(name, "DFFHQNx1_ASAP7_75t_R", TX_COLUMN + 4 * index, 8)
+        connect("tx_clk_far", (name, "CLK"))
+    connect("tx_clk_far", ("tx_buffer", "Y"))
+    connect("line_data[0]", ("tx_flop_0", "QN"))
+
+    # cfg_clk reaches its flop directly
+    place("cfg_flop_0", "DFFHQNx1_ASAP7_75t_R", 10, 10)
+    connect("cfg_clk", ("cfg_flop_0", "CLK"))
+    connect("cfg_ack", ("cfg_flop_0", "QN"))
+
+    inputs = ["core_clk", "tx_clk", "cfg_clk", "scan_clk", "scan_mode", "scan_en", "desc_valid"]
+    outputs = ["line_data[0]", "cfg_ack"]
+    pins = ["- %s + NET %s + DIRECTION %s + USE SIGNAL\n  + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 %d ) N ;"
+            % (name, name, "INPUT" if name in inputs else "OUTPUT", 3000 + 1000 * index)
+            for index, name in enumerate(inputs + outputs)]
+    for name in inputs + outputs:
         nets.setdefault(name, []).append(("PIN", name))
 
     with open(path, "w") as handle:
