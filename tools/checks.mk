@@ -129,7 +129,11 @@ TARGET_CHECKS  = check-slvt check-hold-cells check-outline check-clock-tree
 TARGETS_CASE   = tests/cases/targets_bad
 CLOCK_CASE     = tests/cases/clock_tree_bad
 CLOCK_CORNERS  = SS TT FF
-CLOCK_DIR      = $(CHECKS_DIR)/clock_tree
+CLOCK_DIR     ?= $(CHECKS_DIR)/clock_tree
+
+# The bad trees are timed on the placement estimate, and the slew bar holds
+# at TT only
+CLOCK_CASE_CORNERS = SS TT
 
 .PHONY: check-targets check-targets-case $(TARGET_CHECKS)
 
@@ -153,21 +157,38 @@ check-hold-cells: $(VIEWS_DIR)/celestine_tre.def
 check-outline: $(VIEWS_DIR)/2_floorplan.def
 	python3 scripts/check_targets.py outline --def $<
 
-# The routed stage brings its extracted parasitics
+# Layout, corner, report and parasitics
 define clock_tree_run
-DEF=$(abspath $(1)) CORNER=$(2) \
-  SPEF=$$(test "$$(head -1 $(VIEWS_DIR)/stage.txt)" = 6_final && echo $(abspath $(LAYOUT_RESULTS))/6_final.spef) \
-  $(PNR_RUN) scripts/clock_tree_check.tcl > $(3) 2>&1
+DEF=$(abspath $(1)) CORNER=$(2) $(4) $(PNR_RUN) scripts/clock_tree_check.tcl > $(3) 2>&1
 endef
 
+# The latest saved stage is checked unless CLOCK_TREE_DEF names another
+# routed layout, such as build/eco/layout/final.def. The routed stage brings
+# its extracted parasitics, and another layout's wires are extracted unless
+# CLOCK_TREE_SPEF names its parasitics. CLOCK_DIR moves the reports.
+CLOCK_TREE_DEF  ?=
+CLOCK_TREE_SPEF ?=
+ifeq ($(CLOCK_TREE_DEF),)
+CLOCK_TREE_LAYOUT     = $(VIEWS_DIR)/celestine_tre.def
+CLOCK_TREE_PARASITICS = SPEF=$$(test "$$(head -1 $(VIEWS_DIR)/stage.txt)" = 6_final && echo $(abspath $(LAYOUT_RESULTS))/6_final.spef)
+else ifneq ($(CLOCK_TREE_SPEF),)
+CLOCK_TREE_LAYOUT     = $(CLOCK_TREE_DEF)
+CLOCK_TREE_PARASITICS = SPEF=$(abspath $(CLOCK_TREE_SPEF))
+else
+CLOCK_TREE_LAYOUT     = $(CLOCK_TREE_DEF)
+CLOCK_TREE_PARASITICS = EXTRACTED_SPEF=$(abspath $(CLOCK_DIR))/extracted.spef
+endif
+
 # Runs only on a layout with a clock tree, and fails before one exists
-check-clock-tree: $(VIEWS_DIR)/celestine_tre.def
+check-clock-tree: $(CLOCK_TREE_LAYOUT)
 	@mkdir -p $(CLOCK_DIR)
-	@stage=$$(head -1 $(VIEWS_DIR)/stage.txt); echo "check-clock-tree: stage $$stage"; \
-	if [ "$$stage" = 3_place ]; then echo "check-clock-tree: FAIL, not run, the layout has no clock tree yet"; exit 1; fi
+	@if [ -n "$(CLOCK_TREE_DEF)" ]; then echo "check-clock-tree: layout $(CLOCK_TREE_DEF)"; else \
+	  stage=$$(head -1 $(VIEWS_DIR)/stage.txt); echo "check-clock-tree: stage $$stage"; \
+	  if [ "$$stage" = 3_place ]; then echo "check-clock-tree: FAIL, not run, the layout has no clock tree yet"; exit 1; fi; \
+	fi
 	@failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	  $(call clock_tree_run,$<,$$corner,$(CLOCK_DIR)/$$corner.rpt) || failed=1; \
+	  $(call clock_tree_run,$<,$$corner,$(CLOCK_DIR)/$$corner.rpt,$(CLOCK_TREE_PARASITICS)) || failed=1; \
 	  grep -h '^corner\|^[A-Z][A-Z] \|^FAIL\|^clock_tree_check' $(CLOCK_DIR)/$$corner.rpt; \
 	done; \
 	exit $$failed
@@ -183,10 +204,13 @@ check-targets-case:
 	grep -v '^#' $(TARGETS_CASE)/expected.txt | diff - $(CHECKS_DIR)/targets_bad/failures.txt \
 	  || { echo "check-targets-case: misses differ from $(TARGETS_CASE)/expected.txt"; exit 1; }
 	python3 $(CLOCK_CASE)/make_def.py $(CHECKS_DIR)/targets_bad/clock_tree_bad.def
-	@if $(call clock_tree_run,$(CHECKS_DIR)/targets_bad/clock_tree_bad.def,SS,$(CHECKS_DIR)/targets_bad/clock_tree_SS.rpt); then \
-	  echo "check-targets-case: the unbalanced tree passed"; exit 1; fi
-	@awk '$$1 == "SS" {result = $$9; for (i = 10; i <= NF; i++) result = result " " $$i; print $$2, result}' \
-	  $(CHECKS_DIR)/targets_bad/clock_tree_SS.rpt | tee $(CHECKS_DIR)/targets_bad/clock_tree_results.txt | \
+	@for corner in $(CLOCK_CASE_CORNERS); do \
+	  if $(call clock_tree_run,$(CHECKS_DIR)/targets_bad/clock_tree_bad.def,$$corner,$(CHECKS_DIR)/targets_bad/clock_tree_$$corner.rpt,); then \
+	    echo "check-targets-case: the bad clock trees passed at $$corner"; exit 1; fi; \
+	done
+	@for corner in $(CLOCK_CASE_CORNERS); do \
+	  grep -h '^[A-Z][A-Z] \|^FAIL' $(CHECKS_DIR)/targets_bad/clock_tree_$$corner.rpt; \
+	done | sed -E 's/[-+]?[0-9]+\.[0-9]+/#/g; s/ +/ /g' | tee $(CHECKS_DIR)/targets_bad/clock_tree_results.txt | \
 	  diff <(grep -v '^#' $(CLOCK_CASE)/expected.txt) - \
 	  || { echo "check-targets-case: clock results differ from $(CLOCK_CASE)/expected.txt"; exit 1; }
 	@echo "check-targets-case: every check failed as expected"
