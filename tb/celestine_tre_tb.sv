@@ -46,6 +46,7 @@ module celestine_tre_tb;
   initial begin
     core_period = 0.74074;
     void'($value$plusargs("period_ns=%f", core_period));
+    core_period_ns = core_period;
     core_clk = 1'b0;
     for (longint k = 0; ; k++) begin
       #((k + 0.5) * core_period - $realtime) core_clk = 1'b1;
@@ -905,6 +906,105 @@ module celestine_tre_tb;
       fail($sformatf("late frame: backlog gaps total %0d bytes over 7 gaps, below 12 on average", idle));
     end
     check_counters(total, 0, total, total, monitor.late_total, 0, 0);
+
+    line_time_load_waiting(total);
+  endtask
+
+  // LINE_TIME is loaded with ENABLE at 1 while a released frame waits for
+  // its planned block. Stream 5 has had no descriptor since the reset, so
+  // its times count from line time 0 and the bench places them in true line
+  // time. A frame offered after each load gives the new mapping on the line.
+  task automatic line_time_load_waiting(input int frames_before);
+    logic [47:0] waiting;
+    logic [47:0] anchor;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    longint      now;
+    longint      planned;
+    longint      loaded;
+    longint      start;
+    int          first_log;
+
+    reg_write(WINDOW, 32'h1_0000);
+    stream_known[5] = 1'b1;
+    cumulative[5]   = 0;
+
+    // Forward past a waiting frame's planned block
+    read_line_time(now);
+    planned = ((now + 50_000) / 64) * 64;
+    waiting = offer_frame(5, planned, 64, 1'b0);
+    late_ok[waiting] = 1'b1;
+    wait_until_taken("line time load forward");
+    while (!last_word_time.exists(waiting) && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    wait_frames(monitor.log_address.size(), "line time load forward");
+    monitor.close_epoch();
+    if (monitor.starts_seen != frames_before) begin
+      fail("line time load forward: the waiting frame started before the load");
+    end
+    reg_read(FRAMES_LATE, late_before);
+    loaded = planned + 10_048;
+    load_line_time(loaded);
+    anchor = offer_frame(5, loaded + 6_400, 64, 1'b0);
+    first_log = monitor.log_address.size();
+    wait_frames(first_log + 2, "line time load forward");
+    core_wait(100);
+    monitor.close_epoch();
+    reg_read(FRAMES_LATE, late_after);
+    if (monitor.log_address.size() >= first_log + 2) begin
+      start = monitor.log_start[first_log] - monitor.log_start[first_log + 1]
+              + frames[anchor].planned;
+      $display("late_frame: line time loaded to %0d past a waiting frame planned at %0d, which starts at line time %0d, FRAMES_LATE %0d to %0d",
+               loaded, planned, start, late_before, late_after);
+      if (monitor.log_address[first_log] != waiting || monitor.log_late[first_log + 1]) begin
+        fail("line time load forward: the waiting frame or the frame after it is out of place");
+      end
+      if (start != loaded) begin
+        fail($sformatf("line time load forward: the late frame starts at line time %0d, not at once at %0d",
+                       start, loaded));
+      end
+    end
+    if (late_after != late_before + 1) begin
+      fail($sformatf("line time load forward: FRAMES_LATE went from %0d to %0d, expected one more",
+                     late_before, late_after));
+    end
+
+    // Back, so a waiting frame waits longer for its planned block
+    read_line_time(now);
+    planned = ((now + 30_000) / 64) * 64;
+    waiting = offer_frame(5, planned, 64, 1'b0);
+    wait_until_taken("line time load back");
+    while (!last_word_time.exists(waiting) && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (monitor.starts_seen != frames_before + 2) begin
+      fail("line time load back: the waiting frame started before the load");
+    end
+    loaded = planned - 40_000;
+    load_line_time(loaded);
+    anchor = offer_frame(5, planned + 3_000, 64, 1'b0);
+    first_log = monitor.log_address.size();
+    wait_frames(first_log + 2, "line time load back");
+    core_wait(100);
+    monitor.close_epoch();
+    if (monitor.log_address.size() >= first_log + 2) begin
+      start = monitor.log_start[first_log] - monitor.log_start[first_log + 1]
+              + frames[anchor].planned;
+      $display("late_frame: line time loaded back to %0d, the waiting frame starts at line time %0d, planned %0d",
+               loaded, start, frames[waiting].planned);
+      if (monitor.log_address[first_log] != waiting || monitor.log_late[first_log]
+          || monitor.log_late[first_log + 1]) begin
+        fail("line time load back: the waiting frame or the frame after it is out of place");
+      end
+      if (start != frames[waiting].planned) begin
+        fail($sformatf("line time load back: the waiting frame starts at line time %0d, planned %0d",
+                       start, frames[waiting].planned));
+      end
+    end
+    check_all_fetched("line time loads");
+    check_counters(frames_before + 4, 0, frames_before + 4, frames_before + 4,
+                   monitor.late_total, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1547,6 +1647,7 @@ module celestine_tre_tb;
     endcase
 
     monitor.close_epoch();
+    monitor.report_word_rule();
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $error("%s: %0d errors", test_name, errors);

@@ -129,6 +129,7 @@ module tre_fetch_model (
       if (frm_valid && frm_ready) begin
         words_sent++;
         if (word_index + 1 >= (owed_length[0] + 63) / 64) begin
+          last_word_time[owed_address[0]] = $realtime;
           void'(owed_address.pop_front());
           void'(owed_length.pop_front());
           void'(owed_due.pop_front());

@@ -23,6 +23,21 @@ module tre_line_monitor (
   // gap rule may.
   bit allow_word_late;
 
+  // The write cycle of a line word is not seen at the ports. With the line
+  // FIFO full, a word is written after the read of the word 64 ahead of it
+  // has crossed back as a credit, and it is sampled here 66 tx_clk cycles
+  // after that read (64 entries, the read and the line register). The credit
+  // return takes 11 to 13 core cycles, so the latest write that a sample
+  // allows is taken as 66 tx_clk cycles less 14 core cycles before it, and
+  // the start check below can only err on the side of passing. The FIFO
+  // fills over the first words after a reset, so starts before SETTLE_WORDS
+  // are not checked.
+  localparam real LINE_WORD_NS         = 1.28;
+  localparam int  FIFO_SAMPLE_WORDS    = 66;
+  localparam int  CREDIT_RETURN_CYCLES = 14;
+  localparam int  WORD_READY_CYCLES    = 11;
+  localparam int  SETTLE_WORDS         = 256;
+
   // --------------------------------------------------------------------------
   // Log of whole frames
   // --------------------------------------------------------------------------
@@ -34,12 +49,18 @@ module tre_line_monitor (
   bit          log_late [$];
   int          log_deficit [$];
   bit          log_gap_forced [$];
+  real         log_margin [$];
+  bit          log_margin_known [$];
   int          epoch_first;
   int          late_total;
   int          skipped_total;
   int          cut_total;
   int          min_gap;
   int          starts_seen;
+  int          word_rule_checked;
+  int          word_rule_held;
+  real         word_rule_margin;
+  real         held_margin;
 
   // --------------------------------------------------------------------------
   // Decoder state
@@ -55,6 +76,9 @@ module tre_line_monitor (
   int          deficit;
   int          frame_deficit;
   bit          frame_gap_forced;
+  realtime     frame_word_time;
+  bit          frame_settled;
+  longint      settled_words;
   bit          resync;
   int          core_reset_edges;
   int          tx_reset_edges;
@@ -76,6 +100,11 @@ module tre_line_monitor (
     last_core_rst_n = 1'b1;
     last_tx_rst_n   = 1'b1;
     allow_word_late = 1'b0;
+    settled_words   = 0;
+    word_rule_checked = 0;
+    word_rule_held    = 0;
+    word_rule_margin  = 1.0e9;
+    held_margin       = 1.0e9;
   end
 
   // --------------------------------------------------------------------------
@@ -112,6 +141,12 @@ module tre_line_monitor (
       if (found && frame.planned_known && log_start[k] - frame.planned != offset) begin
         log_late[k] = 1'b1;
         late_total++;
+        if (!log_gap_forced[k] && log_margin_known[k]) begin
+          word_rule_held++;
+          if (log_margin[k] < held_margin) begin
+            held_margin = log_margin[k];
+          end
+        end
         if (!late_ok.exists(log_address[k]) && !allow_word_late && !log_gap_forced[k]) begin
           fail($sformatf("frame %h (stream %0d) starts %0d bytes after its planned block with its words in time and the gap rule met earlier",
                          log_address[k], frame.stream, log_start[k] - frame.planned - offset));
@@ -137,9 +172,50 @@ module tre_line_monitor (
     return 1'b1;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Start against the last frame word
+  // --------------------------------------------------------------------------
+
+  // Margin in core cycles of the start word's latest write over the 11
+  // cycles of the Interface Datasheet, section 5.5, after the transfer of
+  // the frame's last word. Every start obeys it, whether its words held it
+  // back or not.
+  function automatic void check_word_rule(input logic [47:0] address, output real margin,
+                                          output bit known);
+    real write_to_sample;
+    margin = 0.0;
+    known  = 1'b0;
+    if (!last_word_time.exists(address)) begin
+      return;
+    end
+    write_to_sample = FIFO_SAMPLE_WORDS * LINE_WORD_NS - CREDIT_RETURN_CYCLES * core_period_ns;
+    if (frame_settled) begin
+      margin = (frame_word_time - write_to_sample - last_word_time[address]) / core_period_ns
+               - WORD_READY_CYCLES;
+      known  = 1'b1;
+      word_rule_checked++;
+      if (margin < word_rule_margin) begin
+        word_rule_margin = margin;
+      end
+      if (margin < -0.001) begin
+        fail($sformatf("frame %h starts in a line word written %.2f core cycles after its last word, before the %0d cycles that its words need",
+                       address, margin + WORD_READY_CYCLES, WORD_READY_CYCLES));
+      end
+    end
+    last_word_time.delete(address);
+  endfunction
+
+  function automatic void report_word_rule();
+    $display("start after the last word: %0d starts checked, least margin %.2f core cycles; %0d held back by their words, least margin %.2f",
+             word_rule_checked, word_rule_checked > 0 ? word_rule_margin : 0.0,
+             word_rule_held, word_rule_held > 0 ? held_margin : 0.0);
+  endfunction
+
   function automatic void finish_frame(input longint end_position);
     logic [63:0] request;
     int          skipped;
+    real         margin;
+    bit          known;
 
     if (resync) begin
       skipped = 0;
@@ -157,6 +233,7 @@ module tre_line_monitor (
     end
 
     request = fetched.pop_front();
+    check_word_rule(request[47:0], margin, known);
     if (int'(request[63:48]) != frame_data.size()) begin
       fail($sformatf("frame %h carries %0d bytes, its length is %0d",
                      request[47:0], frame_data.size(), request[63:48]));
@@ -177,6 +254,8 @@ module tre_line_monitor (
     log_late.push_back(1'b0);
     log_deficit.push_back(frame_deficit);
     log_gap_forced.push_back(frame_gap_forced);
+    log_margin.push_back(margin);
+    log_margin_known.push_back(known);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -188,6 +267,8 @@ module tre_line_monitor (
     frame_start      = position;
     frame_time       = when;
     frame_gap_forced = 1'b0;
+    frame_word_time  = $realtime;
+    frame_settled    = (settled_words >= SETTLE_WORDS);
     frame_data.delete();
     if (position % 8 != 0) begin
       fail($sformatf("start at line byte %0d is off a block boundary", position));
@@ -310,6 +391,7 @@ module tre_line_monitor (
       end
     end
     word_count++;
+    settled_words = in_reset ? 0 : settled_words + 1;
   end
 
 endmodule

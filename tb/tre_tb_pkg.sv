@@ -58,6 +58,11 @@ package tre_tb_pkg;
   logic [63:0]  fetched [$];
   longint       fetch_cycles [$];
   bit           check_fetch_order = 1'b1;
+
+  // Transfer time of each frame's last word at frm_*, kept until the frame
+  // has ended on the line
+  realtime      last_word_time [logic [47:0]];
+  real          core_period_ns = 0.74074;
   int           errors;
   bit           failed_once;
 
