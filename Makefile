@@ -130,6 +130,45 @@ signoff: final
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# ECO of release 1.1
+# ----------------------------------------------------------------------------
+
+# The frozen RTL and bench are copied and the patches of eco/ applied to the
+# copy, which is synthesized apart. The changed cones of the frame buffer are
+# then built into F6's routed database.
+ECO_DIR      = build/eco
+ECO_SRC      = $(ECO_DIR)/src
+ECO_DESIGN   = $(ECO_DIR)/design.json
+ECO_SYNTH    = $(ECO_DIR)/synth
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES  = $(shell find rtl tb -type f) design.json
+
+.PHONY: eco-source eco-synth eco-cones
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH)/celestine_tre.v
+eco-cones: $(ECO_DIR)/cones.tcl
+
+$(ECO_DESIGN): $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH))
+$(ECO_SYNTH)/celestine_tre.v: $(ECO_DESIGN) FORCE
+	$(MAKE) --no-print-directory $@ SYNTH_DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH)
+endif
+
+$(ECO_DIR)/cones.tcl: $(SYNTH_DIR)/celestine_tre.v $(ECO_SYNTH)/celestine_tre.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(SYNTH_DIR)/celestine_tre.v --new $(ECO_SYNTH)/celestine_tre.v \
+	  --top celestine_tre --module tre_frame_buffer --instance u_frame_buffer \
+	  --tcl $@ --summary $(ECO_DIR)/cones.txt \
+	  --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*'
+
+include tools/eco.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

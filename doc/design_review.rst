@@ -8,7 +8,8 @@ Celestine-TRE Design Review
 
 The table below holds the faults found when the plan was worked through case by
 case before design work began. Findings R1 to R12 come from the first review
-and S1 to S6 from a second review of the revised plan. Each row gives the
+and S1 to S6 from a second review of the revised plan. S7 comes from the
+review of the write queue change of release 1.1. Each row gives the
 failing case, its severity, the change made to the plan (or why none was
 made), and the testbench run or layout run that covers it. Testbench runs are
 selected with ``+test=NAME``.
@@ -203,6 +204,56 @@ selected with ``+test=NAME``.
        buffer's write queue still keeps up with no margin: after a 200-cycle
        fetch stall at line rate with 65-byte frames the buffer's lead falls
        from 201 words to 27 and does not recover, and a second stall makes
-       later frames late. This is a known weakness, not changed here.
+       later frames late. That weakness is row S7, fixed in release 1.1.
      - The aligner's read-to-write assertion in every testbench run (run
        record aligner_read_path)
+   * - S7
+     - Release 1.0's write queue refilled a slot only in the cycle after its
+       write, so at line rate it ran one word deep. A cycle without a read
+       then wrote one word, and the next read met that word's bank, so every
+       cycle without a read cost a write and the writes kept pace with the
+       reads (0.871 words a cycle with back-to-back 65-byte frames). After a
+       200-cycle fetch stall the lead lost 174 words for good, and a second
+       stall 2,500 cycles later made 1,426 frames late (run record
+       fetch_stall).
+     - Serious
+     - The queue refills a slot in the cycle in which it writes, and takes a
+       word in every cycle in which the skid buffer holds one (Specification,
+       section 4.5). The lead grows by 1 - r words a cycle and returns in
+       1,356 cycles after a 200-cycle stall. The change was reviewed afresh,
+       and the review's four minor findings are answered in the next rows.
+       It is built into F6's routed database as a functional ECO.
+     - bank_stress with two 200-cycle fetch stalls and its recovery figure,
+       the assertions refill_every_cycle and oldest_first in every run (run
+       records fetch_stall and eco_stage)
+   * - S7a
+     - With the refill, the skid buffer never holds two words and frm_ready
+       stays high after reset, so the logic that lowers frm_ready is never
+       used.
+     - Minor
+     - Kept: removing it would change the port's registered ready and touch
+       about 1,000 flip-flops of a routed design. Both skid entries still load,
+       one transfer each in turn. The assertion refill_every_cycle shows in
+       every run that no word waits with the queue full.
+     - Assertion refill_every_cycle
+   * - S7b
+     - No input makes the younger word of the queue write before the oldest,
+       so the write count's step past a written younger word is unused.
+     - Minor
+     - Kept for the same reason. The assertion oldest_first checks in every
+       run that the oldest word always writes first.
+     - Assertion oldest_first
+   * - S7c
+     - The specification cited row S7 before the row existed.
+     - Minor
+     - Row S7 added and row S6 updated.
+     - This table
+   * - S7d
+     - Datasheet section 5.5 gave only the earliest readiness of a frame word
+       (four cycles after its transfer), so a design that delayed writes
+       could not be caught by a bench written from it.
+     - Minor
+     - Section 5.5 now gives four or five cycles, and 11 or 12 for a frame
+       held back by its words.
+     - The testbench's start check against the last word (lower bound only,
+       see the Testbench notes in run record fetch_stall)

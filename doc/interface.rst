@@ -258,11 +258,14 @@ block boundary S that satisfies all of these:
 - all of the frame's words are in the frame buffer when the line word holding
   S is decided, seven core cycles before it is written into the line FIFO.
 
-A frame word taken at frm_* counts for a decision four core cycles after its
-transfer at the earliest, and later while the frame buffer's writes wait
-behind its reads. A frame held back by its words therefore starts no earlier
-than the first line word written 11 core cycles after the transfer of its last
-word.
+A frame word taken at frm_* counts for a decision four or five core cycles
+after its transfer, five when a read of the frame buffer holds its bank in the
+cycle in which it would be written. A frame held back by its words therefore
+starts in the first line word decided once its last word counts. That line
+word is written no earlier than 11 core cycles after the transfer of the last
+word, and no later than 12 when a FIFO credit is in hand. Release 1.0 gave
+only the earliest figure, because its writes could wait behind the reads for
+longer.
 
 After each start, D becomes max(0, D + 12 - (S - E)). A frame that starts after
 8P is counted in FRAMES_LATE; every frame that starts is counted in

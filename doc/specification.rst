@@ -206,9 +206,10 @@ Frame words enter through a two-entry skid buffer into a write queue of one
 slot per bank. The queue holds the two oldest unwritten words, which are
 consecutive and so lie in different banks. A slot writes in every cycle in
 which the aligner does not read its bank, so both slots write in a cycle
-without a read, and the younger word may write first when a read holds the
-older word's bank. A slot is refilled from the skid buffer in the same cycle
-in which it writes. The aligner reads at most one word a cycle, in buffer
+without a read. A slot is refilled from the skid buffer in the same cycle in
+which it writes. The queue's logic would let the younger word write first
+when a read holds the older word's bank, but with the refill no input reaches
+that case (Design Review, row S7b). The aligner reads at most one word a cycle, in buffer
 order. The buffer counts words written, and frees each word once its read has
 been presented. It reports the number of words neither reserved nor in use.
 
