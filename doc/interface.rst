@@ -122,6 +122,15 @@ Byte i of frame word k carries byte 64k+i of the frame, on frm_data bits
 frames follow each other with no gap words. The fetch block never sends a word
 that no request has asked for.
 
+The engine takes a frame word in every cycle in which frm_valid is high once
+its reset has ended, so frm_ready stays high. The words that the engine holds
+ahead of the line (its lead) fall while the fetch block stalls and grow again
+by 1 - r words a core cycle while it sends a word every cycle, where r is the
+rate at which the line takes words. At line rate with back-to-back 65-byte
+frames (r = 0.8715), a stall of T core cycles is therefore regained after
+6.78 x T cycles, 1,356 cycles for a stall of 200. A second stall before that
+can make frames late.
+
 3.4 Line word
 -------------
 

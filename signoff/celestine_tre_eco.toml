@@ -28,11 +28,37 @@ gds   = "$layout/final.gds"
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO of the write queue on F6's routed database"
+except = ["u_frame_buffer.*", "hold26282"]
+reason = "the gates of the write queue's old cones are removed once nothing reads them; they are the frame buffer's cells and one hold cell on one of their nets, and the goal on cells_moved keeps every other start cell in place"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------------
+
+# The patch needs 64 cells for the 18 changed cones, 3 inverters where F6
+# keeps a cone input's complement only, and a few repair cells. It removes
+# the 47 gates of the old cones, and its nets are those of the new cells and
+# the pins that moved.
+
+[[goal]]
+figure = "cells_added"
+max    = 80
+
+[[goal]]
+figure = "cells_removed"
+max    = 60
+
+[[goal]]
+figure = "cells_resized"
+max    = 5
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 200
 
 [[goal]]
 figure = "bench_stall_recovery_cycles"     # Specification 4.5: 1,356 cycles after a 200-cycle stall
