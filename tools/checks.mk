@@ -2,10 +2,16 @@
 # checks.mk    Simulations and target checks with Poppy and laypnr
 # ============================================================================
 
-CHECKS_DIR     = build/checks
+CHECKS_DIR     ?= build/checks
 CHECKS_THREADS ?= 4
 
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Layout folder, floorplan and chains under check, F6's unless set
+CHECK_LAYOUT    ?= $(LAYOUT_WORK)
+CHECK_RESULTS    = $(CHECK_LAYOUT)/results/asap7/celestine_tre/base
+CHECK_FLOORPLAN ?= $(CHECK_RESULTS)/2_floorplan.odb
+CHECK_CHAINS    ?= $(CHECK_RESULTS)/scan_chains.tsv
+
+CHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGN))
 SIM_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_64x64.sv \
   tb/cells/ICGx1_ASAP7_75t_L.sv
 SIMULATE = poppy sim --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
@@ -24,22 +30,21 @@ $(VIEWS_DIR)/stage.txt: FORCE
 	@mkdir -p $(@D)
 	@rm -f $@.new
 	@for stage in $(LAYOUT_STAGES); do \
-	  if [ -f $(LAYOUT_RESULTS)/$$stage.odb ]; then \
-	    { echo $$stage; sha256sum $(LAYOUT_RESULTS)/$$stage.odb $(LAYOUT_RESULTS)/2_floorplan.odb \
-	        $(LAYOUT_RESULTS)/scan_chains.tsv; } > $@.new || exit 1; \
+	  if [ -f $(CHECK_RESULTS)/$$stage.odb ]; then \
+	    { echo $$stage; sha256sum $(CHECK_RESULTS)/$$stage.odb $(CHECK_FLOORPLAN) $(CHECK_CHAINS); } > $@.new || exit 1; \
 	    break; \
 	  fi; \
 	done; \
-	test -f $@.new || { echo "checks: no placed layout in $(LAYOUT_RESULTS)"; exit 1; }
+	test -f $@.new || { echo "checks: no placed layout in $(CHECK_RESULTS)"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS_DIR)/celestine_tre.def: $(VIEWS_DIR)/stage.txt
-	LAYOUT_ODB=$(abspath $(LAYOUT_RESULTS))/$$(head -1 $<).odb LAYOUT_DEF=$(abspath $@) \
+	LAYOUT_ODB=$(abspath $(CHECK_RESULTS))/$$(head -1 $<).odb LAYOUT_DEF=$(abspath $@) \
 	  LAYOUT_NETLIST=$(abspath $(VIEWS_DIR))/celestine_tre.v \
 	  $(PNR_RUN) tools/layout_views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
-	LAYOUT_ODB=$(abspath $(LAYOUT_RESULTS))/2_floorplan.odb LAYOUT_DEF=$(abspath $(VIEWS_DIR))/2_floorplan.def \
+	LAYOUT_ODB=$(abspath $(CHECK_FLOORPLAN)) LAYOUT_DEF=$(abspath $(VIEWS_DIR))/2_floorplan.def \
 	  $(PNR_RUN) tools/layout_views.tcl > $(VIEWS_DIR)/floorplan_views.log 2>&1 || { tail -20 $(VIEWS_DIR)/floorplan_views.log; exit 1; }
-	cp $(LAYOUT_RESULTS)/scan_chains.tsv $(VIEWS_DIR)/scan_chains.tsv
+	cp $(CHECK_CHAINS) $(VIEWS_DIR)/scan_chains.tsv
 
 $(VIEWS_DIR)/celestine_tre.v $(VIEWS_DIR)/2_floorplan.def $(VIEWS_DIR)/scan_chains.tsv: $(VIEWS_DIR)/celestine_tre.def
 
@@ -170,7 +175,7 @@ CLOCK_TREE_DEF  ?=
 CLOCK_TREE_SPEF ?=
 ifeq ($(CLOCK_TREE_DEF),)
 CLOCK_TREE_LAYOUT     = $(VIEWS_DIR)/celestine_tre.def
-CLOCK_TREE_PARASITICS = SPEF=$$(test "$$(head -1 $(VIEWS_DIR)/stage.txt)" = 6_final && echo $(abspath $(LAYOUT_RESULTS))/6_final.spef)
+CLOCK_TREE_PARASITICS = SPEF=$$(test "$$(head -1 $(VIEWS_DIR)/stage.txt)" = 6_final && echo $(abspath $(CHECK_RESULTS))/6_final.spef)
 else ifneq ($(CLOCK_TREE_SPEF),)
 CLOCK_TREE_LAYOUT     = $(CLOCK_TREE_DEF)
 CLOCK_TREE_PARASITICS = SPEF=$(abspath $(CLOCK_TREE_SPEF))

@@ -6,19 +6,25 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 900
 EQUIV_CASE     = tests/cases/equivalence_bad
 
-export EQUIV_THREADS EQUIV_WALL_S
+# The RTL of the synthesized design and its stages as hints. A prefix keeps
+# the work folders of another design, such as the ECO, apart from F6's.
+EQUIV_DESIGN   = $(SYNTH_DESIGN)
+EQUIV_HINTS    = $(SYNTH_DIR)/stages
+EQUIV_PREFIX  ?=
+
+export EQUIV_THREADS EQUIV_WALL_S EQUIV_DESIGN EQUIV_HINTS
 
 .PHONY: equivalence equivalence-synth equivalence-layout equivalence-case
 
 equivalence: equivalence-synth equivalence-layout
 
 equivalence-synth: $(SYNTH_DIR)/celestine_tre.v
-	tools/equivalence.sh synth $<
+	tools/equivalence.sh $(EQUIV_PREFIX)synth $<
 
 # The scan outputs exist only in the layout, and scan_en is held at 0
-equivalence-layout: $(CHECKS_DIR)/layout/celestine_tre.v
-	@echo "equivalence-layout: stage $$(head -1 $(CHECKS_DIR)/layout/stage.txt)"
-	tools/equivalence.sh layout $< scan_out
+equivalence-layout: $(VIEWS_DIR)/celestine_tre.v
+	@echo "equivalence-layout: stage $$(head -1 $(VIEWS_DIR)/stage.txt) of $(CHECK_LAYOUT)"
+	tools/equivalence.sh $(EQUIV_PREFIX)layout $< scan_out
 
 # One gate of the synthesized netlist changes its function, which must be
 # found as a difference (exit 1) and not as a refusal or no answer.

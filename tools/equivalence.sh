@@ -38,7 +38,7 @@ for macro in fakeram_256x64 fakeram_256x128 fakeregfile_64x64; do
   libraries+=("$lib_dir/$macro.lib")
 done
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${EQUIV_DESIGN:-design.json}") || exit 5
 
 remove_options=()
 if [ ${#removed_ports[@]} -gt 0 ]; then
