@@ -6,27 +6,35 @@
 # stages, so that a change here redoes no layout stage.
 
 HANDOFF_DIR     ?= build/handoff
+HANDOFF_LAYOUT  ?= $(LAYOUT_WORK)
+HANDOFF_RESULTS  = $(HANDOFF_LAYOUT)/results/asap7/celestine_tre/base
+HANDOFF_RELEASE ?= release 1.0 (layout F6)
+HANDOFF_TARGET  ?= handoff
 HANDOFF_THREADS ?= $(LAYOUT_THREADS)
 HANDOFF_TCL      = $(CURDIR)/flow/handoff_views.tcl
 HANDOFF_ENV      = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DIR=$(abspath $(HANDOFF_DIR)) \
-  LAYOUT_ODB=$(abspath $(LAYOUT_RESULTS))/6_final.odb LAYOUT_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef \
+  LAYOUT_ODB=$(abspath $(HANDOFF_RESULTS))/6_final.odb LAYOUT_SPEF=$(abspath $(HANDOFF_RESULTS))/6_final.spef \
   FUNC_SDC=$(CURDIR)/constraints/func.sdc
 HANDOFF_CORNERS  = SS TT FF
 
+# The crossings and the unread inputs stand in the configuration part that
+# F6 and the ECO share
+HANDOFF_CONFIG  ?= signoff/celestine_tre.common.toml
+
 # The abstract and the netlist come from one session
 $(HANDOFF_DIR)/celestine_tre.v: $(HANDOFF_DIR)/celestine_tre.lef
-$(HANDOFF_DIR)/celestine_tre.lef: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_TCL)
+$(HANDOFF_DIR)/celestine_tre.lef: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_TCL)
 	mkdir -p $(@D)
 	$(HANDOFF_ENV) VIEW=physical $(PNR) -exit -threads $(HANDOFF_THREADS) $(HANDOFF_TCL)
 
 # One session for each corner's timing model
-$(HANDOFF_DIR)/celestine_tre_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_TCL) constraints/func.sdc
+$(HANDOFF_DIR)/celestine_tre_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_TCL) constraints/func.sdc
 	mkdir -p $(@D)
 	$(HANDOFF_ENV) VIEW=$* $(PNR) -exit -threads $(HANDOFF_THREADS) $(HANDOFF_TCL)
 
-$(HANDOFF_DIR)/celestine_tre.spef: $(LAYOUT_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/celestine_tre.spef: $(HANDOFF_RESULTS)/6_final.odb
 	mkdir -p $(@D)
-	cp $(LAYOUT_RESULTS)/6_final.spef $@
+	cp $(HANDOFF_RESULTS)/6_final.spef $@
 
 # ----------------------------------------------------------------------------
 # Routed database and crossing list
@@ -36,25 +44,26 @@ HANDOFF_ADDED = $(addprefix $(HANDOFF_DIR)/,celestine_tre.odb celestine_tre.def 
 
 handoff: $(HANDOFF_ADDED)
 
-$(HANDOFF_DIR)/celestine_tre.odb: $(LAYOUT_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/celestine_tre.odb: $(HANDOFF_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/celestine_tre.def: $(LAYOUT_WORK)/final.def
+$(HANDOFF_DIR)/celestine_tre.def: $(HANDOFF_LAYOUT)/final.def
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/crossings.rst: scripts/crossing_list.py signoff/celestine_tre.toml constraints/func.sdc \
+$(HANDOFF_DIR)/crossings.rst: scripts/crossing_list.py $(HANDOFF_CONFIG) constraints/func.sdc \
     constraints/shift.sdc $(HANDOFF_DIR)/celestine_tre.v
-	python3 scripts/crossing_list.py --config signoff/celestine_tre.toml \
+	python3 scripts/crossing_list.py --config $(HANDOFF_CONFIG) \
 	  --sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc \
 	  --netlist $(HANDOFF_DIR)/celestine_tre.v -o $@
 
 # One line for each view
 $(HANDOFF_DIR)/README.txt: tools/handoff.mk
 	@mkdir -p $(@D)
-	@{ echo "Celestine-TRE hand-off views, written by make handoff from the routed layout."; \
-	  echo "make handoff-check reads each view back with a tool that uses it."; \
+	@{ echo "Celestine-TRE hand-off views of $(HANDOFF_RELEASE), written by make $(HANDOFF_TARGET)"; \
+	  echo "from the routed layout. make $(HANDOFF_TARGET)-check reads each view back with a tool"; \
+	  echo "that uses it."; \
 	  echo; \
 	  echo "celestine_tre.odb      routed database of the final layout"; \
 	  echo "celestine_tre.def      routed layout in DEF"; \
@@ -93,7 +102,7 @@ READBACK_WORK    ?= $(READBACK_DIR)-check
 READBACK_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 READBACK_DIE      = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
 READBACK_READERS  = handoff-check-copies handoff-check-gds handoff-check-views handoff-check-netlist
-HANDOFF_EQUIV_NAME ?= handoff
+HANDOFF_EQUIV_NAME ?= $(EQUIV_PREFIX)handoff
 HANDOFF_CASE      = tests/cases/handoff_bad
 
 .PHONY: handoff-check handoff-check-case $(READBACK_READERS)
@@ -110,8 +119,8 @@ handoff-check: handoff
 # The copied views must be those of the routed layout
 handoff-check-copies:
 	@status=0; \
-	for pair in celestine_tre.odb:$(LAYOUT_RESULTS)/6_final.odb celestine_tre.def:$(LAYOUT_WORK)/final.def \
-	    celestine_tre.gds:$(LAYOUT_WORK)/final.gds celestine_tre.spef:$(LAYOUT_RESULTS)/6_final.spef \
+	for pair in celestine_tre.odb:$(HANDOFF_RESULTS)/6_final.odb celestine_tre.def:$(HANDOFF_LAYOUT)/final.def \
+	    celestine_tre.gds:$(HANDOFF_LAYOUT)/final.gds celestine_tre.spef:$(HANDOFF_RESULTS)/6_final.spef \
 	    func.sdc:constraints/func.sdc shift.sdc:constraints/shift.sdc; do \
 	  view=$(READBACK_DIR)/$${pair%%:*}; source=$${pair#*:}; \
 	  if [ ! -f $$view ]; then echo "copies: FAIL, $$view is missing"; status=1; \
@@ -119,7 +128,7 @@ handoff-check-copies:
 	  else echo "copies: FAIL, $$view differs from $$source"; status=1; fi; \
 	done; \
 	for view in celestine_tre.lef celestine_tre.v $(foreach corner,$(HANDOFF_CORNERS),celestine_tre_$(corner).lib); do \
-	  if [ $(READBACK_DIR)/$$view -nt $(LAYOUT_RESULTS)/6_final.odb ]; then echo "copies: $(READBACK_DIR)/$$view is newer than the database"; \
+	  if [ $(READBACK_DIR)/$$view -nt $(HANDOFF_RESULTS)/6_final.odb ]; then echo "copies: $(READBACK_DIR)/$$view is newer than the database"; \
 	  else echo "copies: FAIL, $(READBACK_DIR)/$$view is missing or older than the database"; status=1; fi; \
 	done; \
 	exit $$status
@@ -137,7 +146,7 @@ handoff-check-views:
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  VIEW_DIR=$(abspath $(READBACK_DIR)) CORNER=$$corner DIE="$(READBACK_DIE)" \
-	    FUNC_SDC=$(CURDIR)/constraints/func.sdc CONFIG=$(CURDIR)/signoff/celestine_tre.toml \
+	    FUNC_SDC=$(CURDIR)/constraints/func.sdc CONFIG=$(CURDIR)/$(HANDOFF_CONFIG) \
 	    WORK_DIR=$(abspath $(READBACK_WORK)) \
 	    openroad -no_init -exit -threads $(HANDOFF_THREADS) scripts/readback_views.tcl \
 	    > $(READBACK_WORK)/views_$$corner.log 2>&1 || status=1; \
