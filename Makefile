@@ -54,7 +54,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,celestine_tre.gds celestine_tre.lef 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/celestine_tre.gds: $(LAYOUT_WORK)/final.gds
+$(HANDOFF_DIR)/celestine_tre.gds: $(HANDOFF_LAYOUT)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -67,13 +67,13 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 # with only that corner's views loaded.
 HOLD_DIR      = $(HANDOFF_DIR)/hold
 HOLD_SESSIONS = $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)_$(mode)))
-HOLD_REPORT   = HOLD_DIR=$(abspath $(HOLD_DIR)) LAYOUT_DEF=$(abspath $(LAYOUT_WORK))/final.def \
+HOLD_REPORT   = HOLD_DIR=$(abspath $(HOLD_DIR)) LAYOUT_DEF=$(abspath $(HANDOFF_LAYOUT))/final.def \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   openroad -no_init -exit -threads 1 scripts/hold_report.tcl
 
 handoff: $(HOLD_DIR)/summary.txt
 
-$(HOLD_DIR)/parasitics.spef: $(LAYOUT_WORK)/final.def scripts/hold_report.tcl
+$(HOLD_DIR)/parasitics.spef: $(HANDOFF_LAYOUT)/final.def scripts/hold_report.tcl
 	mkdir -p $(@D)
 	HOLD_STEP=extract $(HOLD_REPORT) > $(HOLD_DIR)/extract.log 2>&1 || { tail -20 $(HOLD_DIR)/extract.log; exit 1; }
 
@@ -117,16 +117,29 @@ early: $(PLACED_DEF)
 
 # The project's own scripts run after the command, and every one runs even
 # when an earlier one fails
-SIGNOFF_SCRIPTS = equivalence power-up scan-shift check-targets
+SIGNOFF_SCRIPTS    = equivalence power-up scan-shift check-targets
+SIGNOFF_ECO_CONFIG = signoff/celestine_tre_eco.toml
 
 # For example SIGNOFF_FLAGS='--record -j 12' to write runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+# F6 and the ECO are both built before either run. A failed ECO build fails
+# the target but leaves F6's run and checks to go ahead.
+.PHONY: signoff signoff-eco
 signoff: final
-	status=0; \
+	status=0; eco=1; \
+	$(MAKE) --no-print-directory eco-layout || { status=1; eco=0; echo "signoff: the ECO did not build, so its run and checks are not run"; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	if [ $$eco = 1 ]; then signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; fi; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	if [ $$eco = 1 ]; then $(MAKE) --no-print-directory eco-checks || status=1; fi; \
+	exit $$status
+
+# The ECO's frozen checks compare it with F6's finished layout
+signoff-eco: final eco-layout
+	status=0; \
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -155,18 +168,57 @@ $(ECO_DESIGN): $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 
+# A make that runs with the ECO's netlist as SYNTH_DIR has no rule for the
+# cones, which compare F6's netlist with the ECO's
 ifneq ($(SYNTH_DIR),$(ECO_SYNTH))
 $(ECO_SYNTH)/celestine_tre.v: $(ECO_DESIGN) FORCE
 	$(MAKE) --no-print-directory $@ SYNTH_DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH)
-endif
 
 $(ECO_DIR)/cones.tcl: $(SYNTH_DIR)/celestine_tre.v $(ECO_SYNTH)/celestine_tre.v scripts/eco_cones.py
 	python3 scripts/eco_cones.py --old $(SYNTH_DIR)/celestine_tre.v --new $(ECO_SYNTH)/celestine_tre.v \
 	  --top celestine_tre --module tre_frame_buffer --instance u_frame_buffer \
 	  --tcl $@ --summary $(ECO_DIR)/cones.txt \
 	  --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*'
+endif
 
 include tools/eco.mk
+
+# ----------------------------------------------------------------------------
+# Own checks and hand-off views of the ECO
+# ----------------------------------------------------------------------------
+
+# The checks and views of F6 run again on the ECO's netlists, patched RTL
+# and routed layout. The ECO keeps F6's floorplan and scan chains, which its
+# stage does not copy, so those two are read from F6's layout.
+ECO_CHECK_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV_PREFIX=eco- \
+  CHECKS_DIR=$(ECO_DIR)/checks CHECK_LAYOUT=$(ECO_LAYOUT) \
+  CHECK_FLOORPLAN=$(LAYOUT_RESULTS)/2_floorplan.odb CHECK_CHAINS=$(LAYOUT_RESULTS)/scan_chains.tsv
+ECO_HANDOFF_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV_PREFIX=eco- \
+  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_LAYOUT=$(ECO_LAYOUT) \
+  HANDOFF_RELEASE='release 1.1 (ECO on layout F6)' HANDOFF_TARGET=eco-handoff
+
+# Each own check of F6 has its ECO twin, such as eco-check-slvt
+ECO_CHECKS = $(addprefix eco-,$(SIGNOFF_SCRIPTS) equivalence-synth equivalence-layout $(TARGET_CHECKS))
+
+.PHONY: eco-checks $(ECO_CHECKS) eco-handoff eco-handoff-check
+
+$(ECO_CHECKS): eco-layout
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECK_SETTINGS)
+
+# Every check runs, and the target fails if any of them failed
+eco-checks: eco-layout
+	@failed=""; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory eco-$$target || failed="$$failed eco-$$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: FAILED:$$failed"; exit 1; fi; \
+	echo "eco-checks: every check passed"
+
+eco-handoff: eco-layout
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
+
+eco-handoff-check: eco-handoff
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

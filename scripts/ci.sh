@@ -80,6 +80,20 @@ done
 step check-targets-case make check-targets-case
 step hold-report-case make hold-report-case
 
+# ----------------------------------------------------------------------------
+# Release 1.1 ECO on F6's routed database
+# ----------------------------------------------------------------------------
+
+step eco-source make eco-source
+step eco-bench signoff run signoff/celestine_tre_eco.toml --only design,bench \
+  -j "$THREADS" --out build/signoff-ci-eco-bench
+step eco-synthesis make eco-synth
+step eco-layout make eco-layout
+step eco-equivalence make eco-equivalence-layout
+for check in check-slvt check-hold-cells check-outline check-clock-tree; do
+  step "eco-$check" make "eco-$check"
+done
+
 echo "listed misses: $listed (see signoff/pending)"
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
