@@ -10,8 +10,9 @@ ECO_FLOW    = $(subst $(abspath $(LAYOUT_WORK)),$(abspath $(ECO_LAYOUT)),$(LAYOU
 # The stage starts from a copy of F6's routed database and its constraints,
 # and writes the ECO's routed database in its place in the stock flow's
 # folders, so that finishing and the GDS merge run as for F6.
-$(ECO_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_route.odb $(ECO_DIR)/cones.tcl \
-    flow/eco_patch.tcl tools/hooks/eco_stage.tcl
+$(ECO_KEYS)/eco_stage.key: $(ECO_DIR)/cones.tcl $(LAYOUT_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_KEYS)/eco_stage.key
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(LAYOUT_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_eco_start.odb
