@@ -154,14 +154,27 @@ ECO_SRC      = $(ECO_DIR)/src
 ECO_DESIGN   = $(ECO_DIR)/design.json
 ECO_SYNTH    = $(ECO_DIR)/synth
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES  = $(shell find rtl tb -type f) design.json
+ECO_SOURCES  = $(sort $(shell find rtl tb -type f)) design.json
 
 .PHONY: eco-source eco-synth eco-cones
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH)/celestine_tre.v
 eco-cones: $(ECO_DIR)/cones.tcl
 
-$(ECO_DESIGN): $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
+# Each ECO step is redone when the content of its inputs changes, not their
+# dates: a key file is rewritten only when the checksums of its inputs move.
+ECO_KEYS = $(ECO_DIR)/keys
+KEY_INPUTS_eco_source = $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
+KEY_INPUTS_eco_cones  = $(SYNTH_DIR)/celestine_tre.v $(ECO_SYNTH)/celestine_tre.v scripts/eco_cones.py
+KEY_INPUTS_eco_stage  = $(ECO_DIR)/cones.tcl flow/eco_patch.tcl flow/config.mk tools/hooks/eco_stage.tcl \
+  tools/eco.mk $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc
+
+$(ECO_KEYS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KEY_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs of $* changed"; fi
+
+$(ECO_DESIGN): $(ECO_KEYS)/eco_source.key
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
@@ -174,7 +187,9 @@ ifneq ($(SYNTH_DIR),$(ECO_SYNTH))
 $(ECO_SYNTH)/celestine_tre.v: $(ECO_DESIGN) FORCE
 	$(MAKE) --no-print-directory $@ SYNTH_DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH)
 
-$(ECO_DIR)/cones.tcl: $(SYNTH_DIR)/celestine_tre.v $(ECO_SYNTH)/celestine_tre.v scripts/eco_cones.py
+$(ECO_KEYS)/eco_cones.key: $(SYNTH_DIR)/celestine_tre.v $(ECO_SYNTH)/celestine_tre.v
+
+$(ECO_DIR)/cones.tcl: $(ECO_KEYS)/eco_cones.key
 	python3 scripts/eco_cones.py --old $(SYNTH_DIR)/celestine_tre.v --new $(ECO_SYNTH)/celestine_tre.v \
 	  --top celestine_tre --module tre_frame_buffer --instance u_frame_buffer \
 	  --tcl $@ --summary $(ECO_DIR)/cones.txt \

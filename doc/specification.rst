@@ -844,6 +844,8 @@ the 10% derate, and their setup and hold are 50 ps.
    Register to register          none      740.7 - 22.2 - 60 - 30           628
    SRAM read to register         none      740.7 - 22.2 - 240 - 30          448 (est.)
    Register to SRAM input        none      740.7 - 22.2 - 60 - 55           603 (est.)
+   Register to clock gate        none      740.7 - 22.2 - 60 - 90           568
+   enable
    Input port to register        300       740.7 - 300 - 22.2 - 30          388
    Register to output port       330       740.7 - 330 - 22.2               388
    Line output (tx_clk)          640       1,280 - 640 - 38.4               602
@@ -855,7 +857,12 @@ output the 388 ps covers clock-to-Q and the wire to the pin, because the
 output register drives the pin directly. For an input it covers the skid
 buffer's first stage. A frame buffer read ends in the aligner's land or hold
 register after the bank select alone, so no rotation logic shares the 448 ps
-after the macro access.
+after the macro access. A clock gate's enable must settle before the rising
+edge at the gate, whose clock arrives up to about 90 ps ahead of the
+registers' (the gate's setup and its place near the root of its branch). The
+longest such path is the write queue's refill since release 1.1: the
+aligner's registered read request, the bank hit, the slot's free test and the
+refill select, about six gate levels or 200 ps at SS, inside its 568 ps.
 
 11.3 Hold buffers and threshold voltages
 ----------------------------------------

@@ -35,6 +35,13 @@ proc find_pin {instance pin} {
   return $iterm
 }
 
+# New cells and nets are named after the new netlist's, with every character
+# but letters, digits and underscores replaced, since brackets and dots in a
+# flat name are escaped one way in DEF and another in the parasitics
+proc eco_name {name} {
+  return eco_[regsub -all {[^A-Za-z0-9_]} $name _]
+}
+
 # Buffers and inverters have one input and one output
 proc is_buffer {instance} {
   return [regexp {^BUF} [[$instance getMaster] getName]]
@@ -57,7 +64,7 @@ dict for {name where} $eco_leaves {
       set iterm [find_pin [find_instance $first] $second]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $prefix/eco_$name]
+        set net [odb::dbNet_create $block $prefix/[eco_name $name]]
         $iterm connect $net
       }
       set invert $third
@@ -78,10 +85,10 @@ dict for {name where} $eco_leaves {
     }
   }
   if {$invert} {
-    set instance [odb::dbInst_create $block $inverter $prefix/eco_invert_$name]
+    set instance [odb::dbInst_create $block $inverter $prefix/[eco_name invert_$name]]
     lappend added $instance
     [find_pin $instance A] connect $net
-    set net [odb::dbNet_create $block $prefix/eco_inverted_$name]
+    set net [odb::dbNet_create $block $prefix/[eco_name inverted_$name]]
     [find_pin $instance Y] connect $net
   }
   dict set net_of $name $net
@@ -97,11 +104,11 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     eco_fail "no master $master_name"
   }
-  set instance [odb::dbInst_create $block $master $prefix/eco_$name]
+  set instance [odb::dbInst_create $block $master $prefix/[eco_name $name]]
   lappend added $instance
   foreach {pin net_name} $pins {
     if {![dict exists $net_of $net_name]} {
-      dict set net_of $net_name [odb::dbNet_create $block $prefix/eco_$net_name]
+      dict set net_of $net_name [odb::dbNet_create $block $prefix/[eco_name $net_name]]
     }
     [find_pin $instance $pin] connect [dict get $net_of $net_name]
   }
