@@ -229,6 +229,14 @@ eco-checks: eco-layout
 	if [ -n "$$failed" ]; then echo "eco-checks: FAILED:$$failed"; exit 1; fi; \
 	echo "eco-checks: every check passed"
 
+# The ECO's layout with its new cells marked, drawn from the GDS
+ECO_PYTHON = $(or $(PYTHON_EXE),python3)
+.PHONY: eco-picture
+eco-picture: runs/eco_layout.png
+runs/eco_layout.png: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds scripts/eco_picture.py
+	$(ECO_PYTHON) scripts/eco_picture.py $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.def $@ \
+	  --cells 'u_frame_buffer/eco_.*' --width 960
+
 eco-handoff: eco-layout
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
 
