@@ -243,6 +243,21 @@ eco-handoff: eco-layout
 eco-handoff-check: eco-handoff
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_SETTINGS)
 
+# What changes for the chip: the abstract must equal F6's, and the timing
+# models' arcs that moved by 1 ps or more are listed per corner
+ECO_VIEW_FILES = celestine_tre.lef $(foreach corner,SS TT FF,celestine_tre_$(corner).lib)
+.PHONY: eco-view-diff
+eco-view-diff: eco-layout $(addprefix $(HANDOFF_DIR)/,$(ECO_VIEW_FILES))
+	$(MAKE) --no-print-directory $(addprefix $(ECO_DIR)/handoff/,$(ECO_VIEW_FILES)) $(ECO_HANDOFF_SETTINGS)
+	cmp $(HANDOFF_DIR)/celestine_tre.lef $(ECO_DIR)/handoff/celestine_tre.lef \
+	  && echo "eco-view-diff: the ECO's abstract equals F6's" > $(ECO_DIR)/view_diff.txt
+	for corner in SS TT FF; do \
+	  echo "$$corner:" >> $(ECO_DIR)/view_diff.txt; \
+	  python3 scripts/compare_liberty.py $(HANDOFF_DIR)/celestine_tre_$$corner.lib \
+	    $(ECO_DIR)/handoff/celestine_tre_$$corner.lib >> $(ECO_DIR)/view_diff.txt || exit 1; \
+	done
+	cat $(ECO_DIR)/view_diff.txt
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
