@@ -488,3 +488,51 @@ at the clock pins and whether the registers on port paths lie near the mean
 arrival that the port budgets count from. The project's own checks
 (equivalence, power-up, scan shift through all 32 chains and the targets)
 pass on F6 (S7).
+
+11 Release 1.1
+==============
+
+Release 1.1 changes the frame buffer's write queue by a functional ECO on
+F6's routed database (Celestine-TRE Design Review, row S7). The engine now
+takes a frame word in every cycle in which frm_valid is high after reset, so
+frm_ready stays high, and the lead lost in a fetch stall returns at the fetch
+block's full rate (Celestine-TRE Interface Datasheet, section 3.3). The ports,
+their protocol and the register map do not change.
+
+The ECO database EC1 keeps F6's ports, pin shapes, pin order, outline, clock
+trees and every other cell's place, which its sign-off run S8 checked
+against F6's final DEF with no change found. Its 68 new cells lie inside the
+frame buffer's logic, most of them in the channel between its west macros,
+and 47 cells of the old logic are removed. For the chip this means:
+
+* The abstract (LEF) of release 1.1 equals release 1.0's byte for byte, so
+  the floorplan, the pin access and the power connection stay as they are.
+* The port budgets of section 4 and the constraints are unchanged, and S8
+  meets them with the same worst setup slack at SS as F6 (+24.0 ps).
+* The timing models change at the frame port (``make eco-view-diff``). At SS
+  frm_valid's setup requirement rises by up to 20.6 ps and its hold
+  requirement by up to 7.8 ps, and frm_ready's clock-to-output rises by 9.3
+  to 10.5 ps. At TT these changes are at most 6.9 ps and at FF at most 4.9
+  ps. A few frm_data bits move by up to 3.0 ps, and no other arc moves by
+  1 ps or more. The chip must time its frame port paths again with the new
+  models. frm_ready is now high in every cycle after reset, as section 3.3
+  of the datasheet states, so logic that waits on it never waits.
+* The clock trees are those of F6. The own clock tree check on EC1 gives the
+  same skew and insertion within 0.4 ps (core_clk 53.7 / 42.1 / 38.9 ps skew
+  at SS / TT / FF, 339.6 ps insertion at SS).
+* Power and drop are those of F6 within 0.1 mW: 156.2 mW on the workload,
+  2.68% drop on VDD and 2.41% on VSS (S8).
+
+``make eco-handoff`` builds the views of section 9 from EC1 in
+build/eco/handoff, and ``make eco-handoff-check`` reads them back; run H3
+read every view back and proved the routed netlist equal to the patched RTL.
+The hold reports of EC1 give +5.90, +5.98 and +3.48 ps at SS, TT and FF in
+both modes, with no end below 0 ps, and hold and delay cells take 4.36% of
+the standard-cell area. The chip must take the release 1.1 views as a whole,
+since the netlist, the GDS, the parasitics and the timing models change with
+the ECO.
+
+Release 1.1 is not signed off, for the same reason as release 1.0: its whole
+run passes every check but the four that share the audit of the constraints,
+which end in the audit's time-out, and the early run E3 on EC1 stands in for
+them (run record eco_stage).
