@@ -8,7 +8,13 @@ name    = "celestine_tre-eco"
 # The RTL and bench are the frozen ones with the patches of eco/ applied, in
 # a copy that make builds
 design   = "build/eco/design.json"
-patience = 1
+
+# The constraint audit of clocks, sdc, constrained and exceptions searched
+# the whole functional mode and 1,507 of the shift mode's 2,884 searches in
+# its 60 minutes in S9 (about 2.4 s a search, against 4.7 s in S8, whose
+# audit shared the machine with other runs). Three times the time-outs let
+# the shift audit end.
+patience = 3
 
 [vars]
 layout = "build/eco/layout"
