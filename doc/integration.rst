@@ -532,7 +532,9 @@ the standard-cell area. The chip must take the release 1.1 views as a whole,
 since the netlist, the GDS, the parasitics and the timing models change with
 the ECO.
 
-Release 1.1 is not signed off, for the same reason as release 1.0: its whole
-run passes every check but the four that share the audit of the constraints,
-which end in the audit's time-out, and the early run E3 on EC1 stands in for
-them (run record eco_stage).
+Release 1.1 is not signed off. Its release run S10, with three times the
+time-outs, ended the audit of the constraints for the first time, and
+clocks, sdc, constrained and exceptions passed with every other check; it
+failed only on four new figures of that audit that the project's record of
+figures does not hold yet (run record eco_stage). A whole run that records
+them and a new release run remain.

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release.rst    Release 1.0 and its release run
+.. release.rst    Releases 1.0 and 1.1 and their release runs
 .. ============================================================================
 
-=========================================
-Celestine-TRE Run Record: Release 1.0
-=========================================
+=============================================
+Celestine-TRE Run Record: Releases 1.0, 1.1
+=============================================
 
 1 Release
 =========
@@ -56,3 +56,21 @@ in the run record constraint_audit, with the early run E2 on F6 standing in.
 The frame buffer's write queue has no margin after a long fetch stall at line
 rate with 65-byte frames, a known weakness listed in the Celestine-TRE Design
 Review, row S6.
+
+5 Release 1.1
+=============
+
+Release 1.1 is the ECO database EC1 on F6, which ``make eco-layout`` builds
+from a clean checkout, with its hand-off views (run H3). Its whole runs S8
+and S9 and its release run S10 are described in the run record eco_stage.
+S10, ``signoff run signoff/celestine_tre_eco.toml --release -j 12`` at
+commit cf5b198, took 113 minutes and ended with::
+
+    SIGNOFF FAIL celestine_tre-eco (not signed off): 29 passed; failed:
+    record; not applicable: antenna, rebuilt, levels, faults
+
+With three times the time-outs the constraint audit ended, and clocks, sdc,
+constrained and exceptions passed. Only record failed, on the four figures
+that the audit gave for the first time and that runs/signoff.csv does not
+hold yet. Release 1.1 is therefore not signed off; a whole run with
+``--record`` and a new release run remain.

@@ -48,6 +48,7 @@ runs.
    F4   routing     high     -9.3      -23.9       +6.1       0         0    17,799.8    route_hold_margin
    F5   routing     high     +12.8     0           +6.0       0         0    17,871.9    route_hold_margin
    F6   routing     high     +15.4     0           +6.2       0         0    17,115.2    final_layout
+   EC1  ECO         high     +15.5     0           +6.2       0         0    17,117.1    eco_stage
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
@@ -70,4 +71,8 @@ checkout after the aligner's read path changed (run record aligner_read_path)
 and is the database that ``make final`` builds now. The sign-off runs S0 to S3
 are described in the record signoff_first, the whole run S4 on F5 in the
 record signoff_whole, S5 in the record capture_cycle, and S6 and the whole run
-S7 on F6 in the record final_layout.
+S7 on F6 in the record final_layout. EC1 is the functional ECO of release
+1.1 on F6's routed database, timed by the flow's extraction after its repair.
+Its whole sign-off runs S8 and S9, its early run E3, its hand-off run H3 and
+its release run S10 are in the record eco_stage, and the fetch stall run that
+it answers in the record fetch_stall.
