@@ -5,10 +5,11 @@
 include = ["signoff/celestine_tre.limits.toml", "signoff/celestine_tre.common.toml"]
 design  = "design.json"
 
-# The constraint audit cannot end within a run on this block (run record
-# constraint_audit), so the time-outs stay at their default, which is still
-# twice the longest run time of any other check in S4
-patience = 1
+# The constraint audit of clocks, sdc, constrained and exceptions does not
+# end in the default time-outs on this block (run record constraint_audit).
+# At three times the time-outs it ended on the ECO, which keeps this
+# layout's ports and constraints (release run S10, run record eco_stage).
+patience = 3
 
 # The layout folder can point at a saved copy of a routed database
 [vars]
