@@ -222,10 +222,19 @@ selected with ``+test=NAME``.
        section 4.5). The lead grows by 1 - r words a cycle and returns in
        1,356 cycles after a 200-cycle stall. The change was reviewed afresh,
        and the review's four minor findings are answered in the next rows.
-       It is built into F6's routed database as a functional ECO.
-     - bank_stress with two 200-cycle fetch stalls and its recovery figure,
-       the assertions refill_every_cycle and oldest_first in every run (run
-       records fetch_stall and eco_stage)
+       It is built into F6's routed database as a functional ECO. A bank
+       write pin held high during reads (the surviving mutant of run record
+       eco_mutants) writes a slot's stale word into the row being read. The
+       behavioural macro model, like the kit's, returns the row's old word on
+       a read during a write, so the read is right and the row is rewritten
+       before its next read. The argument holds only for a macro that reads
+       before it writes. A real single-port macro whose output is then the
+       new data or undefined would send the stale word to the line.
+     - bank_stress with a single 200-cycle fetch stall and a pair of stalls
+       closer than the recovery time, with their lead figures, the
+       assertions refill_every_cycle and oldest_first in every run (run
+       records fetch_stall and eco_stage). No test covers the write pin held
+       high.
    * - S7a
      - With the refill, the skid buffer never holds two words and frm_ready
        stays high after reset, so the logic that lowers frm_ready is never

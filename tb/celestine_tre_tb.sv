@@ -270,7 +270,9 @@ module celestine_tre_tb;
 
   task automatic load_line_time(input longint value);
     host.write(LINE_TIME_LOW, value[31:0]);
+    monitor.begin_load();
     host.write(LINE_TIME_HIGH, {16'h0, value[47:32]});
+    monitor.end_load();
   endtask
 
   task automatic enable_engine();
@@ -831,6 +833,8 @@ module celestine_tre_tb;
   // late_frame
   // --------------------------------------------------------------------------
 
+  localparam int HELD_FRAMES = 96;
+
   task automatic test_late_frame();
     int          first_log;
     longint      offset;
@@ -840,6 +844,7 @@ module celestine_tre_tb;
     int          backlog_index;
     int          total;
     longint      idle;
+    logic [47:0] held;
 
     fetch.latency = 8;
     start_delay_value = 32'h1_0000;
@@ -876,6 +881,20 @@ module celestine_tre_tb;
     fetch.extra_delay[backlog_first] = 600;
     late_ok[backlog_first] = 1'b1;
 
+    // Sparse frames, each held back by its words, then ten on time. The
+    // spacing walks the last word's transfer across the FIFO credit phases.
+    offset += 672 * 30 + 5000;
+    for (int k = 0; k < HELD_FRAMES; k++) begin
+      held = offer_frame(0, offset + 1003 * k, 64 + 37 * (k % 7), 1'b0);
+      fetch.extra_delay[held] = 600;
+      late_ok[held] = 1'b1;
+    end
+    offset += 1003 * HELD_FRAMES + 30000;
+    for (int k = 1; k <= 10; k++) begin
+      void'(offer_frame(0, offset + 672 * k, 64, 1'b0));
+    end
+    total += HELD_FRAMES + 10;
+
     wait_frames(first_log + total, "late frame");
     core_wait(100);
     monitor.close_epoch();
@@ -892,6 +911,10 @@ module celestine_tre_tb;
     if (late_between(first_log + 32, first_log + 42) != 0
         || late_between(first_log + total - 10, first_log + total) != 0) begin
       fail("late frame: later frames did not return to their planned blocks");
+    end
+    if (monitor.word_rule_held < HELD_FRAMES) begin
+      fail($sformatf("late frame: %0d starts held back by their words were checked, expected at least %0d",
+                     monitor.word_rule_held, HELD_FRAMES));
     end
     idle = 0;
     for (int k = backlog_index + 1; k < backlog_index + 8; k++) begin

@@ -23,20 +23,30 @@ module tre_line_monitor (
   // gap rule may.
   bit allow_word_late;
 
-  // The write cycle of a line word is not seen at the ports. With the line
-  // FIFO full, a word is written after the read of the word 64 ahead of it
-  // has crossed back as a credit, and it is sampled here 66 tx_clk cycles
-  // after that read (64 entries, the read and the line register). The credit
-  // return takes 11 to 13 core cycles, so the latest write that a sample
-  // allows is taken as 66 tx_clk cycles less 14 core cycles before it, and
-  // the start check below can only err on the side of passing. The FIFO
-  // fills over the first words after a reset, so starts before SETTLE_WORDS
-  // are not checked.
-  localparam real LINE_WORD_NS         = 1.28;
-  localparam int  FIFO_SAMPLE_WORDS    = 66;
-  localparam int  CREDIT_RETURN_CYCLES = 14;
+  // Release 1.0's frame buffer writes can wait behind reads for longer than
+  // section 5.5 allows, so the upper start figure is checked only when set.
+  bit check_word_upper;
+
+  // The FIFO write of a line word is not seen at the ports, so its core edge
+  // is rebuilt from the tx edges that this monitor samples on and the
+  // bench's core clock. With the line FIFO full, every read at a tx edge is
+  // one word, sampled here SAMPLE_EDGES tx edges later, and the word 64
+  // ahead of it may be decided from the third core edge after the first
+  // edge past that read (two synchronizer flops, the registered credit).
+  // A word that needs a pair waits one cycle after a decision that read a
+  // word. It is written WRITE_EDGES core edges after its decision. A
+  // LINE_TIME load stops decisions for an unknown few cycles, so the model
+  // restarts after each load and after a reset of either domain, and checks
+  // nothing until MODEL_SETTLE_WORDS words have converged.
+  localparam int  FIFO_WORDS           = 64;
+  localparam int  SAMPLE_EDGES         = 2;
+  localparam int  CREDIT_EDGES         = 3;
+  localparam int  WRITE_EDGES          = 8;
   localparam int  WORD_READY_CYCLES    = 11;
+  localparam int  WORD_COUNTED_CYCLES  = 12;
   localparam int  SETTLE_WORDS         = 256;
+  localparam int  MODEL_SETTLE_WORDS   = 16;
+  localparam int  LOAD_MARGIN_CYCLES   = 16;
 
   // --------------------------------------------------------------------------
   // Log of whole frames
@@ -49,8 +59,7 @@ module tre_line_monitor (
   bit          log_late [$];
   int          log_deficit [$];
   bit          log_gap_forced [$];
-  real         log_margin [$];
-  bit          log_margin_known [$];
+  bit          log_write_known [$];
   int          epoch_first;
   int          late_total;
   int          skipped_total;
@@ -59,8 +68,12 @@ module tre_line_monitor (
   int          starts_seen;
   int          word_rule_checked;
   int          word_rule_held;
-  real         word_rule_margin;
-  real         held_margin;
+  int          word_rule_margin;
+  int          held_latest;
+  int          held_earliest;
+  longint      log_last_word [$];
+  longint      log_start_write [$];
+  longint      log_before_write [$];
 
   // --------------------------------------------------------------------------
   // Decoder state
@@ -76,8 +89,21 @@ module tre_line_monitor (
   int          deficit;
   int          frame_deficit;
   bit          frame_gap_forced;
-  realtime     frame_word_time;
-  bit          frame_settled;
+  longint      frame_start_write;
+  longint      frame_before_write;
+  bit          frame_write_known;
+  bit          word_started;
+  int          word_reads;
+  bit          word_pair;
+  realtime     edge_times [$];
+  bit          model_known;
+  int          model_words;
+  longint      model_decision;
+  longint      model_write;
+  bit          model_write_known;
+  int          model_reads;
+  realtime     load_begin [$];
+  realtime     load_end [$];
   longint      settled_words;
   bit          resync;
   int          core_reset_edges;
@@ -103,8 +129,13 @@ module tre_line_monitor (
     settled_words   = 0;
     word_rule_checked = 0;
     word_rule_held    = 0;
-    word_rule_margin  = 1.0e9;
-    held_margin       = 1.0e9;
+    word_rule_margin  = 1 << 30;
+    held_latest       = 0;
+    held_earliest     = 1 << 30;
+    check_word_upper  = 1'b0;
+    model_known       = 1'b0;
+    model_words       = 0;
+    model_write_known = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -141,11 +172,8 @@ module tre_line_monitor (
       if (found && frame.planned_known && log_start[k] - frame.planned != offset) begin
         log_late[k] = 1'b1;
         late_total++;
-        if (!log_gap_forced[k] && log_margin_known[k]) begin
-          word_rule_held++;
-          if (log_margin[k] < held_margin) begin
-            held_margin = log_margin[k];
-          end
+        if (!log_gap_forced[k] && log_write_known[k]) begin
+          check_held_start(k);
         end
         if (!late_ok.exists(log_address[k]) && !allow_word_late && !log_gap_forced[k]) begin
           fail($sformatf("frame %h (stream %0d) starts %0d bytes after its planned block with its words in time and the gap rule met earlier",
@@ -176,45 +204,150 @@ module tre_line_monitor (
   // Start against the last frame word
   // --------------------------------------------------------------------------
 
-  // Margin in core cycles of the start word's latest write over the 11
-  // cycles of the Interface Datasheet, section 5.5, after the transfer of
-  // the frame's last word. Every start obeys it, whether its words held it
-  // back or not.
-  function automatic void check_word_rule(input logic [47:0] address, output real margin,
+  // Interface Datasheet, section 5.5. Every start is written at least 11
+  // core cycles after the transfer of its frame's last word.
+  function automatic void check_word_rule(input logic [47:0] address, output longint last_edge,
                                           output bit known);
-    real write_to_sample;
-    margin = 0.0;
-    known  = 1'b0;
+    longint after;
+    last_edge = 0;
+    known     = 1'b0;
     if (!last_word_time.exists(address)) begin
       return;
     end
-    write_to_sample = FIFO_SAMPLE_WORDS * LINE_WORD_NS - CREDIT_RETURN_CYCLES * core_period_ns;
-    if (frame_settled) begin
-      margin = (frame_word_time - write_to_sample - last_word_time[address]) / core_period_ns
-               - WORD_READY_CYCLES;
-      known  = 1'b1;
-      word_rule_checked++;
-      if (margin < word_rule_margin) begin
-        word_rule_margin = margin;
-      end
-      if (margin < -0.001) begin
-        fail($sformatf("frame %h starts in a line word written %.2f core cycles after its last word, before the %0d cycles that its words need",
-                       address, margin + WORD_READY_CYCLES, WORD_READY_CYCLES));
-      end
-    end
+    last_edge = core_edge_at(last_word_time[address]);
     last_word_time.delete(address);
+    if (!frame_write_known) begin
+      return;
+    end
+    known = 1'b1;
+    after = frame_start_write - last_edge;
+    word_rule_checked++;
+    if (after - WORD_READY_CYCLES < word_rule_margin) begin
+      word_rule_margin = int'(after) - WORD_READY_CYCLES;
+    end
+    if (after < WORD_READY_CYCLES) begin
+      fail($sformatf("frame %h starts in a line word written %0d core cycles after its last word, before the %0d cycles that its words need",
+                     address, after, WORD_READY_CYCLES));
+    end
+  endfunction
+
+  // A late start that the gap rule did not push was held back by its words,
+  // so its line word is the first one decided once the last word counts.
+  // The word before it must then be written within 11 cycles of the last
+  // word, which puts the start at 12 cycles whenever a credit is in hand.
+  function automatic void check_held_start(input int index);
+    longint start_after;
+    longint before_after;
+    start_after  = log_start_write[index] - log_last_word[index];
+    before_after = log_before_write[index] - log_last_word[index];
+    word_rule_held++;
+    if (start_after > held_latest) begin
+      held_latest = int'(start_after);
+    end
+    if (start_after < held_earliest) begin
+      held_earliest = int'(start_after);
+    end
+    if (check_word_upper && before_after >= WORD_COUNTED_CYCLES) begin
+      fail($sformatf("frame %h held back by its words starts in a line word written %0d core cycles after its last word, one word after the first decided once the word counted (written after %0d)",
+                     log_address[index], start_after, before_after));
+    end
   endfunction
 
   function automatic void report_word_rule();
-    $display("start after the last word: %0d starts checked, least margin %.2f core cycles; %0d held back by their words, least margin %.2f",
-             word_rule_checked, word_rule_checked > 0 ? word_rule_margin : 0.0,
-             word_rule_held, word_rule_held > 0 ? held_margin : 0.0);
+    $display("start after the last word: %0d starts checked, least margin %0d core cycles; %0d held back by their words, written %0d to %0d cycles after their last word",
+             word_rule_checked, word_rule_checked > 0 ? word_rule_margin : 0,
+             word_rule_held, word_rule_held > 0 ? held_earliest : 0, held_latest);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core edges of line words
+  // --------------------------------------------------------------------------
+
+  // Core edge k rises at (k + 0.5) core periods, rounded to the picosecond.
+  function automatic longint edge_ps(input longint core_edge);
+    return longint'((real'(core_edge) + 0.5) * core_period_ns * 1000.0);
+  endfunction
+
+  function automatic longint core_edge_at(input realtime when);
+    return longint'(when / core_period_ns - 0.5);
+  endfunction
+
+  function automatic longint first_edge_after(input realtime when);
+    longint core_edge;
+    longint when_ps;
+    when_ps = longint'(when * 1000.0);
+    core_edge = longint'($floor(when / core_period_ns - 0.5)) - 1;
+    while (edge_ps(core_edge) <= when_ps) begin
+      core_edge++;
+    end
+    return core_edge;
+  endfunction
+
+  function automatic bit near_load(input longint core_edge);
+    realtime when;
+    when = edge_ps(core_edge) / 1000.0;
+    foreach (load_begin[k]) begin
+      if (when >= load_begin[k] - LOAD_MARGIN_CYCLES * core_period_ns
+          && (k >= load_end.size() || when <= load_end[k] + LOAD_MARGIN_CYCLES * core_period_ns)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The bench brackets each LINE_TIME load with these
+  function automatic void begin_load();
+    load_begin.push_back($realtime);
+  endfunction
+
+  function automatic void end_load();
+    load_end.push_back($realtime);
+  endfunction
+
+  // Decision and write edge of the line word sampled now
+  function automatic void model_word(input bit in_reset);
+    longint decision;
+    bit     before_known;
+    longint before_write;
+
+    before_known = model_write_known;
+    before_write = model_write;
+    model_write_known = 1'b0;
+    if (in_reset || settled_words < SETTLE_WORDS || edge_times.size() <= FIFO_WORDS + SAMPLE_EDGES) begin
+      model_known = 1'b0;
+      model_words = 0;
+    end else begin
+      decision = first_edge_after(edge_times[edge_times.size() - 1 - FIFO_WORDS - SAMPLE_EDGES])
+                 + CREDIT_EDGES;
+      if (model_known && decision <= model_decision) begin
+        decision = model_decision + 1;
+      end
+      if (model_known && word_pair && model_reads > 0 && decision == model_decision + 1) begin
+        decision++;
+      end
+      if (near_load(decision)) begin
+        model_known = 1'b0;
+        model_words = 0;
+      end else begin
+        model_known    = 1'b1;
+        model_words++;
+        model_decision = decision;
+        model_write    = decision + WRITE_EDGES;
+        model_write_known = (model_words > MODEL_SETTLE_WORDS);
+      end
+    end
+    model_reads = word_reads;
+    if (word_started) begin
+      frame_write_known  = model_write_known && before_known;
+      frame_start_write  = model_write;
+      frame_before_write = before_write;
+    end
   endfunction
 
   function automatic void finish_frame(input longint end_position);
     logic [63:0] request;
     int          skipped;
-    real         margin;
+    longint      last_edge;
     bit          known;
 
     if (resync) begin
@@ -233,7 +366,7 @@ module tre_line_monitor (
     end
 
     request = fetched.pop_front();
-    check_word_rule(request[47:0], margin, known);
+    check_word_rule(request[47:0], last_edge, known);
     if (int'(request[63:48]) != frame_data.size()) begin
       fail($sformatf("frame %h carries %0d bytes, its length is %0d",
                      request[47:0], frame_data.size(), request[63:48]));
@@ -254,8 +387,10 @@ module tre_line_monitor (
     log_late.push_back(1'b0);
     log_deficit.push_back(frame_deficit);
     log_gap_forced.push_back(frame_gap_forced);
-    log_margin.push_back(margin);
-    log_margin_known.push_back(known);
+    log_write_known.push_back(known);
+    log_last_word.push_back(last_edge);
+    log_start_write.push_back(frame_start_write);
+    log_before_write.push_back(frame_before_write);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -267,8 +402,8 @@ module tre_line_monitor (
     frame_start      = position;
     frame_time       = when;
     frame_gap_forced = 1'b0;
-    frame_word_time  = $realtime;
-    frame_settled    = (settled_words >= SETTLE_WORDS);
+    frame_write_known = 1'b0;
+    word_started     = 1'b1;
     frame_data.delete();
     if (position % 8 != 0) begin
       fail($sformatf("start at line byte %0d is off a block boundary", position));
@@ -301,6 +436,12 @@ module tre_line_monitor (
 
     when = $realtime;
     in_reset = 1'b0;
+    word_started = 1'b0;
+    word_reads = 0;
+    edge_times.push_back(when);
+    if (edge_times.size() > FIFO_WORDS + SAMPLE_EDGES + 1) begin
+      void'(edge_times.pop_front());
+    end
 
     // Reset of either domain cuts the frame in progress
     if (!core_rst_n || !tx_rst_n) begin
@@ -376,6 +517,9 @@ module tre_line_monitor (
                 state = BETWEEN;
               end
             end else begin
+              if (frame_data.size() % 64 == 0) begin
+                word_reads++;
+              end
               frame_data.push_back(value);
               if (frame_data.size() > 9216) begin
                 fail($sformatf("frame that started at %0d runs past 9216 bytes", frame_start));
@@ -390,6 +534,8 @@ module tre_line_monitor (
                        word_count, starts, terminates));
       end
     end
+    word_pair = (word_reads == 2);
+    model_word(in_reset);
     word_count++;
     settled_words = in_reset ? 0 : settled_words + 1;
   end
