@@ -937,6 +937,10 @@ module celestine_tre_tb;
   // its planned block. Stream 5 has had no descriptor since the reset, so
   // its times count from line time 0 and the bench places them in true line
   // time. A frame offered after each load gives the new mapping on the line.
+  // Two line FIFO depths of line bytes, for the load's register handshake
+  // and the words already in the FIFO
+  localparam longint LOAD_PORT_BYTES = 2 * 64 * 64;
+
   task automatic line_time_load_waiting(input int frames_before);
     logic [47:0] waiting;
     logic [47:0] anchor;
@@ -946,6 +950,8 @@ module celestine_tre_tb;
     longint      planned;
     longint      loaded;
     longint      start;
+    longint      load_position;
+    longint      wait_bytes;
     int          first_log;
 
     reg_write(WINDOW, 32'h1_0000);
@@ -1005,6 +1011,7 @@ module celestine_tre_tb;
       fail("line time load back: the waiting frame started before the load");
     end
     loaded = planned - 40_000;
+    load_position = 64 * monitor.word_count;
     load_line_time(loaded);
     anchor = offer_frame(5, planned + 3_000, 64, 1'b0);
     first_log = monitor.log_address.size();
@@ -1023,6 +1030,17 @@ module celestine_tre_tb;
       if (start != frames[waiting].planned) begin
         fail($sformatf("line time load back: the waiting frame starts at line time %0d, planned %0d",
                        start, frames[waiting].planned));
+      end
+
+      // The anchor moves with the waiting frame, so the wait is also taken
+      // from the line port. The loaded time applies at the port once the
+      // words decided before the load have left the line FIFO.
+      wait_bytes = monitor.log_start[first_log] - load_position - (frames[waiting].planned - loaded);
+      $display("late_frame: after the load back the waiting frame starts %0d line bytes later than the loaded time gives at the port when the load was written",
+               wait_bytes);
+      if (wait_bytes < 0 || wait_bytes > LOAD_PORT_BYTES) begin
+        fail($sformatf("line time load back: the waiting frame starts %0d bytes off the load's line time at the port, beyond 0 to %0d",
+                       wait_bytes, LOAD_PORT_BYTES));
       end
     end
     check_all_fetched("line time loads");
