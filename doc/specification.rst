@@ -250,6 +250,50 @@ rate: 174 words in 1,356 cycles for T = 200. Release 1.0 refilled a slot only
 in the cycle after its write, because it decided the refill from the
 registered write count (Design Review, row S7).
 
+Two stalls closer together than the recovery time add their losses, less the
+words regained between them. Let L be the lead when the first stall begins
+and s the number of cycles from its end to the start of the second. The lead
+is L - rT after the first stall and L - rT + (1 - r) x s when the second
+begins, and falls to L - 2rT + (1 - r) x s after it. It then grows at 1 - r
+words a cycle and is back 2rT / (1 - r) - s cycles after the second stall
+ends, which is 2rT / (1 - r) + T cycles after the first ends, whatever the
+spacing. For T = 200 the pair costs 348.6 - 0.1285 x s words, and the lead
+returns 2,712 - s cycles after the second stall.
+
+No frame starts late while the buffer still holds the words of the frame
+being decided, so a pair makes frames late only when 2rT - (1 - r) x s
+exceeds L, that is for spacings below (2rT - L) / (1 - r). With back-to-back
+65-byte frames at line rate the buffer holds about L = 201 words ahead (run
+record fetch_stall), which puts that spacing at about 1,150 cycles. Below it
+the buffer runs empty (L - rT + (1 - r) x s) / r cycles into the second
+stall, and the line carries idle words for the rest of that stall. The next
+frame starts late by the rest of the stall, 37 byte-times a core cycle. A
+capture at line rate leaves no gap to take up more than the 7 bytes of the
+deficit idle count, so every later frame of it starts late by about the same
+amount and is counted in FRAMES_LATE, up to the first recorded gap longer
+than the slip. The lead then grows from empty and is back L / (1 - r) cycles
+after the second stall ends, 1,564 cycles for L = 201.
+
+The following table gives the outcome for T = 200 and L = 201 words.
+
+.. table:: Two fetch stalls of 200 cycles at line rate with 65-byte frames
+
+   ============  ===============  ============  ==============  =================
+   Spacing s     Lead at the      Lowest lead   Frames late     Lead back after
+   (cycles)      second stall     (words)                       the second stall
+                 (words)
+   ============  ===============  ============  ==============  =================
+   1,356 or      201              27            none            1,356 cycles
+   more
+   1,250         187              13            none            1,463 cycles
+   1,150         174              0             none            1,563 cycles
+   1,000         155              empty         every later     1,564 cycles
+                                  after 178     frame, about
+                                  cycles        22 cycles
+                                                (810 bytes)
+                                                late
+   ============  ===============  ============  ==============  =================
+
 4.6 Aligner
 -----------
 

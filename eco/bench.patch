@@ -1,16 +1,28 @@
 --- a/tb/celestine_tre_tb.sv
 +++ b/tb/celestine_tre_tb.sv
-@@ -793,9 +793,93 @@
+@@ -795,9 +795,130 @@
    // bank_stress
    // --------------------------------------------------------------------------
  
-+  // Fetch stalls of bank_stress. The spacing runs from the end of the first
-+  // stall to the start of the second, and must exceed the recovery time.
-+  localparam int STALL_CYCLES          = 200;
-+  localparam int STALL_SPACING_CYCLES  = 2500;
-+  localparam int STALL_FRAMES          = 3400;
-+  localparam int STALL_SETTLE_FRAMES   = 600;
-+  localparam int LEAD_TOLERANCE_WORDS  = 2;
++  // Fetch stalls of bank_stress: one alone, then a pair closer together
++  // than the recovery time. A spacing runs from the end of one stall to the
++  // start of the next.
++  localparam int  STALL_CYCLES          = 200;
++  localparam int  STALL_SPACING_CYCLES  = 2500;
++  localparam int  PAIR_SPACING_CYCLES   = 1250;
++  localparam int  PAIR_WATCH_CYCLES     = 1800;
++  localparam int  STALL_FRAMES          = 3700;
++  localparam int  STALL_SETTLE_FRAMES   = 600;
++  localparam int  LEAD_TOLERANCE_WORDS  = 2;
++
++  // Specification, section 4.5: the line reads r words a cycle and the fetch
++  // block refills at 1 - r. The pair's figures are held to the derivation
++  // within PAIR_LEAD_WORDS and PAIR_RECOVERY_CYCLES, which cover the lead's
++  // steps of one frame (two words) at the port and the recovery's cut-off
++  // within LEAD_TOLERANCE_WORDS.
++  localparam real LINE_READ_RATE        = 0.8715;
++  localparam int  PAIR_LEAD_WORDS       = 4;
++  localparam int  PAIR_RECOVERY_CYCLES  = 60;
 +
 +  // Lead of the frame words, from the ports: words taken at frm_* less the
 +  // words of every frame whose start has been seen on the line port. Besides
@@ -23,15 +35,46 @@
 +    return longint'(fetch.words_sent) - fetch.requested_words[monitor.starts_seen - 1];
 +  endfunction
 +
++  // One stall, then its spacing, with the lowest lead and the cycles after
++  // the stall until the lead is back within LEAD_TOLERANCE_WORDS of level
++  task automatic stall_and_watch(input real level, input int spacing, output longint lowest,
++                                 output longint recovery, output longint lead_at_end);
++    longint stall_end;
++    longint window_end;
++    longint lead;
++
++    fetch.stall_request = STALL_CYCLES;
++    @(posedge core_clk);
++    while (fetch.stall_request != 0 && $realtime < deadline) begin
++      @(posedge core_clk);
++    end
++    stall_end  = fetch.stall_end_cycle;
++    window_end = stall_end + spacing;
++    lowest     = port_lead();
++    recovery   = -1;
++    while (fetch.cycle < window_end && $realtime < deadline) begin
++      @(posedge core_clk);
++      lead = port_lead();
++      if (lead < lowest) begin
++        lowest = lead;
++      end
++      if (recovery < 0 && fetch.cycle > stall_end
++          && real'(lead) >= level - LEAD_TOLERANCE_WORDS) begin
++        recovery = fetch.cycle - stall_end;
++      end
++    end
++    lead_at_end = port_lead();
++  endtask
++
 +  task automatic fetch_stalls(input int first_frame);
 +    real    level;
++    real    loss;
++    real    expected_lowest;
++    real    expected_recovery;
 +    longint total;
-+    longint lead;
-+    longint lowest [2];
-+    longint recovery [2];
-+    longint stall_end [2];
-+    longint window_end;
-+    int     stall;
++    longint lowest [3];
++    longint recovery [3];
++    longint lead_at_end [3];
 +
 +    // Level over the last 256 cycles before the first stall
 +    while (monitor.starts_seen < first_frame + STALL_SETTLE_FRAMES && $realtime < deadline) begin
@@ -44,45 +87,39 @@
 +    end
 +    level = real'(total) / 256.0;
 +
-+    // Both stalls, each followed by the spacing
-+    for (stall = 0; stall < 2; stall++) begin
-+      fetch.stall_request = STALL_CYCLES;
-+      @(posedge core_clk);
-+      while (fetch.stall_request != 0 && $realtime < deadline) begin
-+        @(posedge core_clk);
-+      end
-+      stall_end[stall] = fetch.stall_end_cycle;
-+      window_end  = stall_end[stall] + STALL_SPACING_CYCLES;
-+      lowest[stall]   = port_lead();
-+      recovery[stall] = -1;
-+      while (fetch.cycle < window_end && $realtime < deadline) begin
-+        @(posedge core_clk);
-+        lead = port_lead();
-+        if (lead < lowest[stall]) begin
-+          lowest[stall] = lead;
-+        end
-+        if (recovery[stall] < 0 && fetch.cycle > stall_end[stall]
-+            && real'(lead) >= level - LEAD_TOLERANCE_WORDS) begin
-+          recovery[stall] = fetch.cycle - stall_end[stall];
-+        end
-+      end
-+    end
-+
-+    $display("bank_stress: lead %.1f words before the stalls, lowest %0d and %0d words after the first and second, back within %0d words after %0d and %0d cycles (-1: not within %0d)",
-+             level, lowest[0], lowest[1], LEAD_TOLERANCE_WORDS, recovery[0], recovery[1],
-+             STALL_SPACING_CYCLES);
-+    $display("FIGURE stall_lead_min_words %0d", (lowest[1] < lowest[0]) ? lowest[1] : lowest[0]);
++    // One stall alone
++    stall_and_watch(level, STALL_SPACING_CYCLES, lowest[0], recovery[0], lead_at_end[0]);
++    $display("bank_stress: lead %.1f words before the stalls, lowest %0d after a stall alone, back within %0d words after %0d cycles (-1: not within %0d)",
++             level, lowest[0], LEAD_TOLERANCE_WORDS, recovery[0], STALL_SPACING_CYCLES);
++    $display("FIGURE stall_lead_min_words %0d", lowest[0]);
 +    if (recovery[0] >= 0) begin
 +      $display("FIGURE stall_recovery_cycles %0d", recovery[0]);
 +    end else begin
 +      $display("bank_stress: stall_recovery_cycles below is the length searched, the lead did not recover within it");
 +      $display("FIGURE stall_recovery_cycles %0d", STALL_SPACING_CYCLES);
++      fail($sformatf("fetch stall: the lead stayed below %.1f words for the %0d cycles after the stall, lowest %0d",
++                     level - LEAD_TOLERANCE_WORDS, STALL_SPACING_CYCLES, lowest[0]));
 +    end
-+    for (stall = 0; stall < 2; stall++) begin
-+      if (recovery[stall] < 0) begin
-+        fail($sformatf("fetch stall %0d: the lead stayed below %.1f words for the %0d cycles after the stall, lowest %0d",
-+                       stall + 1, level - LEAD_TOLERANCE_WORDS, STALL_SPACING_CYCLES, lowest[stall]));
-+      end
++
++    // A pair of stalls, the second before the lead has recovered from the
++    // first. Their losses add, less the refill between them.
++    stall_and_watch(level, PAIR_SPACING_CYCLES, lowest[1], recovery[1], lead_at_end[1]);
++    stall_and_watch(level, PAIR_WATCH_CYCLES, lowest[2], recovery[2], lead_at_end[2]);
++    loss              = LINE_READ_RATE * STALL_CYCLES;
++    expected_lowest   = level - 2.0 * loss + (1.0 - LINE_READ_RATE) * PAIR_SPACING_CYCLES;
++    expected_recovery = 2.0 * loss / (1.0 - LINE_READ_RATE) - PAIR_SPACING_CYCLES;
++    $display("bank_stress: pair of stalls %0d cycles apart, lead %0d at the second, lowest %0d (expected %.1f), back within %0d words after %0d cycles (expected %.0f)",
++             PAIR_SPACING_CYCLES, lead_at_end[1], lowest[2], expected_lowest, LEAD_TOLERANCE_WORDS,
++             recovery[2], expected_recovery);
++    if (real'(lowest[2]) < expected_lowest - PAIR_LEAD_WORDS
++        || real'(lowest[2]) > expected_lowest + PAIR_LEAD_WORDS) begin
++      fail($sformatf("fetch stall pair: lowest lead %0d words, the derivation gives %.1f within %0d",
++                     lowest[2], expected_lowest, PAIR_LEAD_WORDS));
++    end
++    if (recovery[2] < 0 || real'(recovery[2]) < expected_recovery - PAIR_RECOVERY_CYCLES
++        || real'(recovery[2]) > expected_recovery + PAIR_RECOVERY_CYCLES) begin
++      fail($sformatf("fetch stall pair: the lead came back after %0d cycles (-1: not within %0d), the derivation gives %.0f within %0d",
++                     recovery[2], PAIR_WATCH_CYCLES, expected_recovery, PAIR_RECOVERY_CYCLES));
 +    end
 +  endtask
 +
@@ -94,7 +131,7 @@
      longint offset;
      int     length;
      real    gbps;
-@@ -812,12 +896,27 @@
+@@ -814,12 +935,27 @@
        offset += length + 20;
        count++;
      end
@@ -180,3 +217,14 @@
              && $urandom_range(99) >= stall_percent) begin
            frm_valid <= 1'b1;
            frm_data  <= word_of(owed_address[0], owed_length[0], word_index);
+--- a/tb/tre_line_monitor.sv
++++ b/tb/tre_line_monitor.sv
+@@ -132,7 +132,7 @@
+     word_rule_margin  = 1 << 30;
+     held_latest       = 0;
+     held_earliest     = 1 << 30;
+-    check_word_upper  = 1'b0;
++    check_word_upper  = 1'b1;
+     model_known       = 1'b0;
+     model_words       = 0;
+     model_write_known = 1'b0;
