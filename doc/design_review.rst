@@ -264,5 +264,6 @@ selected with ``+test=NAME``.
      - Minor
      - Section 5.5 now gives four or five cycles, and 11 or 12 for a frame
        held back by its words.
-     - The testbench's start check against the last word (lower bound only,
-       see the Testbench notes in run record fetch_stall)
+     - The testbench's start check against the last word, exact to the
+       cycle, with the upper figure in the ECO's bench (run record
+       fetch_stall)

@@ -98,24 +98,155 @@ patches (all twelve runs pass, 34 s). The recovery of 1,327 cycles is under
 the 1,356 of the derivation because the bench counts the lead as recovered
 within 2 words.
 
-4 Bench debts of release 1.0
-============================
+4 Start against the last word
+=============================
 
-Two checks were added to the bench itself and pass on release 1.0's RTL in
-all twelve runs. Every start is held to the 11 core cycles after the transfer
-of its frame's last word (datasheet section 5.5). The ports do not show when
-a line word is written into the FIFO, so the check takes the latest write
-that the port timing allows, and it would miss a start up to about 3 core
-cycles early; it was seen to fail only on a copy whose latency figure was
-overstated by 4 cycles. The late_frame run now loads LINE_TIME with ENABLE at
-1 while a released frame waits: forward (the frame starts at the loaded time
-and FRAMES_LATE rises from 32 to 33) and back (the frame waits for its planned
-block against the new time). That check has not been seen to fail on a bad
-input.
+The bench held every start to the 11 core cycles after the transfer of its
+frame's last word (Interface Datasheet, section 5.5), but it took the latest
+FIFO write that the port timing allowed and could miss a start up to about 3
+cycles early. The line monitor now rebuilds the core edge of every line
+word's FIFO write from the tx edges on which it samples and the bench's own
+core clock. With the FIFO full, each tx edge reads one word, which is sampled
+two tx edges later, and the word 64 ahead of it may be decided from the third
+core edge after the first core edge past that read (the two synchronizer
+flops and the registered credit). A line word that needs a pair waits one
+cycle after a decision that read a word (Specification, section 4.6), and
+each word is written 8 core edges after its decision. The model restarts
+after a reset of either domain and around each LINE_TIME load, and checks
+nothing in the 16 words after a restart.
 
-5 Not checked
+A copy of the bench in the build folder read the line FIFO's write enable
+and pointers and compared the rebuilt edge with the real write of every line
+word. All twelve runs matched on every word compared, 102,739 words on
+release 1.0 and 107,290 on the ECO, and late_frame again after its new phase
+(5,186 words on each). The copy was not committed, since the bench may not
+reach inside the design.
+
+Two checks follow from the rebuilt edges. Every start is written at least 11
+cycles after the last word (both configurations). A late start that the gap
+rule did not push was held back by its words, and the line word before it
+must then be written at most 11 cycles after the last word, so the start
+falls in the first word decided once the word counts, at 12 cycles whenever a
+credit is in hand. Release 1.0 could hold a word longer, so that check is
+switched on by the ECO's bench patch only. late_frame gains 96 sparse frames
+that are each fetched 600 cycles late, and fails when fewer than 96 starts
+held back by their words are checked. The held starts of both configurations
+were written 11 or 12 cycles after their last word::
+
+    start after the last word: 189 starts checked, least margin 0 core cycles; 98 held back by their words, written 11 to 12 cycles after their last word
+    start after the last word: 300 starts checked, least margin 0 core cycles; 1 held back by their words, written 11 to 11 cycles after their last word
+
+The second line is the ECO's random run. On release 1.0 the same run's
+least margin is 31 cycles and none of its starts is held back. A copy of
+release 1.0's bench with the upper check switched on also passed all twelve
+runs, so these runs do not show the longer waits of release 1.0's writes.
+
+The checks were seen to fail on these copies in the build folder:
+
+.. table:: Start checks on bad inputs
+
+   ======================================  ===================  ==============================
+   Copy                                    Runs that failed     First failure
+   ======================================  ===================  ==============================
+   ECO bench with 12 cycles as the lower   late_frame (55       random: frame 0100004504c0
+   figure                                  errors), random      starts in a line word written
+                                                                11 core cycles after its last
+                                                                word
+   ECO RTL with the buffer's write count   late_frame (52       late_frame: frame 01000002c2c0
+   taken two cycles late in the aligner    errors), random      held back by its words starts
+                                                                in a line word written 14 core
+                                                                cycles after its last word
+   ECO RTL with the write count one cycle  none                 starts 12 to 13 cycles after
+   late                                                         the last word
+   ECO bench with 11 cycles as the upper   none
+   figure
+   ======================================  ===================  ==============================
+
+A write count one cycle late makes every word count five cycles after its
+transfer, which section 5.5 allows, so that copy is not a fault. The last
+copy shows a weakness: in every held start of these runs the last word
+counted after four cycles (the word before the start was written 9 or 10
+cycles after it), so the five-cycle case, in which a read holds the word's
+bank, is never reached and the upper figure is not seen to fail one cycle
+off.
+
+5 LINE_TIME load with a frame waiting
+=====================================
+
+late_frame loads LINE_TIME with ENABLE at 1 while a released frame waits. A
+copy of the design whose aligner loads the line time but not the decision's
+block counter failed the forward load at once::
+
+    BENCH FAIL line time load forward: the late frame starts at line time 338240, not at once at 348288
+      also: line time load forward: FRAMES_LATE went from 128 to 128, expected one more
+
+The load back passed on that copy. Its check placed the waiting frame by the
+anchor frame offered after the load, and the anchor moves with it. The check
+now also takes the waiting frame's start from the line port position at the
+time of the load, which must lie 0 to 8,192 bytes (two FIFO depths) past the
+distance from the loaded time to the planned block. The good design gives
+6,848 bytes on both configurations, and the bad copy fails::
+
+      also: line time load back: the waiting frame starts 39296 bytes off the load's line time at the port, beyond 0 to 8192
+
+6 Two stalls closer than the recovery time
+==========================================
+
+The Specification (section 4.5) derives the outcome of two stalls closer
+together than the recovery time. The ECO's bench now runs 3,700 frames
+across the stalls: one stall alone with a spacing of 2,500 cycles as before,
+then a pair 1,250 cycles apart. The pair's lowest lead and recovery are held
+to the derivation within 4 words (the lead's steps of a frame at the port)
+and 60 cycles (the recovery's cut-off within 2 words and those steps)::
+
+    bank_stress: lead 345.8 words before the stalls, lowest 171 after a stall alone, back within 2 words after 1327 cycles (-1: not within 2500)
+    bank_stress: pair of stalls 1250 cycles apart, lead 334 at the second, lowest 158 (expected 157.8), back within 2 words after 1436 cycles (expected 1463)
+    bank_stress: 3700 frames of 65 bytes across the fetch stalls, 400.0 Gb/s, 0 late
+
+The following table compares the pair with the derivation.
+
+.. table:: Pair of 200-cycle stalls 1,250 cycles apart on the ECO
+
+   ===============================  ==========  ========
+   Figure                           Derived     Run
+   ===============================  ==========  ========
+   lead at the second stall         332.1       334
+   lowest lead                      157.8       158
+   recovery after the second stall  1,463       1,436
+   frames late                      0           0
+   ===============================  ==========  ========
+
+The lead at the port holds about 145 words beyond the buffer's, so the buffer
+came down to about 13 words and no frame started late. The check failed on a
+bench copy whose derivation left out the refill between the stalls ("lowest
+lead 158 words, the derivation gives -2.8 within 4"). Release 1.0's RTL with
+the new bench fails the stall alone as before, and the pair with it::
+
+      also: fetch stall pair: lowest lead 0 words, the derivation gives 157.7 within 4
+      also: fetch stall pair: the lead came back after -1 cycles (-1: not within 1800), the derivation gives 1463 within 60
+
+7 Bench time
+============
+
+The design and bench checks were run on both configurations before and
+after these changes with ``--only design,bench -j 2``, and the twelve runs
+were also timed one after another on one thread. Every run passed.
+
+.. table:: Bench time
+
+   =====================  ===========  ==========  ===========  ==========
+   Figure                 F6 before    F6 after    ECO before   ECO after
+   =====================  ===========  ==========  ===========  ==========
+   design check           3.2 s        3.1 s       3.3 s        3.2 s
+   bench check            18.7 s       18.3 s      18.8 s       19.0 s
+   twelve runs in turn    2.42 s       2.51 s      2.45 s       2.52 s
+   =====================  ===========  ==========  ===========  ==========
+
+8 Not checked
 =============
 
-The bench does not check the upper figure of section 5.5 (12 cycles), since
-its start check is not exact to the cycle. Stalls closer together than the
-recovery time were not run; the datasheet allows late frames then.
+The upper start figure is checked only on starts whose last word counted
+after four cycles (section 4). Spacings below about 1,150 cycles, at which
+the derivation makes frames late, were not run. The mutant draws, coverage
+and gate-level runs were not repeated with the new checks, and the rebuilt
+write edges were compared with the design's only on RTL.

@@ -248,7 +248,7 @@ module tre_line_monitor (
       held_earliest = int'(start_after);
     end
     if (check_word_upper && before_after >= WORD_COUNTED_CYCLES) begin
-      fail($sformatf("frame %h held back by its words starts in a line word written %0d core cycles after its last word, one word after the first decided once the word counted (written after %0d)",
+      fail($sformatf("frame %h held back by its words starts in a line word written %0d core cycles after its last word, but the line word before it, written after %0d, was decided once that word counted",
                      log_address[index], start_after, before_after));
     end
   endfunction
