@@ -162,13 +162,13 @@ The checks were seen to fail on these copies in the build folder:
    figure
    ======================================  ===================  ==============================
 
-A write count one cycle late makes every word count five cycles after its
-transfer, which section 5.5 allows, so that copy is not a fault. The last
-copy shows a weakness: in every held start of these runs the last word
-counted after four cycles (the word before the start was written 9 or 10
-cycles after it), so the five-cycle case, in which a read holds the word's
-bank, is never reached and the upper figure is not seen to fail one cycle
-off.
+A write count one cycle late makes a word count five cycles after its
+transfer, which section 5.5 allows, or six when a read holds its bank, which
+it does not. The last two copies show a weakness: in the held starts of
+late_frame the last word always counted after four cycles (the line word
+before the start was written 9 or 10 cycles after it), so the case of a read
+holding the word's bank is never reached. The upper figure is therefore not
+seen to fail one cycle off, and a design one cycle late passes.
 
 5 LINE_TIME load with a frame waiting
 =====================================

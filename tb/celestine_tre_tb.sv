@@ -933,14 +933,14 @@ module celestine_tre_tb;
     line_time_load_waiting(total);
   endtask
 
-  // LINE_TIME is loaded with ENABLE at 1 while a released frame waits for
-  // its planned block. Stream 5 has had no descriptor since the reset, so
-  // its times count from line time 0 and the bench places them in true line
-  // time. A frame offered after each load gives the new mapping on the line.
   // Two line FIFO depths of line bytes, for the load's register handshake
   // and the words already in the FIFO
   localparam longint LOAD_PORT_BYTES = 2 * 64 * 64;
 
+  // LINE_TIME is loaded with ENABLE at 1 while a released frame waits for
+  // its planned block. Stream 5 has had no descriptor since the reset, so
+  // its times count from line time 0 and the bench places them in true line
+  // time. A frame offered after each load gives the new mapping on the line.
   task automatic line_time_load_waiting(input int frames_before);
     logic [47:0] waiting;
     logic [47:0] anchor;
