@@ -833,7 +833,10 @@ module celestine_tre_tb;
   // late_frame
   // --------------------------------------------------------------------------
 
-  localparam int HELD_FRAMES = 96;
+  localparam int HELD_FRAMES      = 96;
+  localparam int PAIR_FRAMES      = 96;
+  localparam int PAIR_DELAYS      = 16;
+  localparam int PAIR_DELAY_FIRST = 86;
 
   task automatic test_late_frame();
     int          first_log;
@@ -845,6 +848,7 @@ module celestine_tre_tb;
     int          total;
     longint      idle;
     logic [47:0] held;
+    int          length;
 
     fetch.latency = 8;
     start_delay_value = 32'h1_0000;
@@ -928,6 +932,26 @@ module celestine_tre_tb;
     if (idle < 12 * 7 - 7) begin
       fail($sformatf("late frame: backlog gaps total %0d bytes over 7 gaps, below 12 on average", idle));
     end
+    check_counters(total, 0, total, total, monitor.late_total, 0, 0);
+
+    // Frames held back by their words while the frame before them is still
+    // read, so that the write of the last word can meet a read of its bank.
+    // The smaller window lets a short extra delay make them late.
+    reg_write(WINDOW, 32'h1000);
+    offset += 672 * 10 + 60_000;
+    for (int k = 0; k < PAIR_FRAMES; k++) begin
+      length = 280 + $urandom_range(80);
+      void'(offer_frame(0, offset, length, 1'b0));
+      held = offer_frame(0, offset + length + 20, 64, 1'b0);
+      fetch.extra_delay[held] = PAIR_DELAY_FIRST + $urandom_range(PAIR_DELAYS - 1);
+      late_ok[held] = 1'b1;
+      offset += 5608;
+    end
+    total += 2 * PAIR_FRAMES;
+    wait_frames(first_log + total, "late frame pairs");
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
     check_counters(total, 0, total, total, monitor.late_total, 0, 0);
 
     line_time_load_waiting(total);
