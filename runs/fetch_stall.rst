@@ -118,9 +118,9 @@ nothing in the 16 words after a restart.
 A copy of the bench in the build folder read the line FIFO's write enable
 and pointers and compared the rebuilt edge with the real write of every line
 word. All twelve runs matched on every word compared, 102,739 words on
-release 1.0 and 107,290 on the ECO, and late_frame again after its new phase
-(5,186 words on each). The copy was not committed, since the bench may not
-reach inside the design.
+release 1.0 and 107,290 on the ECO, and late_frame again after its new
+phases (14,958 words on each). The copy was not committed, since the bench
+may not reach inside the design.
 
 Two checks follow from the rebuilt edges. Every start is written at least 11
 cycles after the last word (both configurations). A late start that the gap
@@ -128,18 +128,43 @@ rule did not push was held back by its words, and the line word before it
 must then be written at most 11 cycles after the last word, so the start
 falls in the first word decided once the word counts, at 12 cycles whenever a
 credit is in hand. Release 1.0 could hold a word longer, so that check is
-switched on by the ECO's bench patch only. late_frame gains 96 sparse frames
-that are each fetched 600 cycles late, and fails when fewer than 96 starts
-held back by their words are checked. The held starts of both configurations
-were written 11 or 12 cycles after their last word::
+switched on by the ECO's bench patch only.
 
-    start after the last word: 189 starts checked, least margin 0 core cycles; 98 held back by their words, written 11 to 12 cycles after their last word
+late_frame gains two phases of frames held back by their words, and fails
+when fewer than 96 such starts are checked. In the first, 96 sparse frames
+are each fetched 600 cycles late. In the second, 96 pairs of a 280- to
+360-byte frame and a one-word frame are offered with WINDOW at 0x1000, and
+the one-word frame is fetched 86 to 101 cycles late, so that its word can be
+written while the frame before it is read. Only this second phase reaches
+the case in which a read holds the word's bank and the word counts after
+five cycles. The held starts of both configurations were written 11 to 13
+cycles after their last word::
+
+    start after the last word: 381 starts checked, least margin 0 core cycles; 184 held back by their words, written 11 to 13 cycles after their last word
     start after the last word: 300 starts checked, least margin 0 core cycles; 1 held back by their words, written 11 to 11 cycles after their last word
 
 The second line is the ECO's random run. On release 1.0 the same run's
 least margin is 31 cycles and none of its starts is held back. A copy of
 release 1.0's bench with the upper check switched on also passed all twelve
 runs, so these runs do not show the longer waits of release 1.0's writes.
+
+The 184 held starts of late_frame fall as follows, by the write of the start
+word and of the line word before it after the last word's transfer. The
+rows with the word before at 11 cycles are those in which a read held the
+bank, and the start at 13 cycles is allowed there because no credit was in
+hand at 12.
+
+.. table:: Held starts of late_frame on the ECO
+
+   ==============  ====================  ======
+   Start (cycles)  Word before (cycles)  Starts
+   ==============  ====================  ======
+   11              9                     66
+   11              10                    41
+   12              10                    74
+   12              11                    1
+   13              11                    2
+   ==============  ====================  ======
 
 The checks were seen to fail on these copies in the build folder:
 
@@ -148,27 +173,30 @@ The checks were seen to fail on these copies in the build folder:
    ======================================  ===================  ==============================
    Copy                                    Runs that failed     First failure
    ======================================  ===================  ==============================
-   ECO bench with 12 cycles as the lower   late_frame (55       random: frame 0100004504c0
+   ECO bench with 12 cycles as the lower   late_frame (109      random: frame 0100004504c0
    figure                                  errors), random      starts in a line word written
                                                                 11 core cycles after its last
                                                                 word
-   ECO RTL with the buffer's write count   late_frame (52       late_frame: frame 01000002c2c0
-   taken two cycles late in the aligner    errors), random      held back by its words starts
-                                                                in a line word written 14 core
-                                                                cycles after its last word
-   ECO RTL with the write count one cycle  none                 starts 12 to 13 cycles after
-   late                                                         the last word
-   ECO bench with 11 cycles as the upper   none
-   figure
+   ECO bench with 11 cycles as the upper   late_frame (3        frame 0100003f3f00 starts in a
+   figure                                  errors)              line word written 12 cycles
+                                                                after its last word, the word
+                                                                before it after 11
+   ECO RTL with the buffer's write count   late_frame (4        frame 010000323200 starts in a
+   taken one cycle late in the aligner     errors)              line word written 14 cycles
+                                                                after its last word, the word
+                                                                before it after 12
+   ECO RTL with the write count two        late_frame (103      late_frame: frame 01000002c2c0
+   cycles late                             errors), random      starts 14 cycles after its
+                                                                last word, the word before it
+                                                                after 12
    ======================================  ===================  ==============================
 
 A write count one cycle late makes a word count five cycles after its
 transfer, which section 5.5 allows, or six when a read holds its bank, which
-it does not. The last two copies show a weakness: in the held starts of
-late_frame the last word always counted after four cycles (the line word
-before the start was written 9 or 10 cycles after it), so the case of a read
-holding the word's bank is never reached. The upper figure is therefore not
-seen to fail one cycle off, and a design one cycle late passes.
+it does not. Only 3 of the 184 held starts meet a held bank, so the failures
+on the upper figure rest on those few starts. The first version of the new
+phase, with the sparse frames alone, never met a held bank and passed both
+the upper figure set one cycle low and the write count one cycle late.
 
 5 LINE_TIME load with a frame waiting
 =====================================
@@ -237,16 +265,22 @@ were also timed one after another on one thread. Every run passed.
    =====================  ===========  ==========  ===========  ==========
    Figure                 F6 before    F6 after    ECO before   ECO after
    =====================  ===========  ==========  ===========  ==========
-   design check           3.2 s        3.1 s       3.3 s        3.2 s
-   bench check            18.7 s       18.3 s      18.8 s       19.0 s
-   twelve runs in turn    2.42 s       2.51 s      2.45 s       2.52 s
+   design check           3.2 s        2.8 s       3.3 s        3.0 s
+   bench check            18.7 s       16.9 s      18.8 s       16.9 s
+   twelve runs in turn    2.42 s       2.51 s      2.45 s       2.62 s
    =====================  ===========  ==========  ===========  ==========
+
+The bench check's time, which includes the build, moves by about 2 s with
+the load of the machine, so the after figures are lower than the before
+ones. The runs together grew by 0.09 s on F6 and 0.17 s on the ECO.
+late_frame alone went from 0.09 s to 0.31 s, and the other runs vary by a
+few hundredths of a second from one timing to the next.
 
 8 Not checked
 =============
 
-The upper start figure is checked only on starts whose last word counted
-after four cycles (section 4). Spacings below about 1,150 cycles, at which
-the derivation makes frames late, were not run. The mutant draws, coverage
-and gate-level runs were not repeated with the new checks, and the rebuilt
-write edges were compared with the design's only on RTL.
+The upper start figure meets a held bank in only 3 starts (section 4).
+Spacings below about 1,150 cycles, at which the derivation makes frames
+late, were not run. Coverage and the gate-level runs were not repeated with
+the new checks, and the rebuilt write edges were compared with the design's
+only on RTL.
