@@ -286,7 +286,7 @@ The following table gives the outcome for T = 200 and L = 201 words.
    1,356 or      201              27            none            1,356 cycles
    more
    1,250         187              13            none            1,463 cycles
-   1,150         174              0             none            1,563 cycles
+   1,150         174              0             from here down  1,563 cycles
    1,000         155              empty         every later     1,564 cycles
                                   after 178     frame, about
                                   cycles        22 cycles
