@@ -71,6 +71,7 @@
       "tb/tre_fetch_model.sv",
       "tb/tre_reg_host.sv",
       "tb/tre_line_monitor.sv",
+      "tb/tre_output_edges.sv",
       "tb/celestine_tre_tb.sv"
     ],
     "inc": [],

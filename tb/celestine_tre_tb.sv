@@ -173,6 +173,21 @@ module celestine_tre_tb;
     .line_ctrl  (line_ctrl)
   );
 
+  tre_output_edges output_edges (
+    .scan_mode   (scan_mode),
+    .core_clk    (core_clk),
+    .tx_clk      (tx_clk),
+    .cfg_clk     (cfg_clk),
+    .desc_ready  (desc_ready),
+    .fetch_valid (fetch_valid),
+    .fetch_data  (fetch_data),
+    .frm_ready   (frm_ready),
+    .line_data   (line_data),
+    .line_ctrl   (line_ctrl),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata)
+  );
+
   // ==========================================================================
   // Ports in reset
   // ==========================================================================
