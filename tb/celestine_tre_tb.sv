@@ -665,6 +665,7 @@ module celestine_tre_tb;
     logic [47:0] high_heads [$];
     int          first_log;
     int          stale;
+    int          moved_frames;
     longint      lead_cycles;
 
     // Line time just below the 2^32 wrap; every stream time (0) is stale
@@ -720,8 +721,10 @@ module celestine_tre_tb;
     host.write(CONTROL, 32'h0);
     core_wait(100);
     monitor.close_epoch();
+    // Bits 22:0 of the loaded time are cleared, so each moved time has them
+    // near 0 and a wrong high bit in the move shows as a frame far too late.
     read_line_time(line_before);
-    load_line_time(line_before + 64'h8000_0000);
+    load_line_time((line_before + 64'h8000_0000) & ~64'h7F_FFFF);
     core_wait(200);
     stale += num_streams - 1;
     reg_expect(STREAMS_STALE, stale, "STREAMS_STALE after a 2^31 jump");
@@ -740,9 +743,21 @@ module celestine_tre_tb;
     end
     address = offer_frame(3, 65536 + 84 * 50 + 4000, 64, 1'b0);
     expect_fetch.push_back(address);
+
+    // One frame on each other moved stream, 3000 byte-times apart, which is
+    // more than the spread of the moves
+    moved_frames = 0;
+    for (int stream = 1; stream < num_streams; stream++) begin
+      if (stream != 3 && stream != 4) begin
+        cumulative[stream] = 0;
+        moved_frames++;
+        expect_fetch.push_back(offer_frame(stream, 65536 + 84 * 50 + 4000 + 3000 * moved_frames,
+                                           64, 1'b0));
+      end
+    end
     wait_until_taken("after the stale move");
     frames[address].planned_known = 1'b0;
-    wait_frames(first_log + 51, "streams moved by the stale rule");
+    wait_frames(first_log + 51 + moved_frames, "streams moved by the stale rule");
     core_wait(200);
     check_all_fetched("streams moved by the stale rule");
 
@@ -800,8 +815,9 @@ module celestine_tre_tb;
       fail($sformatf("times across 2^42: capture start between %h and %h does not place the streams across 2^42",
                      line_before + 64'd65_536, line_after + 64'd65_536));
     end
-    check_counters(1002 + 199 + 51 + 199 + num_streams, 0, 1252 + 199 + num_streams,
-                   1252 + 199 + num_streams, monitor.late_total, 0, stale);
+    check_counters(1002 + 199 + 51 + moved_frames + 199 + num_streams, 0,
+                   1252 + moved_frames + 199 + num_streams,
+                   1252 + moved_frames + 199 + num_streams, monitor.late_total, 0, stale);
   endtask
 
   // --------------------------------------------------------------------------
