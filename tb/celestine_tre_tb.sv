@@ -1501,6 +1501,89 @@ module celestine_tre_tb;
     check_all_fetched("cfg reset");
     check_counters(200, 0, 200, 200, monitor.late_total, 0, 0);
     reg_expect(STATUS, 32'h3, "STATUS at the end");
+
+    stream_time_edges(200);
+  endtask
+
+  // Queues a 64-byte frame of a stream at a cumulative time given in gap
+  // units, so that the fraction of the stream time can be placed exactly.
+  function automatic logic [47:0] offer_units(input int stream, input longint unsigned target,
+                                              input bit first);
+    longint unsigned gap;
+    logic [47:0]     address;
+    gap = first ? target : target - cumulative[stream];
+    cumulative[stream] = target;
+    address = new_address();
+    source.push(descriptor(address, 64, stream, first, gap));
+    return address;
+  endfunction
+
+  // Every stream gets four frames whose times lie just above and just below
+  // a block's rounding edge in turn, then one frame at a time shared by all
+  // streams. An error of one fraction bit in a stream time then moves a
+  // planned block, and the shared time must go in stream number order. The
+  // line time is loaded with bit 27 set, so every compared time has it.
+  // ENABLE is cleared for a while with heads waiting in the stream slots.
+  task automatic stream_time_edges(input int frames_before);
+    localparam int ROUNDS  = 4;
+    localparam int SPACING = 200;
+
+    int          count;
+    int          first_fetch;
+    int          held;
+    longint      edge_time;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
+    reg_write(START_DELAY, 32'h1_0000);
+    start_delay_value = 32'h1_0000;
+    load_line_time(64'h0800_0000);
+    first_fetch = fetched_total();
+    enable_engine();
+
+    // Rounds in time order across the streams. Even rounds sit just above
+    // edge_time, a block start less 4, odd rounds just below it.
+    count = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int stream = 0; stream < num_streams; stream++) begin
+        edge_time = 4 + SPACING * count;
+        if (round % 2 == 0) begin
+          void'(offer_units(stream, cumulative_units(edge_time), round == 0));
+        end else begin
+          void'(offer_units(stream, cumulative_units(edge_time) - 1, 1'b0));
+        end
+        count++;
+      end
+    end
+    edge_time = 4 + SPACING * count;
+    for (int stream = 0; stream < num_streams; stream++) begin
+      void'(offer_units(stream, cumulative_units(edge_time), 1'b0));
+    end
+    count += num_streams;
+
+    // No release while ENABLE is 0
+    while (fetched_total() < first_fetch + 2 * num_streams && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    host.write(CONTROL, 32'h0);
+    core_wait(10);
+    held = fetched_total();
+    core_wait(100);
+    if (fetched_total() != held) begin
+      fail($sformatf("stream time edges: %0d frames released with ENABLE at 0", fetched_total() - held));
+    end
+    host.write(CONTROL, 32'h1);
+
+    wait_frames(frames_before + count, "stream time edges");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("stream time edges");
+    $display("cfg_reset: %0d frames at rounding edges of the stream times and %0d at one shared time, %0d late",
+             count - num_streams, num_streams, late_between(frames_before, frames_before + count));
+    check_counters(frames_before + count, 0, frames_before + count, frames_before + count,
+                   monitor.late_total, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
