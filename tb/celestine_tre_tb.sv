@@ -555,6 +555,48 @@ module celestine_tre_tb;
     reg_expect(STATUS, 32'h3, "STATUS enabled and idle");
     reg_write(CONTROL, 32'h0);
     reg_expect(STATUS, 32'h2, "STATUS after clearing ENABLE");
+
+    scan_clock_trees();
+  endtask
+
+  // scan_mode at 1 puts all three clock trees on scan_clk. The mode changes
+  // while every reset is held, and the run ends in scan mode. A register
+  // access needs the cfg and core trees, and the line time advances by one
+  // word per scan_clk cycle only while the core and tx trees both run.
+  task automatic scan_clock_trees();
+    localparam real SCAN_PERIOD_NS = 10.0;
+
+    longint  first_time;
+    longint  second_time;
+    realtime first_at;
+    realtime second_at;
+    longint  expected;
+
+    core_rst_n = 1'b0;
+    tx_rst_n   = 1'b0;
+    cfg_rst_n  = 1'b0;
+    #40.17;
+    scan_mode = 1'b1;
+    #50.0;
+    core_rst_n = 1'b1;
+    tx_rst_n   = 1'b1;
+    cfg_rst_n  = 1'b1;
+    #100.0;
+    reset_streams();
+
+    reg_expect(WINDOW, 32'h4000, "WINDOW in scan mode");
+    read_line_time(first_time);
+    first_at = $realtime;
+    #2000.0;
+    read_line_time(second_time);
+    second_at = $realtime;
+    expected = 64 * longint'((second_at - first_at) / SCAN_PERIOD_NS);
+    $display("smoke: line time advanced by %0d in %.0f ns of scan mode, %0d at one word per scan_clk cycle",
+             second_time - first_time, second_at - first_at, expected);
+    if (second_time - first_time < expected - 64 * 20 || second_time - first_time > expected + 64 * 20) begin
+      fail($sformatf("line time advanced by %0d in scan mode, expected %0d", second_time - first_time,
+                     expected));
+    end
   endtask
 
   // --------------------------------------------------------------------------
