@@ -687,6 +687,49 @@ module celestine_tre_tb;
       fail("two streams: frames started off their planned blocks");
     end
     check_counters(2 * count + 1, 0, 2 * count + 1, 2 * count + 1, 0, 0, 0);
+
+    streams_in_turn(2 * count + 1);
+  endtask
+
+  // Each stream in turn at line rate, with descriptors offered only while
+  // fewer than AHEAD are taken and not yet released. The store then holds a
+  // few descriptors of the stream being released, so the intake writes one
+  // of them in the cycle in which a release takes another from that
+  // stream's queue. Sixteen is the least lead at which no frame starts late.
+  task automatic streams_in_turn(input int frames_before);
+    localparam int PER_STREAM = 24;
+    localparam int AHEAD      = 16;
+
+    int first_fetch;
+    int total;
+    int offered;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
+    push_expected_on_accept = 1'b1;
+    start_delay_value = 32'h1_0000;
+    first_fetch = fetched_total();
+    enable_engine();
+
+    total = PER_STREAM * num_streams;
+    offered = 0;
+    while (offered < total && $realtime < deadline) begin
+      if (offered < fetched_total() - first_fetch + AHEAD) begin
+        void'(offer_frame(offered / PER_STREAM, 84 * offered, 64, offered % PER_STREAM == 0));
+        offered++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    wait_frames(frames_before + total, "streams in turn");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("streams in turn");
+    $display("one_stream: %0d streams in turn, %0d frames each, %0d late", num_streams, PER_STREAM,
+             late_between(frames_before, frames_before + total));
+    check_counters(frames_before + total, 0, frames_before + total, frames_before + total, 0, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
