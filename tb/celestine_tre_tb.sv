@@ -1151,6 +1151,9 @@ module celestine_tre_tb;
     int          first_log;
     int          count;
     int          taken_before;
+    int          before_fills;
+    int          group_streams;
+    int          per_stream;
     longint      offset;
     longint      now;
 
@@ -1187,6 +1190,31 @@ module celestine_tre_tb;
     wait_frames(first_log + 300, "three streams");
     host.write(CONTROL, 32'h0);
 
+    // Sixteen streams (eight if fewer) fill the empty store in turn with
+    // ENABLE at 0, so each stream's first two entries open an even group of
+    // eight. Their slot fills free two entries in every even group while
+    // every odd group stays full, and the intake must find each of them.
+    group_streams = (num_streams >= 16) ? 16 : 8;
+    per_stream    = STORE_ENTRIES / group_streams;
+    read_line_time(now);
+    offset = now + 100_000;
+    taken_before = source.taken;
+    for (int k = 0; k < 300; k++) begin
+      void'(offer_frame((k / per_stream) % group_streams, offset, 64, 1'b0));
+      offset += 100;
+    end
+    fill_disabled(taken_before, "even groups");
+    host.write(CONTROL, 32'h1);
+    core_wait(200);
+    reg_expect(STORE_FREE, 32'h0, "STORE_FREE with two entries of every even group refilled");
+    if (source.taken - taken_before != STORE_ENTRIES + 2 * group_streams + INTAKE_HELD) begin
+      fail($sformatf("even groups: %0d descriptors taken with ENABLE at 1, expected %0d in the store, %0d in the stream slots and %0d in the intake",
+                     source.taken - taken_before, STORE_ENTRIES, 2 * group_streams, INTAKE_HELD));
+    end
+    wait_frames(first_log + 600, "even groups");
+    host.write(CONTROL, 32'h0);
+    before_fills = 600;
+
     // Fill the store with ENABLE at 0
     read_line_time(now);
     offset = now + 100_000;
@@ -1200,10 +1228,10 @@ module celestine_tre_tb;
     // fetch_ready toggling, then random
     fetch.ready_mode = 1;
     host.write(CONTROL, 32'h1);
-    wait_frames(first_log + 300 + count / 2, "fetch_ready toggling");
+    wait_frames(first_log + before_fills + count / 2, "fetch_ready toggling");
     fetch.ready_mode = 2;
     fetch.ready_percent = 50;
-    wait_frames(first_log + 300 + count, "fetch_ready random");
+    wait_frames(first_log + before_fills + count, "fetch_ready random");
     core_wait(100);
     check_all_fetched("fetch_ready toggling");
 
@@ -1220,14 +1248,14 @@ module celestine_tre_tb;
     end
     fill_disabled(taken_before, "second fill");
     host.write(CONTROL, 32'h1);
-    wait_frames(first_log + 300 + 2 * count, "second fill");
+    wait_frames(first_log + before_fills + 2 * count, "second fill");
     core_wait(100);
     monitor.close_epoch();
     check_all_fetched("second fill");
-    if (fetch.taken != 300 + 2 * count) begin
-      fail($sformatf("fetch_toggle: %0d requests taken, %0d released", fetch.taken, 300 + 2 * count));
+    if (fetch.taken != before_fills + 2 * count) begin
+      fail($sformatf("fetch_toggle: %0d requests taken, %0d released", fetch.taken, before_fills + 2 * count));
     end
-    check_counters(300 + 2 * count, 0, 300 + 2 * count, 300 + 2 * count, monitor.late_total, 0, 0);
+    check_counters(before_fills + 2 * count, 0, before_fills + 2 * count, before_fills + 2 * count, monitor.late_total, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
