@@ -1537,6 +1537,7 @@ module celestine_tre_tb;
 
   task automatic test_cfg_reset();
     int          first_log;
+    int          access_cycles;
     logic [31:0] value;
     logic [31:0] counter;
 
@@ -1555,6 +1556,7 @@ module celestine_tre_tb;
       reg_read(DESC_ACCEPTED, counter);
       reg_read(STATUS, value);
     end
+    access_cycles = host.last_waited;
     branch_done = 1'b0;
     fork
       begin
@@ -1575,6 +1577,7 @@ module celestine_tre_tb;
     cfg_rst_n = 1'b1;
     reg_expect(WINDOW, 32'h7000, "WINDOW after a cfg reset");
     host.launch_edge = 0;
+    first_access_cycles(access_cycles);
     reg_expect(START_DELAY, 32'h2_0000, "START_DELAY after a cfg reset");
     reg_expect(CONTROL, 32'h1, "CONTROL after a cfg reset");
     reg_read(STATUS, value);
@@ -1604,6 +1607,7 @@ module celestine_tre_tb;
     cfg_rst_n = 1'b1;
     reg_read(START_DELAY, value);
     host.launch_edge = 0;
+    first_access_cycles(access_cycles);
     if (value != 32'h2_0000 && value != 32'h3_0000) begin
       fail($sformatf("START_DELAY reads %h after an abandoned write", value));
     end
@@ -1617,6 +1621,16 @@ module celestine_tre_tb;
 
     stream_time_edges(200);
   endtask
+
+  // The core answers a request level within three core_clk edges (2.2 ns),
+  // less than one cfg_clk period, so every access waits the same number of
+  // cfg_clk cycles for cfg_ack, the first after a cfg reset included.
+  function automatic void first_access_cycles(input int expected);
+    if (host.last_waited != expected) begin
+      fail($sformatf("the access in the first cycle after a cfg reset waited %0d cfg_clk cycles for cfg_ack, others %0d",
+                     host.last_waited, expected));
+    end
+  endfunction
 
   // Queues a 64-byte frame of a stream at a cumulative time given in gap
   // units, so that the fraction of the stream time can be placed exactly.

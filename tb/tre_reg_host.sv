@@ -20,6 +20,7 @@ module tre_reg_host (
   int          timeout_cycles;
   int          accesses;
   int          longest;
+  int          last_waited;
   bit          abandoned;
 
   // Request from the tasks, served by the clocked process below. A
@@ -121,6 +122,7 @@ module tre_reg_host (
           state <= IDLE_HOST;
         end else if (cfg_ack) begin
           finished_rdata = cfg_rdata;
+          last_waited = waited;
           cfg_req <= 1'b0;
           if (waited > longest) begin
             longest = waited;
