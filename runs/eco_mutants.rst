@@ -49,8 +49,8 @@ the four draws.
    ====  =============  ============  ============  ==========  =====
 
 Seeds 1, 2 and 8 fail the bar of 26 of 30 over all modules. Their survivors
-are outside the frame buffer, but for one, and are not answered here (section
-4).
+are outside the frame buffer, but for one. Those of seeds 1 and 2 are
+answered in section 4.
 
 2 Frame buffer mutants
 ======================
@@ -126,15 +126,290 @@ first), but no mutant of these four draws fell there. Number 104 of seed 8
 holds frm_ready low, so the frame port takes no word and no frame reaches the
 line ("cfg reset: 0 of 200 frames seen on the line by the deadline").
 
-4 Not run
+4 Survivors of seeds 1 and 2
+============================
+
+Seeds 1 and 2 were run again on commit 6537839 from a separate checkout,
+with the command of section 1 and ``--only design,bench,mutants``. Each drew
+the same mutants as before and failed the bar over all modules with the same
+figures: seed 1 caught 24 of 30 (number 20 proved equivalent) and 19 of 20,
+seed 2 caught 24 of 30 and 17 of 20 (number 107 proved equivalent). Their 16
+survivors were traced from mutants/mutants.csv and from the mutated netlist
+that the check writes. Lines below are those of the patched copy, which
+differ from rtl/ only in the frame buffer.
+
+4.1 Where the checks can look
+-----------------------------
+
+The mutant check simulates the RTL flattened into one module, with every
+assertion removed, and the design check fails a bench that reaches inside
+the design (item bench/inside). An assertion bound into a submodule or
+written on a hierarchical name would therefore either see no mutant or stop
+the design check. Every check added here works at the ports, in a run that
+already exists, so the bench keeps its twelve runs.
+
+Each check was seen to fail on its mutant. For this the bench was built in
+the build folder against the mutated netlist of the seed, with the
+simulator's command of the check's bench0/build.log.cmd and the netlist in
+place of the top-level RTL file, and the mutant's run was repeated with the
+plusargs of its .log.cmd (``+signoff_mutant=N``). The same build with no
+mutant (N = 150) passes all twelve runs on both seeds' netlists. These builds
+and the mutated netlists stay in the build folder and are not committed. The
+failing lines are quoted in section 4.3.
+
+4.2 Survivors
+-------------
+
+The following table lists the survivors of both seeds and what answers each.
+
+.. table:: Survivors of seeds 1 and 2
+
+   ====  ======  ==========================================  =========================================  ===============================
+   Seed  Number  Place                                       Change                                     Outcome
+   ====  ======  ==========================================  =========================================  ===============================
+   1     7       tre_line_fifo.sv:62, credit_hold            bit 2 of reserve_pointer -                 argued equivalent
+                                                             read_pointer_core stuck at 0
+   1     10      tre_clock_gate.sv:15, clock pin of          core clock inverted                        argued equivalent
+                 u_store.gen_link[102].u_link_gate
+   1     12      tre_sram_256x64.sv:14, ce_in of             enable stuck at 1                          argued equivalent
+                 u_store.u_ram_low
+   1     14      tre_clock_mux.sv:13, u_tx_clk_mux           tx_clk inverted                            caught, every run, output edges
+   1     21      tre_scheduler.sv:410, update_time           bit 27 stuck at 0                          caught, cfg_reset, stream time
+                                                                                                        edges
+   1     23      tre_scheduler.sv:234, head_time_q of        line_time_q[22] stuck at 1 in the          caught, long_gap, stale rule
+                 stream 6                                    stale move                                 phase
+   1     90      tre_desc_store.sv:232, queue_head_q of      pop_last inverted in                       caught, one_stream, streams in
+                 stream 14 (control)                         'pop_here && pop_last'                     turn
+   2     3       tre_scheduler.sv:195, head_take_entry of    next_valid_q[29] stuck at 1 in             open
+                 stream 29                                   ~next_valid_q
+   2     10      tre_reset_sync.sv:15,                       async_q[0] stuck at 1                      argued, on reset pin timing
+                 u_tx_rst_core_sync
+   2     12      tre_sync.sv:18,                             reset value of sync_q 1 instead of 0       caught, cfg_reset, access
+                 u_cfg_port.u_acknowledge_sync                                                          after a cfg reset
+   2     14      tre_clock_mux.sv:13, u_core_clk_mux         scan_clk stuck at 0                        caught, smoke, scan mode
+   2     22      tre_scheduler.sv:228, head_time_q of        bit 6 inverted                             caught, cfg_reset, stream time
+                 stream 21                                                                              edges
+   2     24      tre_scheduler.sv:320, subject_above of      subject_q[13] inverted                     caught, cfg_reset, stream time
+                 gen_compare[10]                                                                        edges
+   2     96      tre_scheduler.sv:366, pick_enable           'enable_q & ~b_cycle_q' stuck at 1         caught, cfg_reset, stream time
+                 (control)                                                                              edges
+   2     97      tre_desc_store.sv:293, found of node 9 of   found[2][18] stuck at 0                    caught, fetch_toggle, even
+                 level 3 (control)                                                                      groups
+   2     109     tre_desc_store.sv:290, found of leaf pair   free_map_q[206] stuck at 0                 open
+                 103 (control)
+   ====  ======  ==========================================  =========================================  ===============================
+
+Seed 1's number 10 carries the name of the frame buffer's bank 0 clock, like
+the other descriptor store clock gates of section 2, because the clock net
+takes the name of a macro pin on it.
+
+4.3 Checks added
+----------------
+
+Number 14 of seed 1 runs the whole tx side on the falling edge of tx_clk. The
+line words come in the same order, half a cycle early, and the monitor, which
+samples at rising edges, saw the same sequence. A new checker
+(tb/tre_output_edges.sv) samples every output at each falling edge of its
+clock and requires the same value at the next rising edge, where the sample
+is taken before the registers load. It is off in scan mode, where the
+outputs follow scan_clk.
+
+Number 23 of seed 1 sets bit 22 of stream 6's time when the stale rule moves
+it. After the move in long_gap only streams 0 and 3 were given frames. The
+jump now clears bits 22:0 of the loaded time, so every moved time has them
+near 0, and every other moved stream gets one frame, 3,000 byte-times apart,
+which is more than the spread of the moves (one stream a cycle). A wrong high
+bit puts that stream's frame far outside the window.
+
+Number 21 of seed 1 and numbers 22, 24 and 96 of seed 2 are caught by one
+phase at the end of cfg_reset (stream time edges). The line time is loaded
+with bit 27 set, and every stream gets four frames whose times lie, in turn,
+just above (fraction below 50 units of 2^-16) and just below (fraction above
+65,485 units) a block's rounding edge, 200 byte-times apart, then one frame at
+a time that all streams share. ENABLE is cleared for 100 cycles once the
+second round has been released.
+
+- Number 21 clears bit 27 of the time that the update path compares, which
+  is used for a head that has just entered the window or just been filled.
+  The only times with bit 27 set were those near 2^32 in long_gap, with one
+  stream in the window. The shared time enters the window for all streams
+  at once, and the last stream updated then goes first.
+- Number 22 flips a fraction bit of stream 21's time. The bench's times had
+  fractions far from a carry, so no integer bit moved. Here the error is
+  carried into the next time and moves its planned block by one block.
+- Number 24 breaks the tie order of streams 10 and 13, and no run gave
+  those two streams equal times.
+- Number 96 lets picks go on with ENABLE at 0. Every run cleared ENABLE only
+  once its frames had been released.
+
+Number 14 of seed 2 stops the core clock tree in scan mode, which no run
+used. smoke now ends in scan mode: every reset is asserted, scan_mode rises
+while they are held, and after the release a register read needs the cfg and
+core trees, while the line time must advance by one word per scan_clk cycle,
+which needs the core and tx trees. The run measured 14,464 byte-times in
+2,260 ns against 14,464 expected.
+
+Number 12 of seed 2 resets the cfg side's acknowledge synchronizer to 1, so
+the request in the first cycle after a cfg reset starts one cfg_clk cycle
+later. The core answers a request level within three core_clk edges
+(2.2 ns), which is less than one cfg_clk period at the specified clocks, so
+every access waits the same number of cfg_clk cycles for cfg_ack. cfg_reset
+now requires the access in the first cycle after each cfg reset to wait as
+long as the accesses before the reset (4 cycles of the host).
+
+Control number 90 of seed 1 takes a new descriptor as the head of stream 14's
+queue when the intake writes to that queue in the cycle in which a release
+pops it. That happens only while a stream is released at line rate with a
+few of its descriptors in the store, and only stream 0 was run that way.
+one_stream now ends with each stream in turn, 24 frames each at line rate,
+with descriptors offered only while fewer than 16 are ahead of the releases
+(at 8 and 12 some frames started late for want of descriptors).
+
+Control number 97 of seed 2 hides the left half of level-3 node 9 (entries
+144 to 151) from its parent, so a free entry there is found only while one
+of entries 152 to 159 is free too. The three-streams phase of fetch_toggle
+frees entries beside a full group only in group 28 (entries 224 to 231),
+which covers that one node. A new phase has
+16 streams fill the empty store in turn with ENABLE at 0, so each stream's
+first two descriptors sit at the start of an even group of eight entries.
+Their slot fills free two entries of every even group while every odd group
+stays full, and STORE_FREE must read 0 once the intake has refilled them.
+
+The repeated runs failed as follows::
+
+    seed 1 mutant 14 smoke:         BENCH FAIL line_data or line_ctrl changed between a falling and a rising edge of tx_clk
+    seed 1 mutant 23 long_gap:      BENCH FAIL fetch request 0100013b7a40 (stream 7), expected 0100013b3a00 (stream 6) next
+    seed 1 mutant 21 cfg_reset:     BENCH FAIL fetch request 01000046c680 (stream 17), expected 010000434300 (stream 3) next
+    seed 1 mutant 90 one_stream:    BENCH FAIL fetch request 010013f39fc0 (stream 14), expected 010013f11d40 (stream 14) next
+    seed 2 mutant 12 cfg_reset:     BENCH FAIL the access in the first cycle after a cfg reset waited 5 cfg_clk cycles for cfg_ack, others 4
+    seed 2 mutant 14 smoke:         BENCH FAIL no cfg_ack for the  read of 000c after 2000 cfg_clk cycles
+    seed 2 mutant 22 cfg_reset:     BENCH FAIL frame 0100003fbf80 (stream 21) starts 8 bytes after its planned block with its words in time and the gap rule met earlier
+    seed 2 mutant 24 cfg_reset:     BENCH FAIL fetch request for address 000000000000, which no accepted descriptor holds
+    seed 2 mutant 96 cfg_reset:     BENCH FAIL stream time edges: 19 frames released with ENABLE at 0
+    seed 2 mutant 97 fetch_toggle:  BENCH FAIL STORE_FREE with two entries of every even group refilled (003c) reads 00000002, expected 00000000
+
+4.4 Arguments
+-------------
+
+Number 7 of seed 1 is equivalent. A seven-bit difference is below 64 exactly
+when its bit 6 is 0, so bit 2 takes no part in the comparison. The check's
+proof did not end within its minute on this design.
+
+Number 10 of seed 1 is equivalent. With its clock pin inverted, the gate of
+link row 102 holds its latch open while core_clk is high and gives its edge
+at the falling edge. The row then loads alloc_entry_q half a cycle early, in
+the same cycle and with the same value, since alloc_entry_q changes only at
+rising edges. A link row is read only as pop_link, at a rising edge, when its
+entry is popped. In a cycle that writes row 102, entry 102 is the tail of the
+stream being pushed, so a pop of entry 102 in that cycle is a pop of the last
+entry of that stream, and the head then takes alloc_entry_q, not pop_link
+(line 232). No edge reads the early value, and at every rising edge the row
+holds what it holds in the frozen design.
+
+Number 12 of seed 1 is equivalent. With ce_in held at 1 the low macro also
+reads in cycles without a pick, a write or a planned fill, and its output
+changes in those cycles. Writes still need we_in, which is the intake's
+grant. The scheduler uses read_entry only through data_owner, whose bits are
+set in the cycle after a fill read (fill_stream) or a pick (refill_owner_q),
+and both of those cycles enable the macros. The low half is therefore the
+word of the same enabled read in every cycle that uses it. The check sets
+such extra reads aside, but its analysis did not end on this design.
+
+Number 10 of seed 2 is argued on the reset pin's timing. Both flip-flops of
+the core side's copy of the tx reset are still cleared while tx_rst_n is low,
+so the reset acts as before, but the release takes three core_clk edges
+instead of four. The aligner's flush and the line FIFO's write side then end
+one core_clk cycle earlier, while the tx side keeps its own synchronizer.
+tx_rst_n is asynchronous to both clocks, and the two domains see it through
+separate synchronizers. The ports then show what the frozen design shows for
+a rise of tx_rst_n one core_clk period (0.74 ns) earlier with no tx_clk edge
+in between, which the 1.28 ns tx_clk period allows at some phase of the two
+clocks. The datasheet gives each release in edges of the domain's own clock
+and ties no port event to the core side's release of the tx reset, so no
+check taken from it can tell the two apart.
+
+4.5 Open
+--------
+
+Number 3 of seed 2 loses a fill that lands in the cycle in which its stream
+is picked with an empty next slot. That needs the stream's descriptor to be
+written into the store one cycle before the stream's head enters the window,
+so that the planned fill and the head's update end together. A copy of the
+scheduler with a counter, built in the build folder, found the case on no
+stream in any of the twelve runs. Stimuli with descriptors offered just ahead
+of the releases reached it on a few streams each (streams 0 to 4 in one
+trial, stream 31 in the phase kept in one_stream), never on stream 29. It is
+a weakness of the bench for every stream, and it stays open.
+
+Control number 109 of seed 2 hides entry 206 from the free search while
+entry 207 is in use, which stalls the intake only once entry 206 is the last
+free entry. No run frees entry 206 alone into an otherwise full store. The
+even groups phase frees two neighbouring entries at a time, which covers the
+nodes of level 2 but not a single leaf. It stays open, as a weakness of the
+bench for the leaves of the free search.
+
+4.6 Runtime and draws
+---------------------
+
+The bench's time was measured with ``signoff run CONFIG --only design,bench
+-j 2`` before and after the changes, on the ECO's configuration and on
+F6's (release 1.0's RTL with tb/ unpatched). Both pass all twelve runs. The
+following table gives the bench check's time and the runs' simulation time
+as the check reports them.
+
+.. table:: Bench time before and after
+
+   ==================  ============  ===========  ==============  =============
+   Configuration       Check,        Check,       Simulation,     Simulation,
+                       before        after        before          after
+   ==================  ============  ===========  ==============  =============
+   ECO                 19.0 s        18.5 s       2.51 s          2.98 s
+   F6                  18.6 s        18.7 s       2.37 s          2.89 s
+   ==================  ============  ===========  ==============  =============
+
+The check's time is mostly the bench's build. Of the runs, one_stream is the
+longest, at 0.76 s of processor time on the ECO (0.63 s before).
+
+Seeds 1 and 2 and the default draw were then run on this branch, one at a
+time, each after ``make eco-source``, with the command of section 1 and
+``--out build/seedN`` (``build/default`` for the default draw). The
+following table gives the draws before and after.
+
+.. table:: Mutant draws on the ECO configuration before and after
+
+   =======  ===========  ===========  ======  ===========  ===========  ======  =====
+   Draw     All,         Control,     Check,  All,         Control,     Check,  Time,
+            before       before       before  after        after        after   after
+   =======  ===========  ===========  ======  ===========  ===========  ======  =====
+   Seed 1   24 of 30     19 of 20     FAIL    27 of 30     20 of 20     PASS    256 s
+   Seed 2   24 of 30     17 of 20     FAIL    28 of 30     19 of 20     PASS    335 s
+   Default  passed (S8)  passed (S8)  PASS    30 of 30     20 of 20     PASS    174 s
+   =======  ===========  ===========  ======  ===========  ===========  ======  =====
+
+Seed 1 keeps the three survivors argued equivalent in section 4.4, and seed 2
+keeps numbers 3, 10 and 109. The default draw had no survivor, and its
+control number 97, in the aligner, was proved equivalent. The reports
+read::
+
+    PASS  mutants      2 of 2 items passed, 256 s      (seed 1: 27 of 30, 20 of 20)
+    PASS  mutants      2 of 2 items passed, 335 s      (seed 2: 28 of 30, 19 of 20)
+    PASS  mutants      2 of 2 items passed, 174 s      (default: 30 of 30, 20 of 20)
+
+The bench check took 42 s in the run of seed 1 and 26 to 28 s in the other
+two, against 18.5 s alone, because the mutant check's proofs started beside
+it.
+
+5 Not run
 =========
 
-The default draw, which the ECO's whole run makes, was not run here. Seeds 3
-to 6 were stopped once their draws were known and were not run. Their places
-are the structural guess only, with one to four mutants near the frame buffer
-each, among them a slot flag of bank 1 (seed 3), the skid buffer's read side
-(seed 4) and the dequeue path (seed 6). The coverage and gate simulation
-checks were not run. The survivors outside the frame buffer were not traced: 16 over
-all modules and 7 in control logic in seeds 1, 2 and 8, and 3 and 2 in seed
-7, in the scheduler, descriptor store, intake, aligner, line FIFO, registers,
-synchronizers and clock muxes. The bench was not changed.
+Seeds 3 to 6 were stopped once their draws were known and were not run.
+Their places are the structural guess only, with one to four mutants near the
+frame buffer each, among them a slot flag of bank 1 (seed 3), the skid
+buffer's read side (seed 4) and the dequeue path (seed 6). The default draw
+was run on the new bench only (section 4.6). The survivors of seeds 7 and 8
+outside the frame buffer are not traced in this record (3 and 2 in seed 7, 4
+and 3 in seed 8), and those seeds were not run on the new bench. Number 3 and
+control number 109 of seed 2 stay open (section 4.5). The coverage and gate
+simulation checks were not run, so the new phases, scan mode among them, have
+not been run on netlists. The mutant check was not run on F6's
+configuration.
