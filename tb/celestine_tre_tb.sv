@@ -1829,6 +1829,53 @@ module celestine_tre_tb;
              seed, count, rejected, monitor.late_total, fetch.latency);
     check_counters(count, rejected, count, count, monitor.late_total, 0, 0);
     reg_expect(STATUS, 32'h3, "STATUS at the end");
+
+    streams_just_in_time(count, rejected);
+  endtask
+
+  // Each stream in turn, with at most AHEAD descriptors taken and not yet
+  // released and fetch_ready at random. A descriptor then often reaches the
+  // store just as its stream's head enters the window, and the fill of the
+  // next slot lands in the cycle in which that stream is picked. Frames
+  // start late for want of descriptors, which the monitor allows here.
+  task automatic streams_just_in_time(input int frames_before, input int rejected);
+    localparam int PER_STREAM = 24;
+    localparam int AHEAD      = 4;
+
+    int first_fetch;
+    int total;
+    int offered;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
+    fetch.latency        = 8;
+    fetch.stall_percent  = 0;
+    fetch.ready_percent  = 50;
+    source.stall_percent = 0;
+    start_delay_value = 32'h1_0000;
+    first_fetch = fetched_total();
+    enable_engine();
+
+    total = PER_STREAM * num_streams;
+    offered = 0;
+    while (offered < total && $realtime < deadline) begin
+      if (offered < fetched_total() - first_fetch + AHEAD) begin
+        void'(offer_frame(offered / PER_STREAM, 84 * offered, 64, offered % PER_STREAM == 0));
+        offered++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    wait_frames(frames_before + total, "streams just in time");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("streams just in time");
+    $display("random: %0d streams in turn, %0d frames each, at most %0d descriptors ahead, %0d late",
+             num_streams, PER_STREAM, AHEAD, late_between(frames_before, frames_before + total));
+    check_counters(frames_before + total, rejected, frames_before + total, frames_before + total,
+                   monitor.late_total, 0, 0);
   endtask
 
   // ==========================================================================
