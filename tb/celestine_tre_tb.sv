@@ -1147,13 +1147,48 @@ module celestine_tre_tb;
     end
   endtask
 
+  // Sixteen streams (eight if fewer) fill the empty store in turn with
+  // ENABLE at 0, each owning a run of entries from first_entry on (the last
+  // run wraps to entry 0), so its first two descriptors sit at that offset
+  // in its run. ENABLE then lets
+  // every stream fill its two slots, which frees those two entries of each
+  // run while all others stay full, and the intake must find every one.
+  // From offset 0 the freed entries open the even groups of eight, with
+  // every odd group full. From offset 13 they are entries 13 and 14 of each
+  // run of 16, so entry 14 is free beside a full entry 15.
+  task automatic groups_fill(input int frames_after, input int first_entry, input string what);
+    int     group_streams;
+    int     per_stream;
+    int     taken_before;
+    longint offset;
+    longint now;
+
+    group_streams = (num_streams >= 16) ? 16 : 8;
+    per_stream    = STORE_ENTRIES / group_streams;
+    read_line_time(now);
+    offset = now + 100_000;
+    taken_before = source.taken;
+    for (int k = 0; k < 300; k++) begin
+      void'(offer_frame(((k + STORE_ENTRIES - first_entry) % STORE_ENTRIES) / per_stream, offset, 64, 1'b0));
+      offset += 100;
+    end
+    fill_disabled(taken_before, what);
+    host.write(CONTROL, 32'h1);
+    core_wait(200);
+    reg_expect(STORE_FREE, 32'h0, {"STORE_FREE once the slot fills are refilled, ", what});
+    if (source.taken - taken_before != STORE_ENTRIES + 2 * group_streams + INTAKE_HELD) begin
+      fail($sformatf("%s: %0d descriptors taken with ENABLE at 1, expected %0d in the store, %0d in the stream slots and %0d in the intake",
+                     what, source.taken - taken_before, STORE_ENTRIES, 2 * group_streams, INTAKE_HELD));
+    end
+    wait_frames(frames_after, what);
+    host.write(CONTROL, 32'h0);
+  endtask
+
   task automatic test_fetch_toggle();
     int          first_log;
     int          count;
     int          taken_before;
     int          before_fills;
-    int          group_streams;
-    int          per_stream;
     longint      offset;
     longint      now;
 
@@ -1190,30 +1225,10 @@ module celestine_tre_tb;
     wait_frames(first_log + 300, "three streams");
     host.write(CONTROL, 32'h0);
 
-    // Sixteen streams (eight if fewer) fill the empty store in turn with
-    // ENABLE at 0, so each stream's first two entries open an even group of
-    // eight. Their slot fills free two entries in every even group while
-    // every odd group stays full, and the intake must find each of them.
-    group_streams = (num_streams >= 16) ? 16 : 8;
-    per_stream    = STORE_ENTRIES / group_streams;
-    read_line_time(now);
-    offset = now + 100_000;
-    taken_before = source.taken;
-    for (int k = 0; k < 300; k++) begin
-      void'(offer_frame((k / per_stream) % group_streams, offset, 64, 1'b0));
-      offset += 100;
-    end
-    fill_disabled(taken_before, "even groups");
-    host.write(CONTROL, 32'h1);
-    core_wait(200);
-    reg_expect(STORE_FREE, 32'h0, "STORE_FREE with two entries of every even group refilled");
-    if (source.taken - taken_before != STORE_ENTRIES + 2 * group_streams + INTAKE_HELD) begin
-      fail($sformatf("even groups: %0d descriptors taken with ENABLE at 1, expected %0d in the store, %0d in the stream slots and %0d in the intake",
-                     source.taken - taken_before, STORE_ENTRIES, 2 * group_streams, INTAKE_HELD));
-    end
-    wait_frames(first_log + 600, "even groups");
-    host.write(CONTROL, 32'h0);
-    before_fills = 600;
+    // Even groups of eight entries, then single leaves of the free search
+    groups_fill(first_log + 600, 0, "even groups");
+    groups_fill(first_log + 900, 13, "single leaves");
+    before_fills = 900;
 
     // Fill the store with ENABLE at 0
     read_line_time(now);
