@@ -136,16 +136,18 @@ figures: seed 1 caught 24 of 30 (number 20 proved equivalent) and 19 of 20,
 seed 2 caught 24 of 30 and 17 of 20 (number 107 proved equivalent). Their 16
 survivors were traced from mutants/mutants.csv and from the mutated netlist
 that the check writes. Lines below are those of the patched copy, which
-differ from rtl/ only in the frame buffer.
+differ from rtl/ only in the frame buffer. Twelve of them are now caught by
+checks added to the bench, and four are argued in section 4.4, three as
+equivalent and one on the reset pin's timing.
 
 4.1 Where the checks can look
 -----------------------------
 
 The mutant check simulates the RTL flattened into one module, with every
-assertion removed, and the design check fails a bench that reaches inside
-the design (item bench/inside). An assertion bound into a submodule or
-written on a hierarchical name would therefore either see no mutant or stop
-the design check. Every check added here works at the ports, in a run that
+assertion removed, and the sign-off's rules forbid a bench that reaches
+inside the design (the design check counts such places, item bench/inside).
+An assertion bound into a submodule or written on a hierarchical name would
+therefore see no mutant, or break those rules. Every check added here works at the ports, in a run that
 already exists, so the bench keeps its twelve runs.
 
 Each check was seen to fail on its mutant. For this the bench was built in
@@ -173,15 +175,15 @@ The following table lists the survivors of both seeds and what answers each.
                  u_store.gen_link[102].u_link_gate
    1     12      tre_sram_256x64.sv:14, ce_in of             enable stuck at 1                          argued equivalent
                  u_store.u_ram_low
-   1     14      tre_clock_mux.sv:13, u_tx_clk_mux           tx_clk inverted                            caught, every run, output edges
+   1     14      tre_clock_mux.sv:13, u_tx_clk_mux           tx_clk inverted                            caught, any run, output edges
    1     21      tre_scheduler.sv:410, update_time           bit 27 stuck at 0                          caught, cfg_reset, stream time
                                                                                                         edges
    1     23      tre_scheduler.sv:234, head_time_q of        line_time_q[22] stuck at 1 in the          caught, long_gap, stale rule
                  stream 6                                    stale move                                 phase
    1     90      tre_desc_store.sv:232, queue_head_q of      pop_last inverted in                       caught, one_stream, streams in
                  stream 14 (control)                         'pop_here && pop_last'                     turn
-   2     3       tre_scheduler.sv:195, head_take_entry of    next_valid_q[29] stuck at 1 in             open
-                 stream 29                                   ~next_valid_q
+   2     3       tre_scheduler.sv:195, head_take_entry of    next_valid_q[29] stuck at 1 in             caught, random, streams just
+                 stream 29                                   ~next_valid_q                              in time
    2     10      tre_reset_sync.sv:15,                       async_q[0] stuck at 1                      argued, on reset pin timing
                  u_tx_rst_core_sync
    2     12      tre_sync.sv:18,                             reset value of sync_q 1 instead of 0       caught, cfg_reset, access
@@ -195,8 +197,8 @@ The following table lists the survivors of both seeds and what answers each.
                  (control)                                                                              edges
    2     97      tre_desc_store.sv:293, found of node 9 of   found[2][18] stuck at 0                    caught, fetch_toggle, even
                  level 3 (control)                                                                      groups
-   2     109     tre_desc_store.sv:290, found of leaf pair   free_map_q[206] stuck at 0                 open
-                 103 (control)
+   2     109     tre_desc_store.sv:290, found of leaf pair   free_map_q[206] stuck at 0                 caught, fetch_toggle, single
+                 103 (control)                                                                          leaves
    ====  ======  ==========================================  =========================================  ===============================
 
 Seed 1's number 10 carries the name of the frame buffer's bank 0 clock, like
@@ -269,11 +271,31 @@ Control number 97 of seed 2 hides the left half of level-3 node 9 (entries
 144 to 151) from its parent, so a free entry there is found only while one
 of entries 152 to 159 is free too. The three-streams phase of fetch_toggle
 frees entries beside a full group only in group 28 (entries 224 to 231),
-which covers that one node. A new phase has
-16 streams fill the empty store in turn with ENABLE at 0, so each stream's
-first two descriptors sit at the start of an even group of eight entries.
+which covers that one node. A new phase has 16 streams fill the empty store
+in turn with ENABLE at 0, so each stream's first two descriptors sit at the
+start of an even group of eight entries.
 Their slot fills free two entries of every even group while every odd group
 stays full, and STORE_FREE must read 0 once the intake has refilled them.
+
+Control number 109 of seed 2 hides entry 206 from the free search while
+entry 207 is in use, which stalls the intake once entry 206 is the last free
+entry. The same phase runs a second time with each stream's run of 16
+entries starting at entry 13, so the slot fills free entries 13 and 14 of
+every aligned group of 16, and entry 14 of each (206 among them) is free
+beside a full entry 15.
+
+Number 3 of seed 2 loses a fill that lands in the cycle in which its stream
+is picked with an empty next slot. A fill is launched only in a cycle that
+follows a cycle without a pick and has none itself, so the stream must be
+held back for those two cycles (while its head, just in the window, is
+compared, or while a release waits for fetch_ready) and picked in the third,
+with its descriptor reaching the store just then. A copy of the scheduler
+with a counter, built in the build folder, found the case on no stream in
+any of the twelve runs. random now
+ends with each stream in turn, 24 frames each, with at most four descriptors
+taken and not yet released and fetch_ready at random (50%). The counter found
+the case 4 to 11 times on every stream with the seeds 1, 2 and 3 of the run.
+Frames start late there for want of descriptors, which that run allows.
 
 The repeated runs failed as follows::
 
@@ -286,7 +308,9 @@ The repeated runs failed as follows::
     seed 2 mutant 22 cfg_reset:     BENCH FAIL frame 0100003fbf80 (stream 21) starts 8 bytes after its planned block with its words in time and the gap rule met earlier
     seed 2 mutant 24 cfg_reset:     BENCH FAIL fetch request for address 000000000000, which no accepted descriptor holds
     seed 2 mutant 96 cfg_reset:     BENCH FAIL stream time edges: 19 frames released with ENABLE at 0
-    seed 2 mutant 97 fetch_toggle:  BENCH FAIL STORE_FREE with two entries of every even group refilled (003c) reads 00000002, expected 00000000
+    seed 2 mutant 3 random:         BENCH FAIL fetch request 010000fe7d80 (stream 29), expected 010000fe3d40 (stream 29) next
+    seed 2 mutant 97 fetch_toggle:  BENCH FAIL STORE_FREE once the slot fills are refilled, even groups (003c) reads 00000002, expected 00000000
+    seed 2 mutant 109 fetch_toggle: BENCH FAIL STORE_FREE once the slot fills are refilled, single leaves (003c) reads 00000001, expected 00000000
 
 4.4 Arguments
 -------------
@@ -328,25 +352,17 @@ clocks. The datasheet gives each release in edges of the domain's own clock
 and ties no port event to the core side's release of the tx reset, so no
 check taken from it can tell the two apart.
 
-4.5 Open
---------
+4.5 Weaknesses
+--------------
 
-Number 3 of seed 2 loses a fill that lands in the cycle in which its stream
-is picked with an empty next slot. That needs the stream's descriptor to be
-written into the store one cycle before the stream's head enters the window,
-so that the planned fill and the head's update end together. A copy of the
-scheduler with a counter, built in the build folder, found the case on no
-stream in any of the twelve runs. Stimuli with descriptors offered just ahead
-of the releases reached it on a few streams each (streams 0 to 4 in one
-trial, stream 31 in the phase kept in one_stream), never on stream 29. It is
-a weakness of the bench for every stream, and it stays open.
-
-Control number 109 of seed 2 hides entry 206 from the free search while
-entry 207 is in use, which stalls the intake only once entry 206 is the last
-free entry. No run frees entry 206 alone into an otherwise full store. The
-even groups phase frees two neighbouring entries at a time, which covers the
-nodes of level 2 but not a single leaf. It stays open, as a weakness of the
-bench for the leaves of the free search.
+The new phases reach the cases of these mutants, and the like on other
+streams and entries, but not every case of their kind. The single leaves
+phase frees one even entry of every 16 beside a full neighbour, so the other
+left leaves of the free search, and the nodes of level 1, are still not
+covered. The streams just in time phase reaches a fill in the cycle of its
+stream's pick by chance, 4 to 11 times a stream with the seeds tried. The
+output edges check is off in scan mode, and the scan mode phase ends the
+smoke run, so no run returns to functional mode after it.
 
 4.6 Runtime and draws
 ---------------------
@@ -363,12 +379,12 @@ as the check reports them.
    Configuration       Check,        Check,       Simulation,     Simulation,
                        before        after        before          after
    ==================  ============  ===========  ==============  =============
-   ECO                 19.0 s        18.5 s       2.51 s          2.98 s
-   F6                  18.6 s        18.7 s       2.37 s          2.89 s
+   ECO                 19.0 s        18.2 s       2.51 s          3.02 s
+   F6                  18.6 s        17.8 s       2.37 s          3.21 s
    ==================  ============  ===========  ==============  =============
 
 The check's time is mostly the bench's build. Of the runs, one_stream is the
-longest, at 0.76 s of processor time on the ECO (0.63 s before).
+longest, at 0.74 s of processor time on the ECO (0.63 s before).
 
 Seeds 1 and 2 and the default draw were then run on this branch, one at a
 time, each after ``make eco-source``, with the command of section 1 and
@@ -381,23 +397,23 @@ following table gives the draws before and after.
    Draw     All,         Control,     Check,  All,         Control,     Check,  Time,
             before       before       before  after        after        after   after
    =======  ===========  ===========  ======  ===========  ===========  ======  =====
-   Seed 1   24 of 30     19 of 20     FAIL    27 of 30     20 of 20     PASS    256 s
-   Seed 2   24 of 30     17 of 20     FAIL    28 of 30     19 of 20     PASS    335 s
-   Default  passed (S8)  passed (S8)  PASS    30 of 30     20 of 20     PASS    174 s
+   Seed 1   24 of 30     19 of 20     FAIL    27 of 30     20 of 20     PASS    231 s
+   Seed 2   24 of 30     17 of 20     FAIL    29 of 30     20 of 20     PASS    182 s
+   Default  passed (S8)  passed (S8)  PASS    30 of 30     20 of 20     PASS    158 s
    =======  ===========  ===========  ======  ===========  ===========  ======  =====
 
 Seed 1 keeps the three survivors argued equivalent in section 4.4, and seed 2
-keeps numbers 3, 10 and 109. The default draw had no survivor, and its
+keeps number 10, argued on timing. Every other survivor of section 4.2 was
+caught, by the run named there. The default draw had no survivor, and its
 control number 97, in the aligner, was proved equivalent. The reports
 read::
 
-    PASS  mutants      2 of 2 items passed, 256 s      (seed 1: 27 of 30, 20 of 20)
-    PASS  mutants      2 of 2 items passed, 335 s      (seed 2: 28 of 30, 19 of 20)
-    PASS  mutants      2 of 2 items passed, 174 s      (default: 30 of 30, 20 of 20)
+    PASS  mutants      2 of 2 items passed, 231 s      (seed 1: 27 of 30, 20 of 20)
+    PASS  mutants      2 of 2 items passed, 182 s      (seed 2: 29 of 30, 20 of 20)
+    PASS  mutants      2 of 2 items passed, 158 s      (default: 30 of 30, 20 of 20)
 
-The bench check took 42 s in the run of seed 1 and 26 to 28 s in the other
-two, against 18.5 s alone, because the mutant check's proofs started beside
-it.
+The bench check took 24 to 38 s in these runs, against 18.2 s alone, because
+the mutant check's proofs started beside it.
 
 5 Not run
 =========
@@ -408,8 +424,7 @@ frame buffer each, among them a slot flag of bank 1 (seed 3), the skid
 buffer's read side (seed 4) and the dequeue path (seed 6). The default draw
 was run on the new bench only (section 4.6). The survivors of seeds 7 and 8
 outside the frame buffer are not traced in this record (3 and 2 in seed 7, 4
-and 3 in seed 8), and those seeds were not run on the new bench. Number 3 and
-control number 109 of seed 2 stay open (section 4.5). The coverage and gate
-simulation checks were not run, so the new phases, scan mode among them, have
-not been run on netlists. The mutant check was not run on F6's
+and 3 in seed 8), and those seeds were not run on the new bench. The coverage
+and gate simulation checks were not run, so the new phases, scan mode among
+them, have not been run on netlists. The mutant check was not run on F6's
 configuration.
