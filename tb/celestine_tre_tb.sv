@@ -1149,13 +1149,12 @@ module celestine_tre_tb;
 
   // Sixteen streams (eight if fewer) fill the empty store in turn with
   // ENABLE at 0, each owning a run of entries from first_entry on (the last
-  // run wraps to entry 0), so its first two descriptors sit at that offset
-  // in its run. ENABLE then lets
-  // every stream fill its two slots, which frees those two entries of each
-  // run while all others stay full, and the intake must find every one.
-  // From offset 0 the freed entries open the even groups of eight, with
-  // every odd group full. From offset 13 they are entries 13 and 14 of every
-  // aligned group of 16, so entry 14 of each is free beside a full entry 15.
+  // run wraps to entry 0). ENABLE then lets every stream fill its two slots,
+  // which frees the first two entries of each run while all others stay
+  // full, and the intake must find every one. From offset 0 the freed
+  // entries open the even groups of eight, with every odd group full. From
+  // offset 13 they are entries 13 and 14 of every aligned group of 16, so
+  // entry 14 of each is free beside a full entry 15.
   task automatic groups_fill(input int frames_after, input int first_entry, input string what);
     int     group_streams;
     int     per_stream;
