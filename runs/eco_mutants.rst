@@ -147,8 +147,9 @@ The mutant check simulates the RTL flattened into one module, with every
 assertion removed, and the sign-off's rules forbid a bench that reaches
 inside the design (the design check counts such places, item bench/inside).
 An assertion bound into a submodule or written on a hierarchical name would
-therefore see no mutant, or break those rules. Every check added here works at the ports, in a run that
-already exists, so the bench keeps its twelve runs.
+therefore see no mutant, or break those rules. Every check added here works
+at the ports, in a run that already exists, so the bench keeps its twelve
+runs.
 
 Each check was seen to fail on its mutant. For this the bench was built in
 the build folder against the mutated netlist of the seed, with the
