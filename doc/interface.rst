@@ -318,6 +318,10 @@ cleared by a core reset only.
    0x003C    STORE_FREE        RO      256           free entries of the descriptor store
    ========  ================  ======  ============  ================================================
 
+A descriptor is held from its transfer at desc_* until it has been written to
+the descriptor store or rejected, so STATUS.IDLE reads 0 while the port is
+taking descriptors, rejected ones included.
+
 A read of LINE_TIME_LOW returns the current low half and captures the high
 half, which the next read of LINE_TIME_HIGH returns. A write of LINE_TIME_LOW
 is held, and a write of LINE_TIME_HIGH loads the whole line time from both.

@@ -540,6 +540,93 @@ module celestine_tre_tb;
     reg_expect(STATUS, 32'h3, "STATUS enabled and idle");
     reg_write(CONTROL, 32'h0);
     reg_expect(STATUS, 32'h2, "STATUS after clearing ENABLE");
+
+    status_during_rejects();
+    scan_clock_select();
+    line_time_high_half();
+  endtask
+
+  // A descriptor is held from its transfer until it is stored or rejected,
+  // so IDLE reads 0 while the port takes a run of rejected descriptors.
+  task automatic status_during_rejects();
+    int          count;
+    int          taken;
+    logic [31:0] rejected;
+    logic [31:0] value;
+
+    count = 400;
+    reg_read(DESC_REJECTED, rejected);
+    taken = source.taken;
+    for (int k = 0; k < count; k++) begin
+      source.push(descriptor(new_address(), 63, 0, 1'b1, 64'd1000));
+    end
+    while (source.taken < taken + 16 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    reg_read(STATUS, value);
+    if (source.pending() == 0) begin
+      fail("rejected descriptors: the run ended before STATUS was read");
+    end else if (value[1]) begin
+      fail($sformatf("STATUS reads %h while rejected descriptors are taken, IDLE must be 0", value));
+    end
+    wait_until_taken("rejected descriptors");
+    core_wait(20);
+    reg_expect(STATUS, 32'h2, "STATUS after the rejected descriptors");
+    reg_expect(DESC_REJECTED, rejected + count, "DESC_REJECTED after the rejected descriptors");
+  endtask
+
+  // scan_mode may only change while the clocks it selects are low, so the
+  // switch waits for an instant at which all four are low.
+  task automatic set_scan_mode(input logic value);
+    forever begin
+      @(negedge core_clk);
+      #0.05;
+      if (!core_clk && !tx_clk && !cfg_clk && !scan_clk) begin
+        break;
+      end
+    end
+    scan_mode = value;
+  endtask
+
+  // With scan_mode at 1 and scan_en at 0, scan_clk runs all three trees: a
+  // register access needs the cfg and core trees, and the line time runs
+  // at one word per scan_clk cycle only if the tx tree reads the line FIFO.
+  task automatic scan_clock_select();
+    longint  first;
+    longint  second;
+    realtime first_time;
+    realtime second_time;
+    real     words_per_cycle;
+
+    set_scan_mode(1'b1);
+    reg_write(WINDOW, 32'h0000_2A2A);
+    reg_expect(WINDOW, 32'h0000_2A2A, "WINDOW written with scan_mode at 1");
+    read_line_time(first);
+    first_time = $realtime;
+    #1500.0;
+    read_line_time(second);
+    second_time = $realtime;
+    set_scan_mode(1'b0);
+
+    words_per_cycle = real'(second - first) / 64.0 / ((second_time - first_time) / 10.0);
+    $display("smoke: with scan_mode at 1 the line time ran %0d byte-times in %.1f ns, %.3f words per scan_clk cycle",
+             second - first, second_time - first_time, words_per_cycle);
+    if (words_per_cycle < 0.8 || words_per_cycle > 1.05) begin
+      fail($sformatf("line time ran %.3f words per scan_clk cycle with scan_mode at 1, expected 1",
+                     words_per_cycle));
+    end
+    reg_write(WINDOW, 32'h4000);
+    reg_expect(WINDOW, 32'h4000, "WINDOW after scan_mode returned to 0");
+  endtask
+
+  // Every bit of the line time's high half reads back as 1
+  task automatic line_time_high_half();
+    longint value;
+    load_line_time(64'hFFFF_FFF0_0000);
+    read_line_time(value);
+    if (value < 64'hFFFF_FFF0_0000 || value > 64'hFFFF_FFF0_0000 + 20000) begin
+      fail($sformatf("line time reads %h after loading %h", value, 64'hFFFF_FFF0_0000));
+    end
   endtask
 
   // --------------------------------------------------------------------------
