@@ -1199,6 +1199,123 @@ module celestine_tre_tb;
       fail($sformatf("fetch_toggle: %0d requests taken, %0d released", fetch.taken, 300 + 2 * count));
     end
     check_counters(300 + 2 * count, 0, 300 + 2 * count, 300 + 2 * count, monitor.late_total, 0, 0);
+
+    fetch.ready_mode = 0;
+    pick_ties(1'b1, 300 + 2 * count);
+    pick_ties(1'b0, 300 + 2 * count + num_streams + 2);
+    pick_pairs(300 + 2 * count + 2 * (num_streams + 2));
+  endtask
+
+  // Every stream takes a frame of one common time while fetch_ready holds
+  // the picks back, with the descriptors taken in descending or ascending
+  // order of stream. Two earlier frames fill the fetch and release
+  // registers. Equal times go in stream order, whichever was written last.
+  task automatic pick_ties(input bit descending, input int frames_before);
+    int          first_log;
+    int          base;
+    int          stream;
+    logic [47:0] blockers [2];
+    logic [47:0] tied [128];
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h3FFF_FFFF);
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    push_expected_on_accept = 1'b0;
+    fetch.ready_mode = 2;
+    fetch.ready_percent = 0;
+
+    blockers[0] = offer_frame(0, 0, 64, 1'b1);
+    blockers[1] = offer_frame(1, 84, 64, 1'b1);
+    wait_until_taken("ties, held frames");
+    core_wait(50);
+
+    // One descriptor every 8 cycles, so each is written before the next
+    base = int'(source.cycle - source.start_cycle) + 10;
+    for (int k = 0; k < num_streams; k++) begin
+      stream = descending ? num_streams - 1 - k : k;
+      tied[stream] = offer_frame(stream, 1000, 64, stream > 1, base + 8 * k);
+    end
+    wait_until_taken("ties");
+    core_wait(100);
+    if (fetch.taken != frames_before) begin
+      fail("ties: a fetch request was taken while fetch_ready was held at 0");
+    end
+
+    expect_fetch.push_back(blockers[0]);
+    expect_fetch.push_back(blockers[1]);
+    for (int k = 0; k < num_streams; k++) begin
+      expect_fetch.push_back(tied[k]);
+    end
+    fetch.ready_mode = 0;
+    wait_frames(first_log + num_streams + 2, descending ? "ties, descending" : "ties, ascending");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched(descending ? "ties, descending" : "ties, ascending");
+    push_expected_on_accept = 1'b1;
+    reg_write(WINDOW, 32'h4000);
+  endtask
+
+  // Streams in an order in which every stream follows every other stream
+  // once, an Euler circuit of the complete directed graph, found by
+  // Hierholzer's method.
+  function automatic void pair_circuit(input int count, output int order [$]);
+    int next_stream [128];
+    int path [$];
+    int stream;
+
+    order.delete();
+    for (int s = 0; s < count; s++) begin
+      next_stream[s] = 0;
+    end
+    path.push_back(0);
+    while (path.size() > 0) begin
+      stream = path[$];
+      if (next_stream[stream] == stream) begin
+        next_stream[stream]++;
+      end
+      if (next_stream[stream] < count) begin
+        path.push_back(next_stream[stream]);
+        next_stream[stream]++;
+      end else begin
+        order.push_front(stream);
+        void'(path.pop_back());
+      end
+    end
+  endfunction
+
+  // Frames at the minimum gap in that order, so that at some pick each
+  // stream holds the earliest time and each other stream the next one
+  task automatic pick_pairs(input int frames_before);
+    int order [$];
+    bit started [128];
+    int first_log;
+
+    pair_circuit(num_streams, order);
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    foreach (order[k]) begin
+      void'(offer_frame(order[k], 84 * k, 64, !started[order[k]]));
+      started[order[k]] = 1'b1;
+    end
+    wait_frames(first_log + order.size(), "stream pairs");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("stream pairs");
+    $display("fetch_toggle: %0d frames in which every stream follows every other, %0d late",
+             order.size(), late_between(first_log, first_log + order.size()));
+    if (late_between(first_log, first_log + order.size()) != 0) begin
+      fail("stream pairs: frames started after their planned blocks");
+    end
+    check_counters(frames_before + order.size(), 0, frames_before + order.size(),
+                   frames_before + order.size(), monitor.late_total, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
