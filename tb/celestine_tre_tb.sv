@@ -717,6 +717,60 @@ module celestine_tre_tb;
       fail("two streams: frames started off their planned blocks");
     end
     check_counters(2 * count + 1, 0, 2 * count + 1, 2 * count + 1, 0, 0, 0);
+
+    just_in_time(2 * count + 1);
+  endtask
+
+  // Each stream in turn takes a run of frames whose descriptors arrive
+  // close to their release: the first arrive after their time has entered
+  // the window, and each later one 0.32 cycles earlier than the one before.
+  // The stream's store queue then goes from empty through one entry to
+  // several, while fills and refills meet its picks and store writes at
+  // every phase.
+  localparam int JUST_FRAMES  = 100;
+  localparam int JUST_SPACING = 123;
+  localparam int JUST_OFFER   = 3;
+
+  task automatic just_in_time(input int frames_before);
+    int     first_log;
+    int     total;
+    longint period;
+    longint offset;
+    longint entry;
+    real    bytes_per_cycle;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
+    push_expected_on_accept = 1'b1;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+
+    // A frame enters the window START_DELAY - WINDOW + offset byte-times
+    // after ENABLE, and its descriptor is offered 10 cycles after that
+    bytes_per_cycle = 64.0 * core_period / 1.28;
+    period = JUST_FRAMES * JUST_SPACING + 3000;
+    total  = 0;
+    for (int stream = 0; stream < num_streams; stream++) begin
+      for (int k = 0; k < JUST_FRAMES; k++) begin
+        offset = stream * period + k * JUST_SPACING;
+        entry  = longint'(real'(32'h1_0000 - 32'h4000 + stream * period) / bytes_per_cycle);
+        void'(offer_frame(stream, offset, 64, k == 0, entry + 10 + JUST_OFFER * k));
+        total++;
+      end
+    end
+    wait_frames(first_log + total, "descriptors just in time");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("descriptors just in time");
+    $display("one_stream: %0d frames with their descriptors just in time, %0d late",
+             total, late_between(first_log, first_log + total));
+    if (late_between(first_log, first_log + total) != 0) begin
+      fail("descriptors just in time: frames started after their planned blocks");
+    end
+    check_counters(frames_before + total, 0, frames_before + total, frames_before + total, 0, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
