@@ -1541,6 +1541,66 @@ module celestine_tre_tb;
     check_counters(12, 0, 12, 12, monitor.late_total, 1, 0);
 
     line_clock_stop(12);
+    tx_reset_pulses(12 + 240);
+  endtask
+
+  // tx_rst_n pulses that cover one tx_clk edge and no core_clk edge, so
+  // the core side flushes the aligner for two cycles only. Each drops the
+  // frame in progress, and the line carries nothing of it after the reset.
+  // Whether a line word was decided in the cycle before the flush depends
+  // on the credit, so four pulses are placed at different phases.
+  task automatic tx_reset_pulses(input int frames_before);
+    int      first_log;
+    int      starts;
+    int      cut_before;
+    int      skipped_before;
+    realtime now;
+    realtime tx_edge;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    for (int k = 0; k < 10; k++) begin
+      void'(offer_frame(0, 9300 * k, 9216, k == 0));
+    end
+    cut_before     = monitor.cut_total;
+    skipped_before = monitor.skipped_total;
+    starts = monitor.starts_seen;
+
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      while (monitor.starts_seen < starts + 2 * pulse + 2 && $realtime < deadline) begin
+        @(posedge tx_clk);
+      end
+      repeat (20 + 7 * pulse) @(posedge tx_clk);
+
+      // tx_clk rises at 0.95 ns + 1.28 ns x n
+      forever begin
+        @(posedge core_clk);
+        now = $realtime;
+        tx_edge = 0.95 + 1.28 * $ceil((now - 0.95) / 1.28);
+        if (tx_edge - now > 0.25 && tx_edge - now < 0.5) begin
+          break;
+        end
+      end
+      #(tx_edge - now - 0.1);
+      tx_rst_n = 1'b0;
+      #0.2;
+      tx_rst_n = 1'b1;
+    end
+
+    wait_frames(first_log + 6, "after short tx resets");
+    core_wait(300);
+    monitor.close_epoch();
+    check_all_fetched("short tx resets");
+    if (monitor.cut_total != cut_before + 4 || monitor.skipped_total != skipped_before + 4) begin
+      fail($sformatf("short tx resets: %0d frames cut on the line and %0d missing, expected 4 of each",
+                     monitor.cut_total - cut_before, monitor.skipped_total - skipped_before));
+    end
+    check_counters(frames_before + 10, 0, frames_before + 10, frames_before + 10,
+                   monitor.late_total, 5, 0);
   endtask
 
   // tx_clk stops for about 1 us in mid-traffic with tx_rst_n high. The line

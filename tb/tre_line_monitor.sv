@@ -82,6 +82,7 @@ module tre_line_monitor (
   bit          resync;
   int          core_reset_edges;
   int          tx_reset_edges;
+  int          reset_tail;
   logic        last_core_rst_n;
   logic        last_tx_rst_n;
 
@@ -99,6 +100,7 @@ module tre_line_monitor (
     starts_seen     = 0;
     last_core_rst_n = 1'b1;
     last_tx_rst_n   = 1'b1;
+    reset_tail      = 0;
     allow_word_late = 1'b0;
     settled_words   = 0;
     word_rule_checked = 0;
@@ -315,6 +317,13 @@ module tre_line_monitor (
         close_epoch();
       end
       in_reset = 1'b1;
+      reset_tail = 2;
+    end else if (reset_tail > 0) begin
+      // The port turns to idles only from the third edge after the pin
+      // falls, so a pulse seen low at one edge still leaves two words of
+      // the cut frame.
+      in_reset = 1'b1;
+      reset_tail--;
     end
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     tx_reset_edges   = tx_rst_n ? 0 : tx_reset_edges + 1;
