@@ -49,8 +49,8 @@ the four draws.
    ====  =============  ============  ============  ==========  =====
 
 Seeds 1, 2 and 8 fail the bar of 26 of 30 over all modules. Their survivors
-are outside the frame buffer, but for one, and are not answered here (section
-4).
+are outside the frame buffer, but for one. Those of seeds 7 and 8 are traced
+in section 5.
 
 2 Frame buffer mutants
 ======================
@@ -126,7 +126,221 @@ first), but no mutant of these four draws fell there. Number 104 of seed 8
 holds frm_ready low, so the frame port takes no word and no frame reaches the
 line ("cfg reset: 0 of 200 frames seen on the line by the deadline").
 
-4 Not run
+5 Survivors of seeds 7 and 8
+============================
+
+The draws of seeds 7 and 8 were run again on the current commit before the
+bench was changed, with the command of section 1 and ``--out build/seedN``.
+Seed 8 left five survivors over all modules and three in control logic, and
+seed 7 three and two. Each was traced from the csv's place to the behaviour
+at the ports that it changes. Lines are those of the patched copy of the RTL.
+The following table lists them with their outcome on the changed bench.
+
+.. table:: Survivors of seeds 7 and 8
+
+   ====  ======  =========================================  ========================================  ===========================
+   Seed  Number  Place                                      Change                                    Outcome
+   ====  ======  =========================================  ========================================  ===========================
+   8     7       tre_desc_intake.sv:206, intake_idle        skid and stage 1 terms stuck at 1         caught, smoke
+   8     11      tre_sram_256x128.sv:14, bank 0 slice 3     write stuck at 1 at we_in                 argued, section 3
+   8     19      tre_scheduler.sv:353, beats of stream 26   eligible[22] stuck at 0 in ~eligible[j]   caught, fetch_toggle
+   8     26      tre_scheduler.sv:284, current_q[15]        head_take_entry stuck at 0                argued equivalent
+   8     28      tre_regs.sv:209, line_time_capture_q[14]   line_time_q[46] stuck at 0                caught, smoke
+   8     100     tre_aligner.sv:576, decided_1 to 3         flush stuck at 0 in their reset           caught, tx_reset
+   8     103     tre_scheduler.sv:195, head_take_entry[13]  ~next_valid_q[13] inverted                caught, one_stream
+   8     107     tre_desc_store.sv:105, ram_enable          pick_valid | write_wanted stuck at 1      argued equivalent
+   7     9       tre_clock_mux.sv:13, u_cfg_clk_mux         scan_clk stuck at 1                       caught, smoke
+   7     17      tre_aligner.sv:791, a_pop_3                stuck at 1                                argued equivalent
+   7     24      tre_scheduler.sv:320, subject_above of 15  subject_q[24] stuck at 1                  caught, fetch_toggle
+   7     100     tre_desc_store.sv:232, queue_head_q[1]     pop_here && pop_last stuck at 0           caught, one_stream
+   7     106     tre_scheduler.sv:366, pick_enable          ~b_cycle_q stuck at 1                     argued equivalent
+   ====  ======  =========================================  ========================================  ===========================
+
+5.1 Caught
+----------
+
+Every check below is made at the ports. The mutant runs simulate the draw's
+flattened netlist in place of the RTL, in which neither a bind nor a
+hierarchical reference into the design finds its target, so no internal
+assertion was added.
+
+Mutant 7 of seed 8 leaves the skid buffer and the first gap stage out of the
+intake's idle term. It shows only in STATUS.IDLE, and only while a
+descriptor sits in those stages with the second stage empty. A run of
+rejected descriptors keeps one in the skid buffer in every cycle and never
+fills the second stage. smoke now sends 400 of them back to back and reads
+STATUS while they are taken. The Interface Datasheet, section 6, now says
+that a descriptor is held until it is stored or rejected.
+
+Mutant 28 of seed 8 reads line time bit 46 as 0 in LINE_TIME_HIGH. No run
+loaded a line time above 2^42. smoke now loads 0xFFFF_FFF0_0000 and reads it
+back whole.
+
+Mutant 9 of seed 7 holds the cfg clock tree at 1 when scan_mode is 1. No run
+set scan_mode. smoke now sets it at an instant when all four clocks are low,
+writes and reads WINDOW, and reads the line time twice 1.5 us apart. The
+access needs the cfg and core trees, and the line time runs at one word per
+scan_clk cycle only if the tx tree reads the line FIFO. The run measured one
+word per cycle (1.000).
+
+Mutant 19 of seed 8 lets stream 26 beat stream 22 whatever their order. It
+shows when 22 holds the earliest time and 26 the next, and both win the
+pick. The workload case takes its streams in turn, so 26 never followed 22.
+fetch_toggle now sends 993 minimum-gap frames whose streams follow an Euler
+circuit of the complete directed graph of 32 streams, so every ordered pair
+of streams is first and second at some pick.
+
+Mutant 24 of seed 7 takes the subject of a row and column write as above
+stream 15 even when it is a lower stream, so on equal times the lower stream
+loses its place to 15. No run
+wrote a lower stream after stream 15 with equal times. fetch_toggle now holds
+fetch_ready at 0 behind two frames that fill the fetch and release
+registers, and then takes one descriptor of equal time on every stream, one
+every 8 cycles, in descending and then in ascending order of stream. The
+frames must be fetched lowest stream first.
+
+Mutant 103 of seed 8 loses a fill of stream 13 that arrives in the cycle in
+which the stream's only frame is picked, and mutant 100 of seed 7 loses the
+head of stream 1's store queue when a store write meets the pop of its last
+entry. The write waits in the pick cycle and is taken in the B cycle, with
+the refill's pop. Both need descriptors that arrive close to their release,
+which no run sent. one_stream now gives each stream in turn 100 frames 123
+byte-times apart whose descriptors are offered every 3 cycles, from 10 cycles
+after the first frame enters the window. Each frame's descriptor arrives 0.32
+cycles earlier against its window than the one before, so the queue runs from
+empty through one entry to several and its fills and writes meet the picks at
+every phase.
+
+Mutant 100 of seed 8 leaves decided_1 to decided_3 out of the tx reset's
+flush. A flush lasts at least two cycles, and in two cycles the word decided
+just before it reaches decided_3, which launches it after the reset. With
+three or more the registers empty, so every tx reset of the bench, held for
+tens of cycles, missed it. tx_reset now gives four tx_rst_n pulses of 0.2 ns,
+each over one tx_clk edge and between two core_clk edges, in the middle of
+9,216-byte frames. The datasheet gives no shortest pulse. Each pulse must cut
+one frame, and nothing of it may follow on the line. Whether a word was
+decided in the cycle before the flush depends on the credit, so the pulses
+are placed at four phases.
+
+The first pulse failed the bench without any mutant:
+
+.. code-block:: text
+
+   BENCH FAIL line byte 542400 is 25 (control 0) between frames (core cycle 15996, 11848.6 ns)
+
+The line port turns to idles only from the third tx_clk edge after the pin
+falls, and the line monitor read the two words after the pin rose, which
+still carry the cut frame. The monitor now treats those two words as part of
+the reset. This was a weakness of the bench, not of the RTL.
+
+5.2 Argued equivalent
+---------------------
+
+Mutant 26 of seed 8 no longer clears stream 15's current flag when its head
+takes a descriptor from the store. A head takes one only when it is empty, or
+when a fill arrives as the stream is picked with its next slot empty. In the
+second case the pick clears the flag at the same edge. In the first case the
+flag is already 0. It is set only by a row and column write of the stream,
+which is made for a valid head, and that head cannot empty before the write
+lands: a stream that waits for its write holds every pick, and a pick's own
+write falls in its B cycle, in which no pick is made. A head empties only by
+a pick with no next slot, which clears the flag at the same edge.
+
+Mutant 107 of seed 8 enables the descriptor store's macros in every cycle.
+The write pin is unchanged, so the macros only read more often. The
+scheduler uses the read data only in the cycle after a fill read or a
+refill read, and the RTL enables the macros for those reads at the same
+address, so every word used is the same.
+
+Mutant 17 of seed 7 loads previous_word also in a launched word that pops no
+buffer word, from a_word_2. previous_word gives bytes only to the line word
+right after the one that popped them, because the tail of a rotated buffer
+word reaches no further. Within a frame every line word but the last pops a
+word, since all of its words are in the buffer when its start is decided. A
+word that pops nothing is therefore the last word of a frame, an idle word
+or a start without data, and the word after it takes nothing from
+previous_word: a new frame's first bytes come from the start word's own
+pop, and a start in block 7 gives rotation 0.
+
+Mutant 106 of seed 7 drops ~b_cycle_q from the pick enable. b_cycle_q is the
+last cycle's pick_valid, and a pick sets release_full_q at the same edge,
+with priority over its clear. release_full_q is therefore 1 in every B cycle
+and holds the pick alone. Both registers reset to 0.
+
+Mutant 11 of seed 8 is argued in section 3. No new check reaches it.
+
+Each argued mutant was run on every run of the changed bench and passed all
+twelve.
+
+5.3 Checks and runs
+-------------------
+
+Each new check was seen to fail on its mutant. The draw's mutated netlist
+was built with the changed bench in the build folder, with the simulator
+command of the check, and the mutant's run was repeated with the arguments
+of its .log.cmd. The following lines are from those runs.
+
+.. code-block:: text
+
+   8/7    BENCH FAIL STATUS reads 00000002 while rejected descriptors are taken, IDLE must be 0 (core cycle 5668, 4198.6 ns)
+   8/28   BENCH FAIL line time reads 0000bffffff00840 after loading 0000fffffff00000 (core cycle 9583, 7098.6 ns)
+   8/19   BENCH FAIL fetch request for address 0100026debc0, which no accepted descriptor holds (core cycle 26435, 19581.8 ns)
+   8/100  BENCH FAIL line byte 574656 is 69 (control 0) between frames (core cycle 16867, 12493.8 ns)
+   8/103  BENCH FAIL fetch request 010014e2ce00 (stream 13), expected 010014e28dc0 (stream 13) next (core cycle 56087, 41546.3 ns)
+   7/9    BENCH FAIL no cfg_ack for the write of 000c after 2000 cfg_clk cycles (core cycle 19661, 14563.6 ns)
+   7/24   BENCH FAIL fetch request 0100017d3bc0 (stream 15), expected 01000180ff80 (stream 0) next (core cycle 18686, 13841.8 ns)
+   7/100  BENCH FAIL fetch request 010013b662c0 (stream 1), expected 010013b6e340 (stream 1) next (core cycle 51142, 37883.3 ns)
+
+With no mutant on, all twelve runs passed on both mutated netlists and on
+the RTL of both configurations. The bench's time grew as follows.
+
+.. table:: Bench time
+
+   =============  ==================  ==================  ==================  ==================
+   Configuration  Bench check before  Bench check after   Simulation before   Simulation after
+   =============  ==================  ==================  ==================  ==================
+   ECO            18 s                21 s                2.56 s              4.24 s
+   F6             19 s                20 s                2.36 s              3.33 s
+   =============  ==================  ==================  ==================  ==================
+
+The bench check's time includes the build. Simulation is the sum of the
+twelve runs' own times. one_stream now simulates 48 us of its 60 us watchdog
+(36 us before), fetch_toggle 20 us of 30 us (13 us), tx_reset 14 us (10 us)
+and smoke 7 us (4 us).
+
+5.4 Draws
+---------
+
+The draws were run again on the changed bench, one at a time at ``-j 2``,
+with the command of section 1 and ``--out build/seedN``. Both drew the same
+mutants as before. The following table compares them with the runs on the
+unchanged bench. The earlier run of seed 8 was made from another worktree of
+the same commit while other runs shared the machine, so the check times are
+not comparable. Each draw also has one mutant proved equivalent by the
+check (seed 8, number 1, and seed 7, number 18).
+
+.. table:: Draws of seeds 7 and 8 before and after
+
+   ====  =============  =============  =============  =============  ======  ======  ======  ======
+   Seed  All modules,   All modules,   Control,       Control,       Check   Check   Time    Time
+         before         after          before         after          before  after   before  after
+   ====  =============  =============  =============  =============  ======  ======  ======  ======
+   8     25 of 30       28 of 30       17 of 20       19 of 20       FAIL    PASS    475 s   324 s
+   7     27 of 30       29 of 30       18 of 20       19 of 20       PASS    PASS    352 s   297 s
+   ====  =============  =============  =============  =============  ======  ======  ======  ======
+
+The survivors left are the five argued mutants: numbers 11 and 26 over all
+modules and 107 in control logic for seed 8, numbers 17 and 106 for seed 7.
+The caught mutants failed in the sign-off's own runs with the lines quoted
+in section 5.3.
+
+The default draw was run on F6's configuration with the changed bench
+(``signoff run signoff/celestine_tre.toml --only design,bench,mutants -j 2``).
+It caught 30 of 30 over all modules and 20 of 20 in control logic, with one
+more proved equivalent, and passed in 174 s. It was not run on the unchanged
+bench here.
+
+6 Not run
 =========
 
 The default draw, which the ECO's whole run makes, was not run here. Seeds 3
@@ -134,7 +348,6 @@ to 6 were stopped once their draws were known and were not run. Their places
 are the structural guess only, with one to four mutants near the frame buffer
 each, among them a slot flag of bank 1 (seed 3), the skid buffer's read side
 (seed 4) and the dequeue path (seed 6). The coverage and gate simulation
-checks were not run. The survivors outside the frame buffer were not traced: 16 over
-all modules and 7 in control logic in seeds 1, 2 and 8, and 3 and 2 in seed
-7, in the scheduler, descriptor store, intake, aligner, line FIFO, registers,
-synchronizers and clock muxes. The bench was not changed.
+checks were not run. The survivors of seeds 1 and 2 outside the frame
+buffer, 12 over all modules and 4 in control logic, are not traced in
+section 5.
