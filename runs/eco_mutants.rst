@@ -337,8 +337,12 @@ in section 5.3.
 The default draw was run on F6's configuration with the changed bench
 (``signoff run signoff/celestine_tre.toml --only design,bench,mutants -j 2``).
 It caught 30 of 30 over all modules and 20 of 20 in control logic, with one
-more proved equivalent, and passed in 174 s. It was not run on the unchanged
-bench here.
+more proved equivalent, and passed in 174 s. The same draw on the unchanged
+bench gave the same figures in 156 s.
+
+The coverage check was run on the ECO's configuration before and after the
+change. Lines stay at 846 of 846. Branches rise from 331 to 332 of 332,
+because the scan branch of the clock mux (tre_clock_mux.sv:13) is now taken.
 
 6 Not run
 =========
@@ -348,6 +352,13 @@ to 6 were stopped once their draws were known and were not run. Their places
 are the structural guess only, with one to four mutants near the frame buffer
 each, among them a slot flag of bank 1 (seed 3), the skid buffer's read side
 (seed 4) and the dequeue path (seed 6). The coverage and gate simulation
-checks were not run. The survivors of seeds 1 and 2 outside the frame
-buffer, 12 over all modules and 4 in control logic, are not traced in
+checks were not run for those draws. After the change of section 5 the gate
+simulation check was not run either, so the new phases, among them the
+scan_mode switch and the 0.2 ns tx_rst_n pulses, have run on the RTL and on
+the mutated netlists only. A short pulse shows mutant 100 of seed 8 only
+when a line word was decided in the cycle before the flush. Of the four
+pulses only the third and fourth showed it, each with one line word of frame
+bytes (64 errors), in a copy of the bench in the build folder that printed
+the error count after each pulse. The survivors of seeds 1 and 2 outside the
+frame buffer, 12 over all modules and 4 in control logic, are not traced in
 section 5.
