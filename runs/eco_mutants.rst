@@ -192,12 +192,11 @@ of streams is first and second at some pick.
 
 Mutant 24 of seed 7 takes the subject of a row and column write as above
 stream 15 even when it is a lower stream, so on equal times the lower stream
-loses its place to 15. No run
-wrote a lower stream after stream 15 with equal times. fetch_toggle now holds
-fetch_ready at 0 behind two frames that fill the fetch and release
-registers, and then takes one descriptor of equal time on every stream, one
-every 8 cycles, in descending and then in ascending order of stream. The
-frames must be fetched lowest stream first.
+loses its place to 15. No run wrote a lower stream after stream 15 with
+equal times. fetch_toggle now holds fetch_ready at 0 behind two frames that
+fill the fetch and release registers, and then takes one descriptor of equal
+time on every stream, one every 8 cycles, in descending and then in
+ascending order of stream. The frames must be fetched lowest stream first.
 
 Mutant 103 of seed 8 loses a fill of stream 13 that arrives in the cycle in
 which the stream's only frame is picked, and mutant 100 of seed 7 loses the
@@ -222,7 +221,7 @@ one frame, and nothing of it may follow on the line. Whether a word was
 decided in the cycle before the flush depends on the credit, so the pulses
 are placed at four phases.
 
-The first pulse failed the bench without any mutant:
+The phase first failed without any mutant:
 
 .. code-block:: text
 
@@ -278,7 +277,9 @@ twelve.
 Each new check was seen to fail on its mutant. The draw's mutated netlist
 was built with the changed bench in the build folder, with the simulator
 command of the check, and the mutant's run was repeated with the arguments
-of its .log.cmd. The following lines are from those runs.
+of its .log.cmd. The following lines are from those runs. The reruns of
+section 5.4 failed with the same lines, and their .log.cmd files repeat
+them.
 
 .. code-block:: text
 
@@ -315,8 +316,8 @@ The draws were run again on the changed bench, one at a time at ``-j 2``,
 with the command of section 1 and ``--out build/seedN``. Both drew the same
 mutants as before. The following table compares them with the runs on the
 unchanged bench. The earlier run of seed 8 was made from another worktree of
-the same commit while other runs shared the machine, so the check times are
-not comparable. Each draw also has one mutant proved equivalent by the
+the same commit. All four runs shared the machine with other sign-off runs,
+so their check times are not comparable. Each draw also has one mutant proved equivalent by the
 check (seed 8, number 1, and seed 7, number 18).
 
 .. table:: Draws of seeds 7 and 8 before and after
