@@ -304,8 +304,10 @@ the RTL of both configurations. The bench's time grew as follows.
    F6             19 s                20 s                2.36 s              3.33 s
    =============  ==================  ==================  ==================  ==================
 
-The bench check's time includes the build. Simulation is the sum of the
-twelve runs' own times. one_stream now simulates 48 us of its 60 us watchdog
+The bench check's time includes the build and depends on the load of the
+machine. In the runs of the default draw, which shared the machine with
+other sign-off runs, F6's bench check took 37 s before and 40 s after.
+Simulation is the sum of the twelve runs' own times. one_stream now simulates 48 us of its 60 us watchdog
 (36 us before), fetch_toggle 20 us of 30 us (13 us), tx_reset 14 us (10 us)
 and smoke 7 us (4 us).
 
