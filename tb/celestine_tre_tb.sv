@@ -556,7 +556,93 @@ module celestine_tre_tb;
     reg_write(CONTROL, 32'h0);
     reg_expect(STATUS, 32'h2, "STATUS after clearing ENABLE");
 
+    status_during_rejects();
+    scan_clock_select();
+    line_time_high_half();
     scan_clock_trees();
+  endtask
+
+  // A descriptor is held from its transfer until it is stored or rejected,
+  // so IDLE reads 0 while the port takes a run of rejected descriptors.
+  task automatic status_during_rejects();
+    int          count;
+    int          taken;
+    logic [31:0] rejected;
+    logic [31:0] value;
+
+    count = 400;
+    reg_read(DESC_REJECTED, rejected);
+    taken = source.taken;
+    for (int k = 0; k < count; k++) begin
+      source.push(descriptor(new_address(), 63, 0, 1'b1, 64'd1000));
+    end
+    while (source.taken < taken + 16 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    reg_read(STATUS, value);
+    if (source.pending() == 0) begin
+      fail("rejected descriptors: the run ended before STATUS was read");
+    end else if (value[1]) begin
+      fail($sformatf("STATUS reads %h while rejected descriptors are taken, IDLE must be 0", value));
+    end
+    wait_until_taken("rejected descriptors");
+    core_wait(20);
+    reg_expect(STATUS, 32'h2, "STATUS after the rejected descriptors");
+    reg_expect(DESC_REJECTED, rejected + count, "DESC_REJECTED after the rejected descriptors");
+  endtask
+
+  // scan_mode may only change while the clocks it selects are low, so the
+  // switch waits for an instant at which all four are low.
+  task automatic set_scan_mode(input logic value);
+    forever begin
+      @(negedge core_clk);
+      #0.05;
+      if (!core_clk && !tx_clk && !cfg_clk && !scan_clk) begin
+        break;
+      end
+    end
+    scan_mode = value;
+  endtask
+
+  // With scan_mode at 1 and scan_en at 0, scan_clk runs all three trees: a
+  // register access needs the cfg and core trees, and the line time runs
+  // at one word per scan_clk cycle only if the tx tree reads the line FIFO.
+  task automatic scan_clock_select();
+    longint  first;
+    longint  second;
+    realtime first_time;
+    realtime second_time;
+    real     words_per_cycle;
+
+    set_scan_mode(1'b1);
+    reg_write(WINDOW, 32'h0000_2A2A);
+    reg_expect(WINDOW, 32'h0000_2A2A, "WINDOW written with scan_mode at 1");
+    read_line_time(first);
+    first_time = $realtime;
+    #1500.0;
+    read_line_time(second);
+    second_time = $realtime;
+    set_scan_mode(1'b0);
+
+    words_per_cycle = real'(second - first) / 64.0 / ((second_time - first_time) / 10.0);
+    $display("smoke: with scan_mode at 1 the line time ran %0d byte-times in %.1f ns, %.3f words per scan_clk cycle",
+             second - first, second_time - first_time, words_per_cycle);
+    if (words_per_cycle < 0.8 || words_per_cycle > 1.05) begin
+      fail($sformatf("line time ran %.3f words per scan_clk cycle with scan_mode at 1, expected 1",
+                     words_per_cycle));
+    end
+    reg_write(WINDOW, 32'h4000);
+    reg_expect(WINDOW, 32'h4000, "WINDOW after scan_mode returned to 0");
+  endtask
+
+  // Every bit of the line time's high half reads back as 1
+  task automatic line_time_high_half();
+    longint value;
+    load_line_time(64'hFFFF_FFF0_0000);
+    read_line_time(value);
+    if (value < 64'hFFFF_FFF0_0000 || value > 64'hFFFF_FFF0_0000 + 20000) begin
+      fail($sformatf("line time reads %h after loading %h", value, 64'hFFFF_FFF0_0000));
+    end
   endtask
 
   // scan_mode at 1 puts all three clock trees on scan_clk. The mode changes
@@ -625,6 +711,7 @@ module celestine_tre_tb;
 
   task automatic test_one_stream();
     int          count;
+    int          frames;
     int          first_log;
     int          first_fetch;
     longint      offset;
@@ -688,7 +775,8 @@ module celestine_tre_tb;
     end
     check_counters(2 * count + 1, 0, 2 * count + 1, 2 * count + 1, 0, 0, 0);
 
-    streams_in_turn(2 * count + 1);
+    streams_in_turn(2 * count + 1, frames);
+    just_in_time(frames);
   endtask
 
   // Each stream in turn at line rate, with descriptors offered only while
@@ -696,7 +784,7 @@ module celestine_tre_tb;
   // few descriptors of the stream being released, so the intake writes one
   // of them in the cycle in which a release takes another from that
   // stream's queue. Sixteen is the least lead at which no frame starts late.
-  task automatic streams_in_turn(input int frames_before);
+  task automatic streams_in_turn(input int frames_before, output int frames_after);
     localparam int PER_STREAM = 24;
     localparam int AHEAD      = 16;
 
@@ -729,6 +817,59 @@ module celestine_tre_tb;
     check_all_fetched("streams in turn");
     $display("one_stream: %0d streams in turn, %0d frames each, %0d late", num_streams, PER_STREAM,
              late_between(frames_before, frames_before + total));
+    check_counters(frames_before + total, 0, frames_before + total, frames_before + total, 0, 0, 0);
+    frames_after = frames_before + total;
+  endtask
+
+  // Each stream in turn takes a run of frames whose descriptors arrive
+  // close to their release: the first arrive after their time has entered
+  // the window, and each later one 0.32 cycles earlier than the one before.
+  // The stream's store queue then goes from empty through one entry to
+  // several, while fills and refills meet its picks and store writes at
+  // every phase.
+  localparam int JUST_FRAMES  = 100;
+  localparam int JUST_SPACING = 123;
+  localparam int JUST_OFFER   = 3;
+
+  task automatic just_in_time(input int frames_before);
+    int     first_log;
+    int     total;
+    longint period;
+    longint offset;
+    longint entry;
+    real    bytes_per_cycle;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
+    push_expected_on_accept = 1'b1;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+
+    // A frame enters the window START_DELAY - WINDOW + offset byte-times
+    // after ENABLE, and its descriptor is offered 10 cycles after that
+    bytes_per_cycle = 64.0 * core_period / 1.28;
+    period = JUST_FRAMES * JUST_SPACING + 3000;
+    total  = 0;
+    for (int stream = 0; stream < num_streams; stream++) begin
+      for (int k = 0; k < JUST_FRAMES; k++) begin
+        offset = stream * period + k * JUST_SPACING;
+        entry  = longint'(real'(32'h1_0000 - 32'h4000 + stream * period) / bytes_per_cycle);
+        void'(offer_frame(stream, offset, 64, k == 0, entry + 10 + JUST_OFFER * k));
+        total++;
+      end
+    end
+    wait_frames(first_log + total, "descriptors just in time");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("descriptors just in time");
+    $display("one_stream: %0d frames with their descriptors just in time, %0d late",
+             total, late_between(first_log, first_log + total));
+    if (late_between(first_log, first_log + total) != 0) begin
+      fail("descriptors just in time: frames started after their planned blocks");
+    end
     check_counters(frames_before + total, 0, frames_before + total, frames_before + total, 0, 0, 0);
   endtask
 
@@ -1270,6 +1411,123 @@ module celestine_tre_tb;
       fail($sformatf("fetch_toggle: %0d requests taken, %0d released", fetch.taken, before_fills + 2 * count));
     end
     check_counters(before_fills + 2 * count, 0, before_fills + 2 * count, before_fills + 2 * count, monitor.late_total, 0, 0);
+
+    fetch.ready_mode = 0;
+    pick_ties(1'b1, before_fills + 2 * count);
+    pick_ties(1'b0, before_fills + 2 * count + num_streams + 2);
+    pick_pairs(before_fills + 2 * count + 2 * (num_streams + 2));
+  endtask
+
+  // Every stream takes a frame of one common time while fetch_ready holds
+  // the picks back, with the descriptors taken in descending or ascending
+  // order of stream. Two earlier frames fill the fetch and release
+  // registers. Equal times go in stream order, whichever was written last.
+  task automatic pick_ties(input bit descending, input int frames_before);
+    int          first_log;
+    int          base;
+    int          stream;
+    logic [47:0] blockers [2];
+    logic [47:0] tied [128];
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h3FFF_FFFF);
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    push_expected_on_accept = 1'b0;
+    fetch.ready_mode = 2;
+    fetch.ready_percent = 0;
+
+    blockers[0] = offer_frame(0, 0, 64, 1'b1);
+    blockers[1] = offer_frame(1, 84, 64, 1'b1);
+    wait_until_taken("ties, held frames");
+    core_wait(50);
+
+    // One descriptor every 8 cycles, so each is written before the next
+    base = int'(source.cycle - source.start_cycle) + 10;
+    for (int k = 0; k < num_streams; k++) begin
+      stream = descending ? num_streams - 1 - k : k;
+      tied[stream] = offer_frame(stream, 1000, 64, stream > 1, base + 8 * k);
+    end
+    wait_until_taken("ties");
+    core_wait(100);
+    if (fetch.taken != frames_before) begin
+      fail("ties: a fetch request was taken while fetch_ready was held at 0");
+    end
+
+    expect_fetch.push_back(blockers[0]);
+    expect_fetch.push_back(blockers[1]);
+    for (int k = 0; k < num_streams; k++) begin
+      expect_fetch.push_back(tied[k]);
+    end
+    fetch.ready_mode = 0;
+    wait_frames(first_log + num_streams + 2, descending ? "ties, descending" : "ties, ascending");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched(descending ? "ties, descending" : "ties, ascending");
+    push_expected_on_accept = 1'b1;
+    reg_write(WINDOW, 32'h4000);
+  endtask
+
+  // Streams in an order in which every stream follows every other stream
+  // once, an Euler circuit of the complete directed graph, found by
+  // Hierholzer's method.
+  function automatic void pair_circuit(input int count, output int order [$]);
+    int next_stream [128];
+    int path [$];
+    int stream;
+
+    order.delete();
+    for (int s = 0; s < count; s++) begin
+      next_stream[s] = 0;
+    end
+    path.push_back(0);
+    while (path.size() > 0) begin
+      stream = path[$];
+      if (next_stream[stream] == stream) begin
+        next_stream[stream]++;
+      end
+      if (next_stream[stream] < count) begin
+        path.push_back(next_stream[stream]);
+        next_stream[stream]++;
+      end else begin
+        order.push_front(stream);
+        void'(path.pop_back());
+      end
+    end
+  endfunction
+
+  // Frames at the minimum gap in that order, so that at some pick each
+  // stream holds the earliest time and each other stream the next one
+  task automatic pick_pairs(input int frames_before);
+    int order [$];
+    bit started [128];
+    int first_log;
+
+    pair_circuit(num_streams, order);
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    foreach (order[k]) begin
+      void'(offer_frame(order[k], 84 * k, 64, !started[order[k]]));
+      started[order[k]] = 1'b1;
+    end
+    wait_frames(first_log + order.size(), "stream pairs");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("stream pairs");
+    $display("fetch_toggle: %0d frames in which every stream follows every other, %0d late",
+             order.size(), late_between(first_log, first_log + order.size()));
+    if (late_between(first_log, first_log + order.size()) != 0) begin
+      fail("stream pairs: frames started after their planned blocks");
+    end
+    check_counters(frames_before + order.size(), 0, frames_before + order.size(),
+                   frames_before + order.size(), monitor.late_total, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1441,6 +1699,66 @@ module celestine_tre_tb;
     check_counters(12, 0, 12, 12, monitor.late_total, 1, 0);
 
     line_clock_stop(12);
+    tx_reset_pulses(12 + 240);
+  endtask
+
+  // tx_rst_n pulses that cover one tx_clk edge and no core_clk edge, so
+  // the core side flushes the aligner for two cycles only. Each drops the
+  // frame in progress, and the line carries nothing of it after the reset.
+  // Whether a line word was decided in the cycle before the flush depends
+  // on the credit, so four pulses are placed at different phases.
+  task automatic tx_reset_pulses(input int frames_before);
+    int      first_log;
+    int      starts;
+    int      cut_before;
+    int      skipped_before;
+    realtime now;
+    realtime tx_edge;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    for (int k = 0; k < 10; k++) begin
+      void'(offer_frame(0, 9300 * k, 9216, k == 0));
+    end
+    cut_before     = monitor.cut_total;
+    skipped_before = monitor.skipped_total;
+    starts = monitor.starts_seen;
+
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      while (monitor.starts_seen < starts + 2 * pulse + 2 && $realtime < deadline) begin
+        @(posedge tx_clk);
+      end
+      repeat (20 + 7 * pulse) @(posedge tx_clk);
+
+      // tx_clk rises at 0.95 ns + 1.28 ns x n
+      forever begin
+        @(posedge core_clk);
+        now = $realtime;
+        tx_edge = 0.95 + 1.28 * $ceil((now - 0.95) / 1.28);
+        if (tx_edge - now > 0.25 && tx_edge - now < 0.5) begin
+          break;
+        end
+      end
+      #(tx_edge - now - 0.1);
+      tx_rst_n = 1'b0;
+      #0.2;
+      tx_rst_n = 1'b1;
+    end
+
+    wait_frames(first_log + 6, "after short tx resets");
+    core_wait(300);
+    monitor.close_epoch();
+    check_all_fetched("short tx resets");
+    if (monitor.cut_total != cut_before + 4 || monitor.skipped_total != skipped_before + 4) begin
+      fail($sformatf("short tx resets: %0d frames cut on the line and %0d missing, expected 4 of each",
+                     monitor.cut_total - cut_before, monitor.skipped_total - skipped_before));
+    end
+    check_counters(frames_before + 10, 0, frames_before + 10, frames_before + 10,
+                   monitor.late_total, 5, 0);
   endtask
 
   // tx_clk stops for about 1 us in mid-traffic with tx_rst_n high. The line
