@@ -173,6 +173,21 @@ module celestine_tre_tb;
     .line_ctrl  (line_ctrl)
   );
 
+  tre_output_edges output_edges (
+    .scan_mode   (scan_mode),
+    .core_clk    (core_clk),
+    .tx_clk      (tx_clk),
+    .cfg_clk     (cfg_clk),
+    .desc_ready  (desc_ready),
+    .fetch_valid (fetch_valid),
+    .fetch_data  (fetch_data),
+    .frm_ready   (frm_ready),
+    .line_data   (line_data),
+    .line_ctrl   (line_ctrl),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata)
+  );
+
   // ==========================================================================
   // Ports in reset
   // ==========================================================================
@@ -542,6 +557,134 @@ module celestine_tre_tb;
     reg_expect(STATUS, 32'h3, "STATUS enabled and idle");
     reg_write(CONTROL, 32'h0);
     reg_expect(STATUS, 32'h2, "STATUS after clearing ENABLE");
+
+    status_during_rejects();
+    scan_clock_select();
+    line_time_high_half();
+    scan_clock_trees();
+  endtask
+
+  // A descriptor is held from its transfer until it is stored or rejected,
+  // so IDLE reads 0 while the port takes a run of rejected descriptors.
+  task automatic status_during_rejects();
+    int          count;
+    int          taken;
+    logic [31:0] rejected;
+    logic [31:0] value;
+
+    count = 400;
+    reg_read(DESC_REJECTED, rejected);
+    taken = source.taken;
+    for (int k = 0; k < count; k++) begin
+      source.push(descriptor(new_address(), 63, 0, 1'b1, 64'd1000));
+    end
+    while (source.taken < taken + 16 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    reg_read(STATUS, value);
+    if (source.pending() == 0) begin
+      fail("rejected descriptors: the run ended before STATUS was read");
+    end else if (value[1]) begin
+      fail($sformatf("STATUS reads %h while rejected descriptors are taken, IDLE must be 0", value));
+    end
+    wait_until_taken("rejected descriptors");
+    core_wait(20);
+    reg_expect(STATUS, 32'h2, "STATUS after the rejected descriptors");
+    reg_expect(DESC_REJECTED, rejected + count, "DESC_REJECTED after the rejected descriptors");
+  endtask
+
+  // scan_mode may only change while the clocks it selects are low, so the
+  // switch waits for an instant at which all four are low.
+  task automatic set_scan_mode(input logic value);
+    forever begin
+      @(negedge core_clk);
+      #0.05;
+      if (!core_clk && !tx_clk && !cfg_clk && !scan_clk) begin
+        break;
+      end
+    end
+    scan_mode = value;
+  endtask
+
+  // With scan_mode at 1 and scan_en at 0, scan_clk runs all three trees: a
+  // register access needs the cfg and core trees, and the line time runs
+  // at one word per scan_clk cycle only if the tx tree reads the line FIFO.
+  task automatic scan_clock_select();
+    longint  first;
+    longint  second;
+    realtime first_time;
+    realtime second_time;
+    real     words_per_cycle;
+
+    set_scan_mode(1'b1);
+    reg_write(WINDOW, 32'h0000_2A2A);
+    reg_expect(WINDOW, 32'h0000_2A2A, "WINDOW written with scan_mode at 1");
+    read_line_time(first);
+    first_time = $realtime;
+    #1500.0;
+    read_line_time(second);
+    second_time = $realtime;
+    set_scan_mode(1'b0);
+
+    words_per_cycle = real'(second - first) / 64.0 / ((second_time - first_time) / 10.0);
+    $display("smoke: with scan_mode at 1 the line time ran %0d byte-times in %.1f ns, %.3f words per scan_clk cycle",
+             second - first, second_time - first_time, words_per_cycle);
+    if (words_per_cycle < 0.8 || words_per_cycle > 1.05) begin
+      fail($sformatf("line time ran %.3f words per scan_clk cycle with scan_mode at 1, expected 1",
+                     words_per_cycle));
+    end
+    reg_write(WINDOW, 32'h4000);
+    reg_expect(WINDOW, 32'h4000, "WINDOW after scan_mode returned to 0");
+  endtask
+
+  // Every bit of the line time's high half reads back as 1
+  task automatic line_time_high_half();
+    longint value;
+    load_line_time(64'hFFFF_FFF0_0000);
+    read_line_time(value);
+    if (value < 64'hFFFF_FFF0_0000 || value > 64'hFFFF_FFF0_0000 + 20000) begin
+      fail($sformatf("line time reads %h after loading %h", value, 64'hFFFF_FFF0_0000));
+    end
+  endtask
+
+  // scan_mode at 1 puts all three clock trees on scan_clk. The mode changes
+  // while every reset is held, and the run ends in scan mode. A register
+  // access needs the cfg and core trees, and the line time advances by one
+  // word per scan_clk cycle only while the core and tx trees both run.
+  task automatic scan_clock_trees();
+    localparam real SCAN_PERIOD_NS = 10.0;
+
+    longint  first_time;
+    longint  second_time;
+    realtime first_at;
+    realtime second_at;
+    longint  expected;
+
+    core_rst_n = 1'b0;
+    tx_rst_n   = 1'b0;
+    cfg_rst_n  = 1'b0;
+    #40.17;
+    scan_mode = 1'b1;
+    #50.0;
+    core_rst_n = 1'b1;
+    tx_rst_n   = 1'b1;
+    cfg_rst_n  = 1'b1;
+    #100.0;
+    reset_streams();
+
+    reg_expect(WINDOW, 32'h4000, "WINDOW in scan mode");
+    read_line_time(first_time);
+    first_at = $realtime;
+    #2000.0;
+    read_line_time(second_time);
+    second_at = $realtime;
+    expected = 64 * longint'((second_at - first_at) / SCAN_PERIOD_NS);
+    $display("smoke: line time advanced by %0d in %.0f ns of scan mode, %0d at one word per scan_clk cycle",
+             second_time - first_time, second_at - first_at, expected);
+    if (second_time - first_time < expected - 64 * 20 || second_time - first_time > expected + 64 * 20) begin
+      fail($sformatf("line time advanced by %0d in scan mode, expected %0d", second_time - first_time,
+                     expected));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -570,6 +713,7 @@ module celestine_tre_tb;
 
   task automatic test_one_stream();
     int          count;
+    int          frames;
     int          first_log;
     int          first_fetch;
     longint      offset;
@@ -632,6 +776,103 @@ module celestine_tre_tb;
       fail("two streams: frames started off their planned blocks");
     end
     check_counters(2 * count + 1, 0, 2 * count + 1, 2 * count + 1, 0, 0, 0);
+
+    streams_in_turn(2 * count + 1, frames);
+    just_in_time(frames);
+  endtask
+
+  // Each stream in turn at line rate, with descriptors offered only while
+  // fewer than AHEAD are taken and not yet released. The store then holds a
+  // few descriptors of the stream being released, so the intake writes one
+  // of them in the cycle in which a release takes another from that
+  // stream's queue. Sixteen is the least lead at which no frame starts late.
+  task automatic streams_in_turn(input int frames_before, output int frames_after);
+    localparam int PER_STREAM = 24;
+    localparam int AHEAD      = 16;
+
+    int first_fetch;
+    int total;
+    int offered;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
+    push_expected_on_accept = 1'b1;
+    start_delay_value = 32'h1_0000;
+    first_fetch = fetched_total();
+    enable_engine();
+
+    total = PER_STREAM * num_streams;
+    offered = 0;
+    while (offered < total && $realtime < deadline) begin
+      if (offered < fetched_total() - first_fetch + AHEAD) begin
+        void'(offer_frame(offered / PER_STREAM, 84 * offered, 64, offered % PER_STREAM == 0));
+        offered++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    wait_frames(frames_before + total, "streams in turn");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("streams in turn");
+    $display("one_stream: %0d streams in turn, %0d frames each, %0d late", num_streams, PER_STREAM,
+             late_between(frames_before, frames_before + total));
+    check_counters(frames_before + total, 0, frames_before + total, frames_before + total, 0, 0, 0);
+    frames_after = frames_before + total;
+  endtask
+
+  // Each stream in turn takes a run of frames whose descriptors arrive
+  // close to their release: the first arrive after their time has entered
+  // the window, and each later one 0.32 cycles earlier than the one before.
+  // The stream's store queue then goes from empty through one entry to
+  // several, while fills and refills meet its picks and store writes at
+  // every phase.
+  localparam int JUST_FRAMES  = 100;
+  localparam int JUST_SPACING = 123;
+  localparam int JUST_OFFER   = 3;
+
+  task automatic just_in_time(input int frames_before);
+    int     first_log;
+    int     total;
+    longint period;
+    longint offset;
+    longint entry;
+    real    bytes_per_cycle;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
+    push_expected_on_accept = 1'b1;
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+
+    // A frame enters the window START_DELAY - WINDOW + offset byte-times
+    // after ENABLE, and its descriptor is offered 10 cycles after that
+    bytes_per_cycle = 64.0 * core_period / 1.28;
+    period = JUST_FRAMES * JUST_SPACING + 3000;
+    total  = 0;
+    for (int stream = 0; stream < num_streams; stream++) begin
+      for (int k = 0; k < JUST_FRAMES; k++) begin
+        offset = stream * period + k * JUST_SPACING;
+        entry  = longint'(real'(32'h1_0000 - 32'h4000 + stream * period) / bytes_per_cycle);
+        void'(offer_frame(stream, offset, 64, k == 0, entry + 10 + JUST_OFFER * k));
+        total++;
+      end
+    end
+    wait_frames(first_log + total, "descriptors just in time");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("descriptors just in time");
+    $display("one_stream: %0d frames with their descriptors just in time, %0d late",
+             total, late_between(first_log, first_log + total));
+    if (late_between(first_log, first_log + total) != 0) begin
+      fail("descriptors just in time: frames started after their planned blocks");
+    end
+    check_counters(frames_before + total, 0, frames_before + total, frames_before + total, 0, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -652,6 +893,7 @@ module celestine_tre_tb;
     logic [47:0] high_heads [$];
     int          first_log;
     int          stale;
+    int          moved_frames;
     longint      lead_cycles;
 
     // Line time just below the 2^32 wrap; every stream time (0) is stale
@@ -707,8 +949,10 @@ module celestine_tre_tb;
     host.write(CONTROL, 32'h0);
     core_wait(100);
     monitor.close_epoch();
+    // Bits 22:0 of the loaded time are cleared, so each moved time has them
+    // near 0 and a wrong high bit in the move shows as a frame far too late.
     read_line_time(line_before);
-    load_line_time(line_before + 64'h8000_0000);
+    load_line_time((line_before + 64'h8000_0000) & ~64'h7F_FFFF);
     core_wait(200);
     stale += num_streams - 1;
     reg_expect(STREAMS_STALE, stale, "STREAMS_STALE after a 2^31 jump");
@@ -727,9 +971,21 @@ module celestine_tre_tb;
     end
     address = offer_frame(3, 65536 + 84 * 50 + 4000, 64, 1'b0);
     expect_fetch.push_back(address);
+
+    // One frame on each other moved stream, 3000 byte-times apart, which is
+    // more than the spread of the moves
+    moved_frames = 0;
+    for (int stream = 1; stream < num_streams; stream++) begin
+      if (stream != 3 && stream != 4) begin
+        cumulative[stream] = 0;
+        moved_frames++;
+        expect_fetch.push_back(offer_frame(stream, 65536 + 84 * 50 + 4000 + 3000 * moved_frames,
+                                           64, 1'b0));
+      end
+    end
     wait_until_taken("after the stale move");
     frames[address].planned_known = 1'b0;
-    wait_frames(first_log + 51, "streams moved by the stale rule");
+    wait_frames(first_log + 51 + moved_frames, "streams moved by the stale rule");
     core_wait(200);
     check_all_fetched("streams moved by the stale rule");
 
@@ -787,8 +1043,9 @@ module celestine_tre_tb;
       fail($sformatf("times across 2^42: capture start between %h and %h does not place the streams across 2^42",
                      line_before + 64'd65_536, line_after + 64'd65_536));
     end
-    check_counters(1002 + 199 + 51 + 199 + num_streams, 0, 1252 + 199 + num_streams,
-                   1252 + 199 + num_streams, monitor.late_total, 0, stale);
+    check_counters(1002 + 199 + 51 + moved_frames + 199 + num_streams, 0,
+                   1252 + moved_frames + 199 + num_streams,
+                   1252 + moved_frames + 199 + num_streams, monitor.late_total, 0, stale);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1096,10 +1353,47 @@ module celestine_tre_tb;
     end
   endtask
 
+  // Sixteen streams (eight if fewer) fill the empty store in turn with
+  // ENABLE at 0, each owning a run of entries from first_entry on (the last
+  // run wraps to entry 0). ENABLE then lets every stream fill its two slots,
+  // which frees the first two entries of each run while all others stay
+  // full, and the intake must find every one. From offset 0 the freed
+  // entries open the even groups of eight, with every odd group full. From
+  // offset 13 they are entries 13 and 14 of every aligned group of 16, so
+  // entry 14 of each is free beside a full entry 15.
+  task automatic groups_fill(input int frames_after, input int first_entry, input string what);
+    int     group_streams;
+    int     per_stream;
+    int     taken_before;
+    longint offset;
+    longint now;
+
+    group_streams = (num_streams >= 16) ? 16 : 8;
+    per_stream    = STORE_ENTRIES / group_streams;
+    read_line_time(now);
+    offset = now + 100_000;
+    taken_before = source.taken;
+    for (int k = 0; k < 300; k++) begin
+      void'(offer_frame(((k + STORE_ENTRIES - first_entry) % STORE_ENTRIES) / per_stream, offset, 64, 1'b0));
+      offset += 100;
+    end
+    fill_disabled(taken_before, what);
+    host.write(CONTROL, 32'h1);
+    core_wait(200);
+    reg_expect(STORE_FREE, 32'h0, {"STORE_FREE once the slot fills are refilled, ", what});
+    if (source.taken - taken_before != STORE_ENTRIES + 2 * group_streams + INTAKE_HELD) begin
+      fail($sformatf("%s: %0d descriptors taken with ENABLE at 1, expected %0d in the store, %0d in the stream slots and %0d in the intake",
+                     what, source.taken - taken_before, STORE_ENTRIES, 2 * group_streams, INTAKE_HELD));
+    end
+    wait_frames(frames_after, what);
+    host.write(CONTROL, 32'h0);
+  endtask
+
   task automatic test_fetch_toggle();
     int          first_log;
     int          count;
     int          taken_before;
+    int          before_fills;
     longint      offset;
     longint      now;
 
@@ -1136,6 +1430,11 @@ module celestine_tre_tb;
     wait_frames(first_log + 300, "three streams");
     host.write(CONTROL, 32'h0);
 
+    // Even groups of eight entries, then single leaves of the free search
+    groups_fill(first_log + 600, 0, "even groups");
+    groups_fill(first_log + 900, 13, "single leaves");
+    before_fills = 900;
+
     // Fill the store with ENABLE at 0
     read_line_time(now);
     offset = now + 100_000;
@@ -1149,10 +1448,10 @@ module celestine_tre_tb;
     // fetch_ready toggling, then random
     fetch.ready_mode = 1;
     host.write(CONTROL, 32'h1);
-    wait_frames(first_log + 300 + count / 2, "fetch_ready toggling");
+    wait_frames(first_log + before_fills + count / 2, "fetch_ready toggling");
     fetch.ready_mode = 2;
     fetch.ready_percent = 50;
-    wait_frames(first_log + 300 + count, "fetch_ready random");
+    wait_frames(first_log + before_fills + count, "fetch_ready random");
     core_wait(100);
     check_all_fetched("fetch_ready toggling");
 
@@ -1169,14 +1468,131 @@ module celestine_tre_tb;
     end
     fill_disabled(taken_before, "second fill");
     host.write(CONTROL, 32'h1);
-    wait_frames(first_log + 300 + 2 * count, "second fill");
+    wait_frames(first_log + before_fills + 2 * count, "second fill");
     core_wait(100);
     monitor.close_epoch();
     check_all_fetched("second fill");
-    if (fetch.taken != 300 + 2 * count) begin
-      fail($sformatf("fetch_toggle: %0d requests taken, %0d released", fetch.taken, 300 + 2 * count));
+    if (fetch.taken != before_fills + 2 * count) begin
+      fail($sformatf("fetch_toggle: %0d requests taken, %0d released", fetch.taken, before_fills + 2 * count));
     end
-    check_counters(300 + 2 * count, 0, 300 + 2 * count, 300 + 2 * count, monitor.late_total, 0, 0);
+    check_counters(before_fills + 2 * count, 0, before_fills + 2 * count, before_fills + 2 * count, monitor.late_total, 0, 0);
+
+    fetch.ready_mode = 0;
+    pick_ties(1'b1, before_fills + 2 * count);
+    pick_ties(1'b0, before_fills + 2 * count + num_streams + 2);
+    pick_pairs(before_fills + 2 * count + 2 * (num_streams + 2));
+  endtask
+
+  // Every stream takes a frame of one common time while fetch_ready holds
+  // the picks back, with the descriptors taken in descending or ascending
+  // order of stream. Two earlier frames fill the fetch and release
+  // registers. Equal times go in stream order, whichever was written last.
+  task automatic pick_ties(input bit descending, input int frames_before);
+    int          first_log;
+    int          base;
+    int          stream;
+    logic [47:0] blockers [2];
+    logic [47:0] tied [128];
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h3FFF_FFFF);
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    push_expected_on_accept = 1'b0;
+    fetch.ready_mode = 2;
+    fetch.ready_percent = 0;
+
+    blockers[0] = offer_frame(0, 0, 64, 1'b1);
+    blockers[1] = offer_frame(1, 84, 64, 1'b1);
+    wait_until_taken("ties, held frames");
+    core_wait(50);
+
+    // One descriptor every 8 cycles, so each is written before the next
+    base = int'(source.cycle - source.start_cycle) + 10;
+    for (int k = 0; k < num_streams; k++) begin
+      stream = descending ? num_streams - 1 - k : k;
+      tied[stream] = offer_frame(stream, 1000, 64, stream > 1, base + 8 * k);
+    end
+    wait_until_taken("ties");
+    core_wait(100);
+    if (fetch.taken != frames_before) begin
+      fail("ties: a fetch request was taken while fetch_ready was held at 0");
+    end
+
+    expect_fetch.push_back(blockers[0]);
+    expect_fetch.push_back(blockers[1]);
+    for (int k = 0; k < num_streams; k++) begin
+      expect_fetch.push_back(tied[k]);
+    end
+    fetch.ready_mode = 0;
+    wait_frames(first_log + num_streams + 2, descending ? "ties, descending" : "ties, ascending");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched(descending ? "ties, descending" : "ties, ascending");
+    push_expected_on_accept = 1'b1;
+    reg_write(WINDOW, 32'h4000);
+  endtask
+
+  // Streams in an order in which every stream follows every other stream
+  // once, an Euler circuit of the complete directed graph, found by
+  // Hierholzer's method.
+  function automatic void pair_circuit(input int count, output int order [$]);
+    int next_stream [128];
+    int path [$];
+    int stream;
+
+    order.delete();
+    for (int s = 0; s < count; s++) begin
+      next_stream[s] = 0;
+    end
+    path.push_back(0);
+    while (path.size() > 0) begin
+      stream = path[$];
+      if (next_stream[stream] == stream) begin
+        next_stream[stream]++;
+      end
+      if (next_stream[stream] < count) begin
+        path.push_back(next_stream[stream]);
+        next_stream[stream]++;
+      end else begin
+        order.push_front(stream);
+        void'(path.pop_back());
+      end
+    end
+  endfunction
+
+  // Frames at the minimum gap in that order, so that at some pick each
+  // stream holds the earliest time and each other stream the next one
+  task automatic pick_pairs(input int frames_before);
+    int order [$];
+    bit started [128];
+    int first_log;
+
+    pair_circuit(num_streams, order);
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    foreach (order[k]) begin
+      void'(offer_frame(order[k], 84 * k, 64, !started[order[k]]));
+      started[order[k]] = 1'b1;
+    end
+    wait_frames(first_log + order.size(), "stream pairs");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("stream pairs");
+    $display("fetch_toggle: %0d frames in which every stream follows every other, %0d late",
+             order.size(), late_between(first_log, first_log + order.size()));
+    if (late_between(first_log, first_log + order.size()) != 0) begin
+      fail("stream pairs: frames started after their planned blocks");
+    end
+    check_counters(frames_before + order.size(), 0, frames_before + order.size(),
+                   frames_before + order.size(), monitor.late_total, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1348,6 +1764,66 @@ module celestine_tre_tb;
     check_counters(12, 0, 12, 12, monitor.late_total, 1, 0);
 
     line_clock_stop(12);
+    tx_reset_pulses(12 + 240);
+  endtask
+
+  // tx_rst_n pulses that cover one tx_clk edge and no core_clk edge, so
+  // the core side flushes the aligner for two cycles only. Each drops the
+  // frame in progress, and the line carries nothing of it after the reset.
+  // Whether a line word was decided in the cycle before the flush depends
+  // on the credit, so four pulses are placed at different phases.
+  task automatic tx_reset_pulses(input int frames_before);
+    int      first_log;
+    int      starts;
+    int      cut_before;
+    int      skipped_before;
+    realtime now;
+    realtime tx_edge;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    start_delay_value = 32'h1_0000;
+    enable_engine();
+    first_log = monitor.log_address.size();
+    for (int k = 0; k < 10; k++) begin
+      void'(offer_frame(0, 9300 * k, 9216, k == 0));
+    end
+    cut_before     = monitor.cut_total;
+    skipped_before = monitor.skipped_total;
+    starts = monitor.starts_seen;
+
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      while (monitor.starts_seen < starts + 2 * pulse + 2 && $realtime < deadline) begin
+        @(posedge tx_clk);
+      end
+      repeat (20 + 7 * pulse) @(posedge tx_clk);
+
+      // tx_clk rises at 0.95 ns + 1.28 ns x n
+      forever begin
+        @(posedge core_clk);
+        now = $realtime;
+        tx_edge = 0.95 + 1.28 * $ceil((now - 0.95) / 1.28);
+        if (tx_edge - now > 0.25 && tx_edge - now < 0.5) begin
+          break;
+        end
+      end
+      #(tx_edge - now - 0.1);
+      tx_rst_n = 1'b0;
+      #0.2;
+      tx_rst_n = 1'b1;
+    end
+
+    wait_frames(first_log + 6, "after short tx resets");
+    core_wait(300);
+    monitor.close_epoch();
+    check_all_fetched("short tx resets");
+    if (monitor.cut_total != cut_before + 4 || monitor.skipped_total != skipped_before + 4) begin
+      fail($sformatf("short tx resets: %0d frames cut on the line and %0d missing, expected 4 of each",
+                     monitor.cut_total - cut_before, monitor.skipped_total - skipped_before));
+    end
+    check_counters(frames_before + 10, 0, frames_before + 10, frames_before + 10,
+                   monitor.late_total, 5, 0);
   endtask
 
   // tx_clk stops for about 1 us in mid-traffic with tx_rst_n high. The line
@@ -1458,6 +1934,7 @@ module celestine_tre_tb;
 
   task automatic test_cfg_reset();
     int          first_log;
+    int          access_cycles;
     logic [31:0] value;
     logic [31:0] counter;
 
@@ -1476,6 +1953,7 @@ module celestine_tre_tb;
       reg_read(DESC_ACCEPTED, counter);
       reg_read(STATUS, value);
     end
+    access_cycles = host.last_waited;
     branch_done = 1'b0;
     fork
       begin
@@ -1496,6 +1974,7 @@ module celestine_tre_tb;
     cfg_rst_n = 1'b1;
     reg_expect(WINDOW, 32'h7000, "WINDOW after a cfg reset");
     host.launch_edge = 0;
+    first_access_cycles(access_cycles);
     reg_expect(START_DELAY, 32'h2_0000, "START_DELAY after a cfg reset");
     reg_expect(CONTROL, 32'h1, "CONTROL after a cfg reset");
     reg_read(STATUS, value);
@@ -1525,6 +2004,7 @@ module celestine_tre_tb;
     cfg_rst_n = 1'b1;
     reg_read(START_DELAY, value);
     host.launch_edge = 0;
+    first_access_cycles(access_cycles);
     if (value != 32'h2_0000 && value != 32'h3_0000) begin
       fail($sformatf("START_DELAY reads %h after an abandoned write", value));
     end
@@ -1535,6 +2015,99 @@ module celestine_tre_tb;
     check_all_fetched("cfg reset");
     check_counters(200, 0, 200, 200, monitor.late_total, 0, 0);
     reg_expect(STATUS, 32'h3, "STATUS at the end");
+
+    stream_time_edges(200);
+  endtask
+
+  // The core answers a request level within three core_clk edges (2.2 ns),
+  // less than one cfg_clk period, so every access waits the same number of
+  // cfg_clk cycles for cfg_ack, the first after a cfg reset included.
+  function automatic void first_access_cycles(input int expected);
+    if (host.last_waited != expected) begin
+      fail($sformatf("the access in the first cycle after a cfg reset waited %0d cfg_clk cycles for cfg_ack, others %0d",
+                     host.last_waited, expected));
+    end
+  endfunction
+
+  // Queues a 64-byte frame of a stream at a cumulative time given in gap
+  // units, so that the fraction of the stream time can be placed exactly.
+  function automatic logic [47:0] offer_units(input int stream, input longint unsigned target,
+                                              input bit first);
+    longint unsigned gap;
+    logic [47:0]     address;
+    gap = first ? target : target - cumulative[stream];
+    cumulative[stream] = target;
+    address = new_address();
+    source.push(descriptor(address, 64, stream, first, gap));
+    return address;
+  endfunction
+
+  // Every stream gets four frames whose times lie just above and just below
+  // a block's rounding edge in turn, then one frame at a time shared by all
+  // streams. An error of one fraction bit in a stream time then moves a
+  // planned block, and the shared time must go in stream number order. The
+  // line time is loaded with bit 27 set, so every compared time has it.
+  // ENABLE is cleared for a while with heads waiting in the stream slots.
+  task automatic stream_time_edges(input int frames_before);
+    localparam int ROUNDS  = 4;
+    localparam int SPACING = 200;
+
+    int          count;
+    int          first_fetch;
+    int          held;
+    longint      edge_time;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
+    reg_write(START_DELAY, 32'h1_0000);
+    start_delay_value = 32'h1_0000;
+    load_line_time(64'h0800_0000);
+    first_fetch = fetched_total();
+    enable_engine();
+
+    // Rounds in time order across the streams. Even rounds sit just above
+    // edge_time, a block start less 4, odd rounds just below it.
+    count = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int stream = 0; stream < num_streams; stream++) begin
+        edge_time = 4 + SPACING * count;
+        if (round % 2 == 0) begin
+          void'(offer_units(stream, cumulative_units(edge_time), round == 0));
+        end else begin
+          void'(offer_units(stream, cumulative_units(edge_time) - 1, 1'b0));
+        end
+        count++;
+      end
+    end
+    edge_time = 4 + SPACING * count;
+    for (int stream = 0; stream < num_streams; stream++) begin
+      void'(offer_units(stream, cumulative_units(edge_time), 1'b0));
+    end
+    count += num_streams;
+
+    // No release while ENABLE is 0
+    while (fetched_total() < first_fetch + 2 * num_streams && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    host.write(CONTROL, 32'h0);
+    core_wait(10);
+    held = fetched_total();
+    core_wait(100);
+    if (fetched_total() != held) begin
+      fail($sformatf("stream time edges: %0d frames released with ENABLE at 0", fetched_total() - held));
+    end
+    host.write(CONTROL, 32'h1);
+
+    wait_frames(frames_before + count, "stream time edges");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("stream time edges");
+    $display("cfg_reset: %0d frames at rounding edges of the stream times and %0d at one shared time, %0d late",
+             count - num_streams, num_streams, late_between(frames_before, frames_before + count));
+    check_counters(frames_before + count, 0, frames_before + count, frames_before + count,
+                   monitor.late_total, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1653,6 +2226,53 @@ module celestine_tre_tb;
              seed, count, rejected, monitor.late_total, fetch.latency);
     check_counters(count, rejected, count, count, monitor.late_total, 0, 0);
     reg_expect(STATUS, 32'h3, "STATUS at the end");
+
+    streams_just_in_time(count, rejected);
+  endtask
+
+  // Each stream in turn, with at most AHEAD descriptors taken and not yet
+  // released and fetch_ready at random. A descriptor then often reaches the
+  // store just as its stream's head enters the window, and the fill of the
+  // next slot lands in the cycle in which that stream is picked. Frames
+  // start late for want of descriptors, which the monitor allows here.
+  task automatic streams_just_in_time(input int frames_before, input int rejected);
+    localparam int PER_STREAM = 24;
+    localparam int AHEAD      = 4;
+
+    int first_fetch;
+    int total;
+    int offered;
+
+    host.write(CONTROL, 32'h0);
+    core_wait(100);
+    monitor.close_epoch();
+    reg_write(WINDOW, 32'h4000);
+    fetch.latency        = 8;
+    fetch.stall_percent  = 0;
+    fetch.ready_percent  = 50;
+    source.stall_percent = 0;
+    start_delay_value = 32'h1_0000;
+    first_fetch = fetched_total();
+    enable_engine();
+
+    total = PER_STREAM * num_streams;
+    offered = 0;
+    while (offered < total && $realtime < deadline) begin
+      if (offered < fetched_total() - first_fetch + AHEAD) begin
+        void'(offer_frame(offered / PER_STREAM, 84 * offered, 64, offered % PER_STREAM == 0));
+        offered++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    wait_frames(frames_before + total, "streams just in time");
+    core_wait(100);
+    monitor.close_epoch();
+    check_all_fetched("streams just in time");
+    $display("random: %0d streams in turn, %0d frames each, at most %0d descriptors ahead, %0d late",
+             num_streams, PER_STREAM, AHEAD, late_between(frames_before, frames_before + total));
+    check_counters(frames_before + total, rejected, frames_before + total, frames_before + total,
+                   monitor.late_total, 0, 0);
   endtask
 
   // ==========================================================================
