@@ -777,28 +777,43 @@ module celestine_tre_tb;
     end
     check_counters(2 * count + 1, 0, 2 * count + 1, 2 * count + 1, 0, 0, 0);
 
-    streams_in_turn(2 * count + 1, frames);
+    streams_in_turn("one_stream", 16, 1'b0, 2 * count + 1, 0, frames);
     just_in_time(frames);
   endtask
 
-  // Each stream in turn at line rate, with descriptors offered only while
-  // fewer than AHEAD are taken and not yet released. The store then holds a
-  // few descriptors of the stream being released, so the intake writes one
-  // of them in the cycle in which a release takes another from that
-  // stream's queue. Sixteen is the least lead at which no frame starts late.
-  task automatic streams_in_turn(input int frames_before, output int frames_after);
+  // Each stream in turn, 24 frames each, with descriptors offered only while
+  // fewer than ahead are taken and not yet released. one_stream runs it at
+  // line rate with a lead of 16, the least at which no frame starts late: the
+  // store then holds a few descriptors of the stream being released, so the
+  // intake writes one of them in the cycle in which a release takes another
+  // from that stream's queue. random runs it just in time, with a lead of 4
+  // and fetch_ready at random: a descriptor then often reaches the store just
+  // as its stream's head enters the window, and the fill of the next slot
+  // lands in the cycle in which that stream is picked. Frames start late for
+  // want of descriptors there, which FRAMES_LATE must then count.
+  task automatic streams_in_turn(input string test, input int ahead, input bit just_in_time,
+                                 input int frames_before, input int rejected,
+                                 output int frames_after);
     localparam int PER_STREAM = 24;
-    localparam int AHEAD      = 16;
 
-    int first_fetch;
-    int total;
-    int offered;
+    string phase;
+    int    first_fetch;
+    int    total;
+    int    offered;
 
+    phase = just_in_time ? "streams just in time" : "streams in turn";
     host.write(CONTROL, 32'h0);
     core_wait(100);
     monitor.close_epoch();
     reg_write(WINDOW, 32'h4000);
-    push_expected_on_accept = 1'b1;
+    if (just_in_time) begin
+      fetch.latency        = 8;
+      fetch.stall_percent  = 0;
+      fetch.ready_percent  = 50;
+      source.stall_percent = 0;
+    end else begin
+      push_expected_on_accept = 1'b1;
+    end
     start_delay_value = 32'h1_0000;
     first_fetch = fetched_total();
     enable_engine();
@@ -806,20 +821,21 @@ module celestine_tre_tb;
     total = PER_STREAM * num_streams;
     offered = 0;
     while (offered < total && $realtime < deadline) begin
-      if (offered < fetched_total() - first_fetch + AHEAD) begin
+      if (offered < fetched_total() - first_fetch + ahead) begin
         void'(offer_frame(offered / PER_STREAM, 84 * offered, 64, offered % PER_STREAM == 0));
         offered++;
       end else begin
         @(posedge core_clk);
       end
     end
-    wait_frames(frames_before + total, "streams in turn");
+    wait_frames(frames_before + total, phase);
     core_wait(100);
     monitor.close_epoch();
-    check_all_fetched("streams in turn");
-    $display("one_stream: %0d streams in turn, %0d frames each, %0d late", num_streams, PER_STREAM,
-             late_between(frames_before, frames_before + total));
-    check_counters(frames_before + total, 0, frames_before + total, frames_before + total, 0, 0, 0);
+    check_all_fetched(phase);
+    $display("%s: %0d streams in turn, %0d frames each, at most %0d descriptors ahead, %0d late",
+             test, num_streams, PER_STREAM, ahead, late_between(frames_before, frames_before + total));
+    check_counters(frames_before + total, rejected, frames_before + total, frames_before + total,
+                   just_in_time ? monitor.late_total : 0, 0, 0);
     frames_after = frames_before + total;
   endtask
 
@@ -2153,6 +2169,7 @@ module celestine_tre_tb;
 
   task automatic test_random();
     int          first_log;
+    int          frames_after_turns;
     int          count;
     int          rejected;
     bit          started [128];
@@ -2227,52 +2244,7 @@ module celestine_tre_tb;
     check_counters(count, rejected, count, count, monitor.late_total, 0, 0);
     reg_expect(STATUS, 32'h3, "STATUS at the end");
 
-    streams_just_in_time(count, rejected);
-  endtask
-
-  // Each stream in turn, with at most AHEAD descriptors taken and not yet
-  // released and fetch_ready at random. A descriptor then often reaches the
-  // store just as its stream's head enters the window, and the fill of the
-  // next slot lands in the cycle in which that stream is picked. Frames
-  // start late for want of descriptors, which the monitor allows here.
-  task automatic streams_just_in_time(input int frames_before, input int rejected);
-    localparam int PER_STREAM = 24;
-    localparam int AHEAD      = 4;
-
-    int first_fetch;
-    int total;
-    int offered;
-
-    host.write(CONTROL, 32'h0);
-    core_wait(100);
-    monitor.close_epoch();
-    reg_write(WINDOW, 32'h4000);
-    fetch.latency        = 8;
-    fetch.stall_percent  = 0;
-    fetch.ready_percent  = 50;
-    source.stall_percent = 0;
-    start_delay_value = 32'h1_0000;
-    first_fetch = fetched_total();
-    enable_engine();
-
-    total = PER_STREAM * num_streams;
-    offered = 0;
-    while (offered < total && $realtime < deadline) begin
-      if (offered < fetched_total() - first_fetch + AHEAD) begin
-        void'(offer_frame(offered / PER_STREAM, 84 * offered, 64, offered % PER_STREAM == 0));
-        offered++;
-      end else begin
-        @(posedge core_clk);
-      end
-    end
-    wait_frames(frames_before + total, "streams just in time");
-    core_wait(100);
-    monitor.close_epoch();
-    check_all_fetched("streams just in time");
-    $display("random: %0d streams in turn, %0d frames each, at most %0d descriptors ahead, %0d late",
-             num_streams, PER_STREAM, AHEAD, late_between(frames_before, frames_before + total));
-    check_counters(frames_before + total, rejected, frames_before + total, frames_before + total,
-                   monitor.late_total, 0, 0);
+    streams_in_turn("random", 4, 1'b1, count, rejected, frames_after_turns);
   endtask
 
   // ==========================================================================
