@@ -655,3 +655,60 @@ The free-entry search phases leave chosen entries free at some leaves of the
 search and at none of its level-1 nodes. The case of mutant 3 of seed 2 (a
 fill in the cycle in which its stream is picked) is reached by the random
 phase 4 to 11 times a stream, not forced.
+
+7 The merged bench
+==================
+
+The checks of sections 4 and 5 and those of run record fetch_stall (the
+exact start check, the LINE_TIME load back and the pair of fetch stalls)
+were merged into one bench at commit a62814b. Every draw was run again on it
+from the project's root, one at a time at ``-j 2``, with the command of
+section 1 and ``--out build/mut-eco-seedN`` (``build/mut-eco-default`` and
+``build/mut-f6-default`` for the default draws, without ``--seed``). Each
+draw drew the same mutants as before. The following table gives the
+results; each row passed its design (14 of 14), bench (18 of 18) and mutants
+(2 of 2) items.
+
+.. table:: Draws on the merged bench
+
+   =============  =============  ===========  ==========  ==============================  =======
+   Configuration  Seed           All modules  Control     Survivors, all argued          Check
+                                                          (section)                       time
+   =============  =============  ===========  ==========  ==============================  =======
+   ECO            1              27 of 30     20 of 20    7, 10, 12 (4.4)                 737 s
+   ECO            2              29 of 30     20 of 20    10 (4.4)                        726 s
+   ECO            7              29 of 30     19 of 20    17, 106 (5.2)                   785 s
+   ECO            8              28 of 30     19 of 20    11 (3), 26, 107 (5.2)           903 s
+   ECO            default        30 of 30     20 of 20    none                            778 s
+   F6             default        30 of 30     20 of 20    none                            804 s
+   =============  =============  ===========  ==========  ==============================  =======
+
+The counts leave out the mutants that the check itself proved equivalent:
+number 20 of seed 1, control number 107 of seed 2, number 18 of seed 7,
+number 1 of seed 8 and control number 97 of both default draws. Every draw
+meets the check's bars of 26 of 30 over all modules and 14 of 20 in control
+logic, and every survivor is one of the mutants argued in sections 3, 4.4
+and 5.2. The twelve runs of each bench check simulated for 18 to 20 s in
+total.
+
+The runs shared the machine with the two constraint audits of run record
+constraint_audit (four single-threaded timing sessions) and with the gate
+simulation checks below, so their times are three to five times those of
+sections 4.6 and 5.4 and are not a measure of the bench.
+
+The gate simulation check was run on the merged bench with ``--only gatesim
+-j 2`` on both configurations, since its new phases (the scan_mode switches,
+the short tx_rst_n pulses and the pair of stalls) had not run on netlists
+before. Both passed 24 of 24 items, the twelve runs from three random starts
+and from all ones on the synthesized and the final netlists: F6 in 3,395 s
+and the ECO in 3,445 s. On the final netlist one_stream takes 257 to 332 s a
+run, against 33 to 48 s on the synthesized one.
+
+After these runs the two phases that take each stream in turn (streams in
+turn of one_stream, from section 4, and streams just in time of random, from
+section 5) were made one task with the lead as an argument. The task makes
+the same calls in the same order, and the design and bench checks were run
+again on both configurations: every line that the twelve runs printed was
+the same as in the runs above, save one_stream's summary line, which now
+names its lead, and every run ended at the same simulated time. The draws
+above were not repeated on that commit.
