@@ -111,3 +111,58 @@ No audit of the whole run was repeated on an idle machine, and the search
 times above were taken with the cores fully loaded, so an idle search may be
 faster. Neither the cause inside the timer nor a way to make a search
 cheaper without parasitics or derates was pursued.
+
+7 Record runs at patience 3
+===========================
+
+Both configurations now give the audit three times the default time-outs
+(patience 3), so that each mode's audit has 180 minutes. Two runs were made
+to write the audit's figures into runs/signoff.csv, side by side on 4
+threads each, on a machine replaced since S10 (15 cores, 47 GiB):
+
+- S11 on F6, ``signoff run signoff/celestine_tre.toml --only
+  clocks,sdc,constrained,exceptions --record -j 4``, at commit 6537839,
+  started at 20:08;
+- S12 on the ECO, the same run of signoff/celestine_tre_eco.toml at commit
+  a62814b, started at 20:13.
+
+Each run first extracts the parasitics and times both modes at three
+corners. The four audit sessions (one a mode and run, each on one thread)
+began to search at 20:43 to 20:47. Until 22:11 the gate simulation checks
+of both configurations and six mutant draws (run record eco_mutants, section
+7) ran beside them, one or two at a time on 2 threads each. The following
+table gives the searches made, counted from the audits' own listings, with
+the functional audit's first pass of 1,431 ports complete in both runs, and
+each audit session's time from its start at 20:37 (S11) or 20:39 (S12).
+
+.. table:: Audit searches at patience 3
+
+   ====  ==========  ====================  =====================  ===============
+   Run   Stopped at  Functional searches   Shift searches         Session time
+   ====  ==========  ====================  =====================  ===============
+   S11   22:17       1,431 + 125           488 of the first pass  100 min
+   S12   22:27       1,431 + 170           517 of the first pass  108 min
+   ====  ==========  ====================  =====================  ===============
+
+Sharing slowed both audits far beyond the earlier runs on the ECO. S12's
+shift audit made its 517 searches at about 11.6 s a search, where S9, alone
+on the machine, made 1,507 in 60 minutes (2.4 s) and S8, beside other
+sign-off runs, 765 (4.7 s). The shift audit's first pass reached only the
+frame port's data bits (frm_data, ports 300 to about 800 in the audit's
+order), which both passes must search.
+
+S11 was stopped at 22:17 to let S12 end alone. S12 did not speed up: in the
+next 9 minutes its functional audit searched 72 ports (7.5 s a search) and
+its shift audit 36 frm_data bits (10 to 15 s a search). At that rate the
+shift audit's remaining 2,367 searches, with about 760 more frm_data bits
+among them, could not end in the 72 minutes left of its 180, so S12 was
+stopped too, at 22:27, and neither run wrote a figure. Whether the machine
+itself searches more slowly than S10's was not measured on one port in both;
+S10 ended its shift audit in about 108 minutes with nothing else running
+once its other checks had ended.
+
+The four audit rows of F6 and the ECO's record row stay open in
+signoff/pending with these figures. A record run needs the machine to
+itself: about two hours for each configuration if it searches as fast as in
+S10, one configuration at a time.
+
