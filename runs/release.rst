@@ -74,3 +74,120 @@ constrained and exceptions passed. Only record failed, on the four figures
 that the audit gave for the first time and that runs/signoff.csv does not
 hold yet. Release 1.1 is therefore not signed off; a whole run with
 ``--record`` and a new release run remain.
+
+6 Release runs S13 and S14
+==========================
+
+Both release runs were made at commit 5855766, which holds the merged bench
+of run record eco_mutants (section 7) and run record fetch_stall, with both
+configurations at three times the time-outs (patience 3). They ran side by
+side on this machine (15 cores, 47 GiB), each from a checkout of that commit
+with the locked files beside it and with the layouts that ``make final`` and
+``make eco-layout`` had built there (final DEFs unchanged from F6 and EC1):
+
+- S13, ``signoff run signoff/celestine_tre_eco.toml --release -j 6``,
+  started at 22:27;
+- S14, ``signoff run signoff/celestine_tre.toml --release -j 4``, started at
+  22:43, once S13's memory had passed its first peak, so that the two stayed
+  within the machine's memory (at most 36.9 GB of 47 used together, sampled
+  every 30 s).
+
+S14 ran in a second worktree held at 5855766. S13 ran in the main checkout,
+in which the run record constraint_audit and signoff/pending were committed
+while it ran; a release run counts no pending row, and no other file that a
+check reads changed.
+
+6.1 S14 on F6, stopped
+----------------------
+
+S14 was stopped at 23:37, 54 minutes in, without a verdict. Its functional
+audit had started at 23:14, but its shift audit had not: on 4 threads it
+waited for a free thread behind the gate simulation, which takes about an
+hour. With the audit's 180 minutes counted from its start, S14 could not end
+before about 03:00, past the end of the session. Stopping it also left the
+machine to S13's audit. The checks that had ended all passed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 74 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 100 s
+    PASS  structure    7 of 7 items passed, 131 s
+    PASS  placement    4 of 4 items passed, 155 s
+    PASS  grid         7 of 7 items passed, 253 s
+    PASS  lvs          7 of 7 items passed, 647 s
+    PASS  coverage     3 of 3 items passed, 1541 s
+    PASS  rtl          6 of 6 items passed, 1606 s
+    PASS  electrical   13 of 13 items passed, 1722 s
+    PASS  parasitics   3 of 3 items passed, 1727 s
+    PASS  slack        42 of 42 items passed, 1740 s
+    PASS  corners      11 of 11 items passed, 1742 s
+    PASS  crossings    12 of 12 items passed, 1768 s
+    PASS  bench        18 of 18 items passed, 2210 s
+    PASS  equiv        6 of 6 items passed, 2221 s
+    PASS  power        6 of 6 items passed, 2898 s
+
+Gate simulation, mutants, macros, routing, drc, ir, record and the four
+audit checks had not ended, so S14 makes no statement on them.
+
+6.2 S13 on EC1
+--------------
+
+S13 passed every check that ended and was stopped at 00:03, 96 minutes in,
+without a verdict::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 77 s
+    PASS  placement    4 of 4 items passed, 103 s
+    PASS  size         2 of 2 items passed, 110 s
+    PASS  grid         7 of 7 items passed, 138 s
+    PASS  structure    7 of 7 items passed, 150 s
+    PASS  design       14 of 14 items passed, 254 s
+    PASS  crossings    12 of 12 items passed, 528 s
+    PASS  frozen       7 of 7 items passed, 635 s
+    PASS  lvs          7 of 7 items passed, 888 s
+    PASS  equiv        6 of 6 items passed, 1026 s
+    PASS  rtl          6 of 6 items passed, 1211 s
+    PASS  bench        18 of 18 items passed, 1292 s
+    PASS  macros       15 of 15 items passed, 1494 s
+    PASS  parasitics   3 of 3 items passed, 1954 s
+    PASS  electrical   13 of 13 items passed, 1954 s
+    PASS  slack        42 of 42 items passed, 1966 s
+    PASS  corners      11 of 11 items passed, 1969 s
+    PASS  power        6 of 6 items passed, 2195 s
+    PASS  ir           2 of 2 items passed, 2439 s
+    PASS  routing      6 of 6 items passed, 4557 s
+    PASS  gatesim      24 of 24 items passed, 4850 s
+    PASS  drc          3 of 3 items passed, 5029 s
+    PASS  mutants      2 of 2 items passed, 5220 s
+
+goals, record and the four audit checks had not ended. The two audit
+sessions had started at 22:59, shared the machine with S14 until 23:37 and
+with S13's own gate simulation, mutants and DRC until about 00:00. In 64
+minutes the functional audit searched 647 ports of its first pass and the
+shift audit 200, at 5.7 and 8.5 s a search in the quietest ten minutes
+(23:37 to 23:47). At that rate the shift audit's 2,884 searches need about
+seven hours, so the four checks could only have failed in the audit's
+time-out at 01:59. S13 was stopped to leave the session time to land.
+
+The gate simulation and the default mutant draw in S13 ran on the commit's
+bench. The draw caught 30 of 30 over all modules and 20 of 20 in control
+logic, with control number 97 proved equivalent by the check, as in run
+record eco_mutants, section 7, and the bench's stall run gave the lowest
+lead of 171 words and the recovery of 1,327 cycles of release 1.1, with the
+pair of stalls at 158 words and 1,436 cycles.
+
+6.3 Verdicts
+------------
+
+Neither run gave a verdict line, so the last verdicts stand: S10 for release
+1.1 (SIGNOFF FAIL on record alone, commit cf5b198, section 5) and R1 for
+release 1.0 (SIGNOFF FAIL on the four audit checks, commit f1c0c87, section
+3). Neither release is signed off. For both, the audit needs a record run
+and then a release run, each with the machine to itself; on this machine in
+this session the audit searched two to four times more slowly than in S9
+and S10, and its end within the 180 minutes was not shown.
+

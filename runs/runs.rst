@@ -76,3 +76,11 @@ S7 on F6 in the record final_layout. EC1 is the functional ECO of release
 Its whole sign-off runs S8 and S9, its early run E3, its hand-off run H3 and
 its release run S10 are in the record eco_stage, and the fetch stall run that
 it answers in the record fetch_stall.
+
+The record runs S11 (F6) and S12 (EC1) at three times the time-outs, which
+were stopped before their constraint audits ended, are described in the
+record constraint_audit (section 7), and the release runs S13 (EC1) and S14
+(F6), both at commit 5855766, in the record release (section 6). The mutant
+draws and gate simulation of the merged bench are in the record
+eco_mutants (section 7). None of these runs changed a layout.
+
