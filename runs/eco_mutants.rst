@@ -671,17 +671,17 @@ results; each row passed its design (14 of 14), bench (18 of 18) and mutants
 
 .. table:: Draws on the merged bench
 
-   =============  =============  ===========  ==========  ==============================  =======
-   Configuration  Seed           All modules  Control     Survivors, all argued          Check
-                                                          (section)                       time
-   =============  =============  ===========  ==========  ==============================  =======
-   ECO            1              27 of 30     20 of 20    7, 10, 12 (4.4)                 737 s
-   ECO            2              29 of 30     20 of 20    10 (4.4)                        726 s
-   ECO            7              29 of 30     19 of 20    17, 106 (5.2)                   785 s
-   ECO            8              28 of 30     19 of 20    11 (3), 26, 107 (5.2)           903 s
-   ECO            default        30 of 30     20 of 20    none                            778 s
-   F6             default        30 of 30     20 of 20    none                            804 s
-   =============  =============  ===========  ==========  ==============================  =======
+   =============  =======  ===========  ==========  ========================  ==========
+   Configuration  Seed     All modules  Control     Survivors, all argued     Check time
+                                                    (section)
+   =============  =======  ===========  ==========  ========================  ==========
+   ECO            1        27 of 30     20 of 20    7, 10, 12 (4.4)           737 s
+   ECO            2        29 of 30     20 of 20    10 (4.4)                  726 s
+   ECO            7        29 of 30     19 of 20    17, 106 (5.2)             785 s
+   ECO            8        28 of 30     19 of 20    11 (3), 26, 107 (5.2)     903 s
+   ECO            default  30 of 30     20 of 20    none                      778 s
+   F6             default  30 of 30     20 of 20    none                      804 s
+   =============  =======  ===========  ==========  ========================  ==========
 
 The counts leave out the mutants that the check itself proved equivalent:
 number 20 of seed 1, control number 107 of seed 2, number 18 of seed 7,
