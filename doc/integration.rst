@@ -458,36 +458,42 @@ back, and no session read the SPEF against the netlist.
 10 Sign-off status
 ==================
 
-The block is not signed off. The whole sign-off run S7 on F6 ended in SIGNOFF
-OPEN: 23 checks passed, with a worst setup slack of +24.0 ps at SS and a worst
-hold slack of +4.24 ps at FF, and the four checks that share the audit of the
-constraints stand open. The following table lists what is not signed off.
+Neither release is signed off. The views handed off are those of release
+1.1 (EC1, ``make eco-handoff``) and release 1.0 (F6, ``make handoff``). Their
+sign-off status is as follows.
 
-.. table:: Items not signed off
+.. table:: Sign-off status of the views handed off
 
-   ================================  ==============================================  ===========
-   Item                              Reason and stand-in                             Run
-   ================================  ==============================================  ===========
-   clocks, sdc, constrained,         The shift-mode audit ends in its time-out. It   S7, E2
-   exceptions                        needs 2,884 path searches of about 8 s each
-                                     with the extracted parasitics and the 5% cell
-                                     derate (8.1 s in S7), 6.5 hours in all. The
-                                     early run E2 on the routed F6 design passed
-                                     sdc (23 of 23), constrained (19 of 19) and
-                                     exceptions (3 of 3).
-   SRAM figures                      The SRAM views are typical only, so every       S7
-                                     timing figure through an SRAM pin, the SRAM
-                                     clock advance and the SRAM power in the drop
-                                     analysis are estimates.
-   ================================  ==============================================  ===========
+   =============  =======================================  ==================================
+   Release        Last release run                         What is open
+   =============  =======================================  ==================================
+   1.1 (EC1)      S10 at commit cf5b198: SIGNOFF FAIL on   record (four audit figures not
+                  record alone; S13 at commit 5855766      recorded); clocks, sdc,
+                  stopped before its audit ended, 24       constrained and exceptions in
+                  checks passed                            runs on this machine
+   1.0 (F6)       R1 at commit f1c0c87: SIGNOFF FAIL on    clocks, sdc, constrained,
+                  the four audit checks; S14 at commit     exceptions; record of the four
+                  5855766 stopped after 54 minutes, 17     audit figures
+                  checks passed
+   =============  =======================================  ==================================
 
-The four audit checks stand in signoff/pending as rows marked 'tool:', with
-the cost of one search as their figure (run record constraint_audit). The
-early run leaves out what only the whole run judges, which includes the slew
-at the clock pins and whether the registers on port paths lie near the mean
-arrival that the port budgets count from. The project's own checks
-(equivalence, power-up, scan shift through all 32 chains and the targets)
-pass on F6 (S7).
+Every check of S13 that ended passed: among them slack in both modes at
+every corner (worst setup +24.0 ps at SS and worst hold +4.3 ps at FF in S8,
+on the same layout), electrical, static drop, DRC, LVS, equivalence, frozen,
+the bench, gate simulation and mutants. S14 passed slack, electrical, LVS,
+equivalence and the bench on F6 (worst hold +4.2 ps at FF in S7) before it
+was stopped. The audit that clocks, sdc, constrained and exceptions share
+has ended once on EC1, in the release run S10 at three times the
+time-outs, where all four checks passed, among them the slew at the clock pins (45.5 ps at TT, limit 60) and
+each port register's distance from its tree's mean arrival (core_clk 17.0
+ps at SS, limit 37.0). It has not ended on F6, whose ports and constraints
+EC1 keeps. The early runs E2 (F6) and E3 (EC1) on the routed design passed
+sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3) in both modes.
+
+The SRAM views are typical only, so every timing figure through an SRAM pin,
+the SRAM clock advance and the SRAM power in the drop analysis are
+estimates. The project's own checks (equivalence, power-up, scan shift
+through all 32 chains and the targets) pass on F6 and EC1.
 
 11 Release 1.1
 ==============
@@ -532,9 +538,4 @@ the standard-cell area. The chip must take the release 1.1 views as a whole,
 since the netlist, the GDS, the parasitics and the timing models change with
 the ECO.
 
-Release 1.1 is not signed off. Its release run S10, with three times the
-time-outs, ended the audit of the constraints for the first time, and
-clocks, sdc, constrained and exceptions passed with every other check; it
-failed only on four new figures of that audit that the project's record of
-figures does not hold yet (run record eco_stage). A whole run that records
-them and a new release run remain.
+Release 1.1 is not signed off; section 10 gives its status.

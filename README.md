@@ -24,8 +24,12 @@ marks the new cells (drawn by `make eco-picture`).
 The following table holds the block's targets against the measured results of
 release 1.1: the ECO database EC1 on layout F6, its whole sign-off run S8 and
 the own checks on it, all from commit 51c6f79, and its release run S10 from
-commit cf5b198, which changed only the configuration's patience. Figures on
-SRAM paths rest on the macros' typical-only timing views and are estimates.
+commit cf5b198, which changed only the configuration's patience. EC1 and F6
+were rebuilt byte for byte this release, and the release run S13 at commit
+5855766 passed slack (42 of 42), electrical, ir and the bench again, but
+printed no figures, since it was stopped before its end.
+Figures on SRAM paths rest on the macros' typical-only timing views and are
+estimates.
 
 | Target                                   | Limit                              | Measured                                  | Run               |
 |------------------------------------------|------------------------------------|-------------------------------------------|-------------------|
@@ -53,44 +57,62 @@ lead returns after a fetch stall (Celestine-TRE Design Review, row S7; run
 records fetch_stall and eco_stage). `make eco-layout` builds it from a clean
 checkout: it copies the frozen RTL and bench, applies the patches of eco/,
 synthesizes the copy and builds the changed cones into F6's routed database
-by a scripted stage. The RTL, bench, constraints and scripts of release 1.0
-stay as released, and `make final` still builds F6 byte for byte. The ECO
-keeps F6's ports, pins, outline, clock trees and every other cell's place,
-and its sign-off configuration (signoff/celestine_tre_eco.toml) checks that
-against F6 with a frozen table and its own goals.
+by a scripted stage. The RTL, constraints and scripts of release 1.0 stay as
+released, and `make final` still builds F6 byte for byte (final DEF md5
+7c434adf..., rebuilt on a fresh machine this release, with EC1's final DEF
+also unchanged). The ECO keeps F6's ports, pins, outline, clock trees and
+every other cell's place, and its sign-off configuration
+(signoff/celestine_tre_eco.toml) checks that against F6 with a frozen table
+and its own goals.
 
-Release 1.1 is not signed off yet: its release run failed on one check,
-record. The release run S10 (`signoff run signoff/celestine_tre_eco.toml
---release`, commit cf5b198) passed 29 checks, and, for the first time in this
-project, among them the four that share the constraint audit: clocks (16 of
-16, the clock pin slew and each port register's distance from the mean arrival
-included), sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3). The
-audit ended 113 minutes into the run once the ECO's configuration gave the run
-three times the time-outs (patience = 3). Record failed because the audit's
-four figures had never been measured before, so runs/signoff.csv does not hold
-them. A whole run with `--record` (about two hours) writes them; that run and
-a new release run remain to be made (signoff/pending).
+Neither release is signed off. The release runs of this release were made
+at commit 5855766 and stopped before their constraint audits could end
+(run record release, section 6), so neither gave a verdict line. S13 on EC1
+passed all 24 checks that ended, among them slack (42 of 42), electrical,
+ir, drc, lvs, routing, frozen, equiv, bench, gatesim (24 of 24) and mutants,
+and was stopped after 96 minutes, when its audit had made 200 of the shift
+mode's 2,884 searches in 64 minutes. S14 on F6 passed the 17 checks that
+ended in its first 54 minutes and was stopped because its audit could not
+start before its gate simulation ended, which would have taken it past the
+session. The last verdicts therefore stand: S10 for release 1.1 (SIGNOFF
+FAIL on record alone, commit cf5b198) and R1 for release 1.0 (SIGNOFF FAIL on
+the four audit checks, commit f1c0c87).
 
-The whole runs at patience 1 came first. S8 (`make signoff-eco` with
-`--record`, commit 51c6f79) passed 25 checks, among them frozen, goals, the
-bench with the fetch-stall run, mutants, coverage, equivalence, slack in both
-modes at every corner, electrical, static drop, DRC and LVS, while the four
-audit checks ended in the audit's 60-minute time-out. Its verdict was SIGNOFF
-FAIL, because signoff/pending then named only F6's configuration. S9, the same
-run with rows for the ECO's name, ended in SIGNOFF OPEN with 26 checks passed
-(record among them) and the four audit checks open. The early run E3 on EC1
-passes sdc, constrained and exceptions in both modes. The project's own checks
-(equivalence, power-up, scan shift through all 32 chains and the targets) pass
-on F6 and on EC1, and the ECO's hand-off views were built and read back (H3).
-All of these runs are described in the run record eco_stage.
+The constraint audit that clocks, sdc, constrained and exceptions share is
+what keeps both releases open. Both configurations now give the sign-off
+three times its time-outs (patience = 3). At that patience the audit ended on
+EC1 once, in the release run S10 on the earlier machine (commit cf5b198),
+where the four checks passed and only record failed, on the audit's four
+figures that runs/signoff.csv does not hold. The record runs S11 (F6) and
+S12 (EC1) that were to write those figures shared the machine with each
+other and with the bench runs, searched the shift mode at about 10 to 15 s
+a port against 2.4 s in S9, and were stopped before their 180-minute
+time-out with no figure written (run record constraint_audit, section 7).
+F6's four audit rows and the ECO's record row stay in signoff/pending, and
+the ECO's four audit checks are listed there again, since neither S12 nor
+S13 ended its audit on this machine. The early runs E2 (F6) and E3 (EC1)
+stand in for sdc, constrained and exceptions. Each record run needs the
+machine to itself, one configuration at a time.
 
-Release 1.0 was layout F6 from commit f1c0c87, with its whole run S7 (SIGNOFF
-OPEN on the four audit checks, then 'tool:' rows) and its release run R1
-(SIGNOFF FAIL on the same four), both described in the run record release. Its
-write queue did not recover after a long fetch stall (Design Review, row S6).
-F6's configuration keeps patience 1 and has not been run at patience 3, so its
-four audit rows stay open in signoff/pending, with the early run E2 standing
-in. Runs and their records are in runs/, with the run table in runs/runs.rst.
+The bench was strengthened for this release. Every survivor of the mutant
+draws with seeds 1, 2, 7 and 8 on the ECO's configuration is now caught by a
+new bench check or argued equivalent in writing, and all draws meet the
+mutant check's bars on the merged bench: seed 1 27 of 30 and 20 of 20, seed 2
+29 of 30 and 20 of 20, seed 7 29 of 30 and 19 of 20, seed 8 28 of 30 and 19 of
+20, and the default draws 30 of 30 and 20 of 20 on both configurations (run
+record eco_mutants, section 7, commit a62814b). The bench now checks the
+start rule of datasheet section 5.5 exactly (11 cycles after the last word,
+and 12 for a frame held back by its words when a credit is in hand), the
+LINE_TIME load with a frame waiting in both directions, and two fetch stalls
+1,250 cycles apart against the derivation of specification section 4.5; each
+of these checks was seen to fail on a bad copy (run record fetch_stall). Gate
+simulation of the merged bench passes 24 of 24 on both configurations.
+
+Release 1.0 was layout F6 from commit f1c0c87, with its whole run S7 and its
+release run R1 (SIGNOFF FAIL on the four audit checks), both described in the
+run record release. Its write queue did not recover after a long fetch stall
+(Design Review, row S6). Runs and their records are in runs/, with the run
+table in runs/runs.rst.
 
 Known weaknesses and checks not made:
 
@@ -99,15 +121,28 @@ Known weaknesses and checks not made:
   word never writes first. Both are kept to keep the ECO small, and two
   assertions show in every run that they are unused (Design Review, rows
   S7a and S7b).
-- Mutant draws with seeds 1, 2 and 8 on the ECO's RTL fail the all-modules
-  bar on survivors outside the frame buffer, which were not traced; in the
-  frame buffer 14 of 15 mutants were caught and the survivor is argued
-  unobservable (run record eco_mutants). The sign-off's own draw passes.
-- The bench checks the 11-cycle start rule of datasheet section 5.5 as a
-  lower bound that would miss a start up to about 3 cycles early, and does
-  not check the 12-cycle upper figure. The LINE_TIME load with a frame
-  waiting has not been seen to fail on a bad input (run record fetch_stall).
-- Fetch stalls closer together than the recovery time were not run.
+- Nine survivors of the seeded draws are argued equivalent or unobservable
+  in writing and not proved (run record eco_mutants, sections 3, 4.4 and
+  5.2). One of them, a frame buffer write pin held high during reads, is
+  harmless only because the macro model returns the old word on a read
+  during a write; a single-port macro that returns the new word would send a
+  stale word to the line (Design Review, row S7).
+- The 12-cycle upper start figure is checked in the ECO's bench only, and its
+  case of a read holding the word's bank occurs in 3 of 184 held starts. The
+  rebuilt write edges behind the start check were compared with the design's
+  writes on RTL only.
+- Stall pairs closer than about 1,150 cycles, at which the derivation makes
+  frames start late, were not run.
+- `make signoff` was not run whole this release. Its parts took, on this
+  machine: `make final` about 9 minutes and `make eco-layout` about 4 from an
+  empty build folder, and the own checks on both layouts 4 minutes. Each
+  whole sign-off run then takes as long as its constraint audit: about 113
+  minutes for EC1 when the audit ended in S10, on the earlier machine, and
+  the audit's 180-minute time-out plus the 30 minutes or so before it
+  starts where the audit does not end, as at the rates seen here. With the
+  two runs one after the other, the whole command takes about four hours
+  where the audit ends as in S10, and up to about seven hours where it runs
+  into its time-out.
 
 ## RTL freeze
 
