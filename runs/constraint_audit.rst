@@ -144,7 +144,7 @@ each audit session's time from its start at 20:37 (S11) or 20:39 (S12).
    S12   22:27       1,431 + 170           517 of the first pass  108 min
    ====  ==========  ====================  =====================  ===============
 
-Sharing slowed both audits far beyond the earlier runs on the ECO. S12's
+Both audits searched far more slowly than the earlier runs on the ECO. S12's
 shift audit made its 517 searches at about 11.6 s a search, where S9, alone
 on the machine, made 1,507 in 60 minutes (2.4 s) and S8, beside other
 sign-off runs, 765 (4.7 s). The shift audit's first pass reached only the
@@ -156,13 +156,44 @@ next 9 minutes its functional audit searched 72 ports (7.5 s a search) and
 its shift audit 36 frm_data bits (10 to 15 s a search). At that rate the
 shift audit's remaining 2,367 searches, with about 760 more frm_data bits
 among them, could not end in the 72 minutes left of its 180, so S12 was
-stopped too, at 22:27, and neither run wrote a figure. Whether the machine
-itself searches more slowly than S10's was not measured on one port in both;
-S10 ended its shift audit in about 108 minutes with nothing else running
-once its other checks had ended.
+stopped too, at 22:27, and neither run wrote a figure. S10 had ended its
+shift audit in about 108 minutes with nothing else running once its other
+checks had ended. Section 8 shows that on this machine the audit searches
+as slowly alone as it did here beside other runs.
 
 The four audit rows of F6 and the ECO's record row stay open in
 signoff/pending with these figures. A record run needs the machine to
 itself: about two hours for each configuration if it searches as fast as in
 S10, one configuration at a time.
+
+8 Record run alone
+==================
+
+S15 repeated S12 on the ECO at commit 0421842, with nothing else running
+on the machine while its audit searched (a rehearsal of continuous
+integration ended at 00:23, during its extraction) (``signoff run signoff/celestine_tre_eco.toml --only
+clocks,sdc,constrained,exceptions --record -j 4``, from 00:04). Its audit
+sessions started at 00:27 and began to search at 00:34 (functional) and
+00:37 (shift). The following table gives the searches of S15 alone and of
+the release run S13, whose audit shared the machine with S14 and with its
+own checks (run record release, section 6), in searches made, with the time
+each mode had searched.
+
+.. table:: Audit progress alone and shared
+
+   ====  =======================  ================  ===================  ==============
+   Run   Machine                  Time searching    Functional           Shift
+   ====  =======================  ================  ===================  ==============
+   S13   this one, shared         56 and 54 min     647                  200
+   S15   this one, alone          59 and 56 min     647                  200
+   S9    earlier one, alone       60 min            all of them          1,507
+   ====  =======================  ================  ===================  ==============
+
+The same counts are the audits' listings as written out in blocks, so both
+runs stood within one block of each other. Alone, the audit searched no
+faster than beside other runs: about 5.5 s a search in functional mode and
+17 s in shift mode over the first ports, against under 1.3 and 2.4 s in S9.
+On this machine the sharing is therefore not what slows the audit, and at
+these rates the shift audit needs well over the 180 minutes that patience 3
+gives. S15 was stopped at 01:33 without a figure.
 

@@ -187,7 +187,8 @@ Neither run gave a verdict line, so the last verdicts stand: S10 for release
 1.1 (SIGNOFF FAIL on record alone, commit cf5b198, section 5) and R1 for
 release 1.0 (SIGNOFF FAIL on the four audit checks, commit f1c0c87, section
 3). Neither release is signed off. For both, the audit needs a record run
-and then a release run, each with the machine to itself; on this machine in
-this session the audit searched two to four times more slowly than in S9
-and S10, and its end within the 180 minutes was not shown.
+and then a release run in which the audit ends; on this machine the audit
+searched four to seven times more slowly than in S9, alone as well as
+beside other runs (run record constraint_audit, section 8), and did not
+end within its 180 minutes.
 
