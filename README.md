@@ -91,8 +91,9 @@ time-out with no figure written (run record constraint_audit, section 7).
 F6's four audit rows and the ECO's record row stay in signoff/pending, and
 the ECO's four audit checks are listed there again, since neither S12 nor
 S13 ended its audit on this machine. The early runs E2 (F6) and E3 (EC1)
-stand in for sdc, constrained and exceptions. Each record run needs the
-machine to itself, one configuration at a time.
+stand in for sdc, constrained and exceptions. A third record run, S15, had
+the machine to itself and searched no faster (section 8 of the same
+record): on this machine the audit does not end at patience 3.
 
 The bench was strengthened for this release. Every survivor of the mutant
 draws with seeds 1, 2, 7 and 8 on the ECO's configuration is now caught by a
