@@ -259,6 +259,18 @@ eco-view-diff: eco-layout $(addprefix $(HANDOFF_DIR)/,$(ECO_VIEW_FILES))
 	cat $(ECO_DIR)/view_diff.txt
 
 # ----------------------------------------------------------------------------
+# Build machine
+# ----------------------------------------------------------------------------
+
+# Load latency in small and large pages, read before a long sign-off run
+# (run record constraint_audit, section 9)
+.PHONY: machine-probe
+machine-probe:
+	mkdir -p build/probe
+	gcc -O2 -Wall -Wextra -o build/probe/memory_probe scripts/memory_probe.c
+	build/probe/memory_probe
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
