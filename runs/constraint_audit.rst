@@ -197,3 +197,97 @@ On this machine the sharing is therefore not what slows the audit, and at
 these rates the shift audit needs well over the 180 minutes that patience 3
 gives. S15 was stopped at 01:33 without a figure.
 
+
+9 Record runs in large pages
+============================
+
+Sections 7 and 8 left open why the audit searches four to seven times more
+slowly on this machine than on the earlier one, alone or shared. A search
+follows the timing graph and the parasitic networks of the whole block, and
+section 2 found that the extracted parasitics alone make it about 15 times
+slower. So the machine's memory was measured, and the record runs were
+repeated with the timer's memory in large pages.
+
+9.1 Memory probe
+----------------
+
+``make machine-probe`` follows one random cycle through buffers of 4 MiB,
+64 MiB and 1 GiB, each in 4 KiB pages and in 2 MiB pages, and prints the
+mean time of one load. It exits 1 where a buffer is refused or the kernel
+grants under half the 2 MiB pages asked for; both were seen once, under a
+1 GiB address space limit and with large pages turned off for the process.
+Run M1 was made twice beside S16 and S17 (03:29 to 03:31), and M2 three
+times on the machine with nothing else running (04:16 to 04:20). The
+following table gives the ranges.
+
+.. table:: Mean time of one dependent load (ns)
+
+   ======  ============  ============  ============  ============
+   Buffer  M1, 4 KiB     M1, 2 MiB     M2, 4 KiB     M2, 2 MiB
+   ======  ============  ============  ============  ============
+   4 MiB   139 to 198    62 to 90      200 to 248    88 to 202
+   64 MiB  280 to 293    132 to 140    408 to 473    137 to 142
+   1 GiB   591 to 785    249 to 325    613 to 831    306 to 369
+   ======  ============  ============  ============  ============
+
+Even the 4 MiB buffer, half the size of the last-level cache that the
+processor reports (8 MiB), takes 140 to 250 ns a load in small pages, and
+the figures are no better on the idle machine than beside two record runs.
+The machine's memory is slow, and that the idle figures are no better
+suggests that it is shared with load from outside the machine; the audit,
+too, searched as slowly alone as beside other runs (section 8). The probe has no
+figure from the earlier machine, so it can only compare this machine with
+the next one. Large pages cut the probe's load time by about two to three
+times.
+
+9.2 Record runs S16 and S17
+---------------------------
+
+S16 (the ECO) and S17 (F6) repeated S12 and S11 at commit 2a0a364, with the
+C library told to give the heap large pages
+(``GLIBC_TUNABLES=glibc.malloc.hugetlb=1`` in the environment of
+``signoff run``, which its timing sessions inherit), side by side on 4
+threads each, from 02:12 and 02:15. Nothing else in the command, the
+configurations or the inputs changed. From 03:32 a rehearsal of continuous
+integration ran beside them. Up to 25.7 GB of the runs' memory stood in
+2 MiB pages, with 26.2 GB used in all at the peak.
+
+The setting changed no figure: the timing summaries, the setup and hold
+reports and the effective constraints of S16 at every corner in both modes
+equal those of S15 byte for byte, and so do the first 58,994 lines of its
+functional audit listing and the first 85,137 of its shift listing, all
+that both runs wrote. Nor did it speed the audit. The following table gives
+the searches made, counted from the listings, in minutes from the start of
+each run's audit sessions (00:27 for S15, 02:36:51 for S16 and 02:40:26 for
+S17).
+
+.. table:: Audit progress with and without large pages
+
+   ====  =============  =============================  ===========================
+   Run   Pages          Functional searches            Shift searches
+   ====  =============  =============================  ===========================
+   S15   small, alone   647 at 64 min                  200 at 64 min
+   S16   large, shared  647 at 69 min, 753 at 81 min   165 at 58, 305 at 78 min
+   S17   large, shared  709 at 78 min                  276 at 70 min
+   ====  =============  =============================  ===========================
+
+Both runs were stopped at 03:59 without a figure, since neither audit could
+end in its 180 minutes. The probe's loads in large pages are two to three
+times faster, yet the audit is not, so its time does not go into walking
+page tables. Where it does go inside the timer was not measured.
+
+9.3 What the audit needs here
+-----------------------------
+
+Three attempts at patience 3 have now missed on this machine: the record runs
+side by side with other work (S11, S12), the ECO's record run alone (S15),
+and both record runs in large pages (S16, S17). The shift audit's first 305
+searches took 78 minutes in S16, about 15 s a search over its first ports,
+against 2.4 s over the first 1,507 in S9 and 2.2 s over all 2,884 in S10 on
+the earlier machine, where the whole shift audit took 108 minutes. At six
+to seven times S10's time, the shift audit needs about 11 to 13 hours here,
+that is patience 11 to 13, and one record or release run would last as
+long. The four audit rows of F6 and the ECO's record and audit rows stay in
+signoff/pending with these figures. Either a machine on which the audit
+searches as in S10 or a patience with its reason in both configurations is
+needed, and neither is decided here.
