@@ -487,7 +487,8 @@ has ended once on EC1, in the release run S10 at three times the
 time-outs, where all four checks passed, among them the slew at the clock pins (45.5 ps at TT, limit 60) and
 each port register's distance from its tree's mean arrival (core_clk 17.0
 ps at SS, limit 37.0). It has not ended on F6, whose ports and constraints
-EC1 keeps. The early runs E2 (F6) and E3 (EC1) on the routed design passed
+EC1 keeps, nor in any of the runs S11 to S17, made on a slower machine
+than S10 (run record constraint_audit, sections 7 to 9). The early runs E2 (F6) and E3 (EC1) on the routed design passed
 sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3) in both modes.
 
 The SRAM views are typical only, so every timing figure through an SRAM pin,

@@ -93,7 +93,15 @@ the ECO's four audit checks are listed there again, since neither S12 nor
 S13 ended its audit on this machine. The early runs E2 (F6) and E3 (EC1)
 stand in for sdc, constrained and exceptions. A third record run, S15, had
 the machine to itself and searched no faster (section 8 of the same
-record): on this machine the audit does not end at patience 3.
+record). Two more, S16 (EC1) and S17 (F6) at commit 2a0a364, ran with the
+timer's memory in large pages: S16's timing reports, and its audit listing
+as far as both wrote, equal S15's byte for byte, and neither searched
+faster (section 9). The memory
+probe (`make machine-probe`, runs M1 and M2) reads 140 to 830 ns a load in
+small pages on this machine, idle or loaded. On this machine the audit does
+not end at patience 3: at the rates of S16 the shift audit needs about 11
+to 13 hours, that is patience 11 to 13. Neither such a patience nor a
+faster machine has been decided.
 
 The bench was strengthened for this release. Every survivor of the mutant
 draws with seeds 1, 2, 7 and 8 on the ECO's configuration is now caught by a
@@ -183,6 +191,7 @@ is `make ci` (through .ci/run).
 | `make eco-handoff`      | the hand-off views of the ECO in build/eco/handoff/ (`make eco-handoff-check` reads them back) |
 | `make eco-picture`      | runs/eco_layout.png, the ECO's layout with its new cells marked   |
 | `make signoff-eco`      | the ECO's whole sign-off run, then its own checks                 |
+| `make machine-probe`    | memory load latency of the build machine, in small and large pages, to read before a long sign-off run |
 | `make ci`               | the steps of continuous integration, with a pass and fail count   |
 
 ## Required tools
@@ -190,7 +199,8 @@ is `make ci` (through .ci/run).
 The sign-off command `signoff` is required, with its configuration in
 signoff/. The flow is OpenROAD-flow-scripts with its ASAP7 platform, found
 through `$FLOW_HOME`, and OpenROAD and KLayout draw the pictures and merge the
-GDS. The reference model needs Python 3.11. The tools that run synthesis,
+GDS. The reference model needs Python 3.11, and the memory probe a C
+compiler (gcc). The tools that run synthesis,
 place and route, simulation and equivalence checking, with their versions and
 the steps each runs, are listed in tools/README.rst.
 
