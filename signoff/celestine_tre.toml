@@ -7,9 +7,11 @@ design  = "design.json"
 
 # The constraint audit of clocks, sdc, constrained and exceptions does not
 # end in the default time-outs on this block (run record constraint_audit).
-# At three times the time-outs it ended on the ECO, which keeps this
-# layout's ports and constraints (release run S10, run record eco_stage).
-patience = 3
+# In the ECO's release run S10, alone on the machine, the shift audit took
+# 108 of its 180 minutes, and S8 searched about twice as slowly beside
+# another sign-off run as S9 did alone. Four times the time-outs give each
+# audit 240 minutes.
+patience = 4
 
 # The layout folder can point at a saved copy of a routed database
 [vars]

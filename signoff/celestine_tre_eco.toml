@@ -9,12 +9,13 @@ name    = "celestine_tre-eco"
 # a copy that make builds
 design   = "build/eco/design.json"
 
-# The constraint audit of clocks, sdc, constrained and exceptions searched
-# the whole functional mode and 1,507 of the shift mode's 2,884 searches in
-# its 60 minutes in S9 (about 2.4 s a search, against 4.7 s in S8, whose
-# audit shared the machine with other runs). Three times the time-outs let
-# the shift audit end.
-patience = 3
+# The constraint audit of clocks, sdc, constrained and exceptions does not
+# end in the default time-outs on this block (run record constraint_audit).
+# In the ECO's release run S10, alone on the machine, the shift audit took
+# 108 of its 180 minutes, and S8 searched about twice as slowly beside
+# another sign-off run as S9 did alone. Four times the time-outs give each
+# audit 240 minutes.
+patience = 4
 
 [vars]
 layout = "build/eco/layout"
