@@ -291,3 +291,132 @@ long. The four audit rows of F6 and the ECO's record and audit rows stay in
 signoff/pending with these figures. Either a machine on which the audit
 searches as in S10 or a patience with its reason in both configurations is
 needed, and neither is decided here.
+
+
+10 Record run on a new build machine
+====================================
+
+The build machine was replaced after S17, again with 15 cores and 47 GiB.
+Both configurations now give the audit four times the default time-outs
+(patience 4, commit 9b4341e), so that each mode's audit has 240 minutes.
+Nothing else in the configurations, the RTL, the bench, the constraints or
+the layouts changed.
+
+10.1 Rebuild and probe
+----------------------
+
+``make final`` and ``make eco-layout`` rebuilt F6 and EC1 from an empty
+build folder in 11.2 and 4.7 minutes, on 8 threads. The final DEFs have the
+md5 sums of F6 (7c434adf...) and EC1 (828b2a4e...), so the layouts under
+test are those of S10 to S17.
+
+Run M3 is ``make machine-probe`` three times on the idle machine, once at
+05:19 before the rebuild and twice at 07:07 after S18 was stopped. The
+following table gives its ranges beside those of M2, the idle runs on the
+machine of S11 to S17 (section 9.1).
+
+.. table:: Mean time of one dependent load on the idle machines (ns)
+
+   ======  ============  ============  ============  ============
+   Buffer  M2, 4 KiB     M2, 2 MiB     M3, 4 KiB     M3, 2 MiB
+   ======  ============  ============  ============  ============
+   4 MiB   200 to 248    88 to 202     66 to 158     111 to 160
+   64 MiB  408 to 473    137 to 142    272 to 361    125 to 141
+   1 GiB   613 to 831    306 to 369    425 to 774    198 to 393
+   ======  ============  ============  ============  ============
+
+In small pages the new machine loads about a quarter to a half faster than
+the old one, and in large pages about as fast. The figures vary by up to
+twice between runs a minute apart.
+
+10.2 Record run S18
+-------------------
+
+S18 is the ECO's record run, ``signoff run signoff/celestine_tre_eco.toml
+--only clocks,sdc,constrained,exceptions --record -j 12 --out
+build/signoff-s18``, at commit 9b4341e, started at 05:36 with nothing else
+running on the machine. Its two audit sessions (one a mode, each on one
+thread) started at 05:53, and their first port searches appeared in the
+listings at 06:19 (functional) and 06:21 (shift). The listings were read
+every two minutes. They are written in blocks of about 35 searches, so
+each count below is good to one block. The following table gives the
+searches of the first pass, in minutes from the start of the audit
+sessions.
+
+.. table:: Audit progress in S18
+
+   ======  =========  ===================  ==============
+   Time    Minutes    Functional           Shift
+   ======  =========  ===================  ==============
+   06:21   28         118                  24
+   06:35   42         364                  95
+   06:43   50         434                  130
+   06:53   60         505                  165
+   07:02   69         611                  200
+   07:04   71         647                  269
+   ======  =========  ===================  ==============
+
+From 06:21 to 07:02 the shift audit made 176 searches in 40.6 minutes,
+13.9 s a search, and to 07:04 it made 245 in 42.6 minutes, 10.4 s a search.
+By then it had searched the register port, the descriptor port and 58
+bits of fetch_data, and the functional audit the same ports, all of
+fetch_data and 370 bits of frm_data, at 5.1 s a search from 06:19 to 07:04. The plan
+for these runs stops a record run whose shift audit projects past its 240
+minutes (more than about 4.5 s a search) once it has made 200 searches. At
+10.4 s the 2,884 searches take about 8.3 hours, so S18 was stopped at 07:06
+without a figure, and runs/signoff.csv is unchanged.
+
+The following table compares the rates with the earlier runs of the ECO.
+
+.. table:: Audit rates of the ECO on three machines
+
+   ====  ===================  ================  =====================  ==================
+   Run   Machine              Patience, pages   Functional             Shift
+   ====  ===================  ================  =====================  ==================
+   S10   first, alone         3, small          ended                  2,884 in 108 min,
+                                                                       2.2 s a search
+   S15   second, alone        3, small          647 at 64 min          200 at 64 min
+   S16   second, shared       3, large          647 at 69 min          305 at 78 min
+   S18   third, alone         4, small          647 at 71 min          269 at 71 min,
+                                                                       10.4 s a search
+   ====  ===================  ================  =====================  ==================
+
+S18 searched about as fast as S15 and S16 on the previous machine, and
+about 4.6 times more slowly than S10, although the probe reads memory
+faster here than on the previous machine.
+
+10.3 Where a search spends its time
+-----------------------------------
+
+Each audit session of S18 was sampled for 60 s with ``perf record -e
+cpu-clock -F 200``, the shift session at about 06:42 and the functional
+session at about 06:44 (12,000 samples each). The timer's binary keeps its
+dynamic symbols. Of the samples, 99.9% fell in the timer's own code, and
+the following table groups them.
+
+.. table:: Samples of one audit session a mode (%)
+
+   ==========================================================  ==========  =====
+   Functions                                                   Functional  Shift
+   ==========================================================  ==========  =====
+   path end visits (VisitPathEnds)                             27.6        27.2
+   lookups between the timing graph and the layout database    38.0        41.1
+   gated clock checks (GatedClk::isGatedClkEnable)             5.3         4.9
+   ==========================================================  ==========  =====
+
+No delay calculation or parasitic reduction function appears among the
+sampled functions. Each port search thus visits the path ends of the whole
+block and follows pointers between the timing graph and the database, and
+nothing points to work that the block's constraints could remove. How the
+parasitics and derates of section 2 raise this cost was not traced.
+
+10.4 What the audit needs here
+------------------------------
+
+On the third machine, too, the shift audit searches four to five times more
+slowly than in S10. At S18's rate it needs about 8 to 9 hours, that is
+patience 9 or more, and one record or release run would last longer than a
+working session. By the plan for these runs, no further sign-off run was
+made on this machine: the ECO's release run and F6's record and release
+runs were not started. The four audit rows of F6 and the ECO's record and
+audit rows stay in signoff/pending with these figures.

@@ -192,3 +192,27 @@ searched four to seven times more slowly than in S9, alone as well as
 beside other runs (run record constraint_audit, section 8), and did not
 end within its 180 minutes.
 
+
+7 Release runs on the third build machine
+=========================================
+
+The plan for this round was four runs, one at a time and alone on the
+machine, at four times the time-outs (patience 4, commit 9b4341e): the
+ECO's record run, its release run, and then F6's record and release runs.
+Before them, ``make final`` and ``make eco-layout`` rebuilt F6 and EC1 with
+unchanged final DEFs.
+
+The first of them, the ECO's record run S18 (``--only
+clocks,sdc,constrained,exceptions --record -j 12``), was started at 05:36
+and stopped at 07:06, 71 minutes after its audit sessions started. Its
+shift audit had made 269 of its 2,884 searches at 10.4 s a search, which
+projects to about 8.3 hours against the 240 minutes that patience 4 gives
+(run record constraint_audit, section 10). The plan stops a run at that
+point and makes no further run on the same machine, so the ECO's release
+run and both runs of F6 were not started, and this round has no check
+table or verdict line. S18 wrote no figure.
+
+The last verdicts therefore stand: S10 for release 1.1 (SIGNOFF FAIL on
+record alone, commit cf5b198, section 5) and R1 for release 1.0 (SIGNOFF
+FAIL on the four audit checks, commit f1c0c87, section 3). Neither release
+is signed off.

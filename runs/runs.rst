@@ -77,13 +77,16 @@ Its whole sign-off runs S8 and S9, its early run E3, its hand-off run H3 and
 its release run S10 are in the record eco_stage, and the fetch stall run that
 it answers in the record fetch_stall.
 
-The record runs S11 (F6) and S12 (EC1) at three times the time-outs, which
-were stopped before their constraint audits ended, are described in the
-record constraint_audit (section 7), with S15, the ECO's record run alone on
-the machine (section 8), the record runs S16 (EC1) and S17 (F6) with the
-timer's memory in large pages and the memory probe runs M1 and M2 (section
-9), and the release runs S13 (EC1) and S14
-(F6), both at commit 5855766, in the record release (section 6). The mutant
-draws and gate simulation of the merged bench are in the record
-eco_mutants (section 7). None of these runs changed a layout.
+The record runs S11 (F6) and S12 (EC1) at three times the time-outs, which were
+stopped before their constraint audits ended, are described in the record
+constraint_audit (section 7), with S15, the ECO's record run alone on the
+machine (section 8), the record runs S16 (EC1) and S17 (F6) with the timer's
+memory in large pages and the memory probe runs M1 and M2 (section 9), and the
+release runs S13 (EC1) and S14 (F6), both at commit 5855766, in the record
+release (section 6). The ECO's record run S18 at four times the time-outs and
+the probe run M3, both on the third build machine, are in the record
+constraint_audit (section 10), and the release runs that were not started after
+it in the record release (section 7). The mutant draws and gate simulation of
+the merged bench are in the record eco_mutants (section 7). None of these runs
+changed a layout.
 
