@@ -470,7 +470,7 @@ sign-off status is as follows.
    1.1 (EC1)      S10 at commit cf5b198: SIGNOFF FAIL on   record (four audit figures not
                   record alone; S13 at commit 5855766      recorded); clocks, sdc,
                   stopped before its audit ended, 24       constrained and exceptions in
-                  checks passed                            runs on this machine
+                  checks passed                            runs after S10
    1.0 (F6)       R1 at commit f1c0c87: SIGNOFF FAIL on    clocks, sdc, constrained,
                   the four audit checks; S14 at commit     exceptions; record of the four
                   5855766 stopped after 54 minutes, 17     audit figures
@@ -483,13 +483,16 @@ on the same layout), electrical, static drop, DRC, LVS, equivalence, frozen,
 the bench, gate simulation and mutants. S14 passed slack, electrical, LVS,
 equivalence and the bench on F6 (worst hold +4.2 ps at FF in S7) before it
 was stopped. The audit that clocks, sdc, constrained and exceptions share
-has ended once on EC1, in the release run S10 at three times the
-time-outs, where all four checks passed, among them the slew at the clock pins (45.5 ps at TT, limit 60) and
-each port register's distance from its tree's mean arrival (core_clk 17.0
-ps at SS, limit 37.0). It has not ended on F6, whose ports and constraints
-EC1 keeps, nor in any of the runs S11 to S17, made on a slower machine
-than S10 (run record constraint_audit, sections 7 to 9). The early runs E2 (F6) and E3 (EC1) on the routed design passed
-sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3) in both modes.
+has ended once on EC1, in the release run S10 at three times the time-outs,
+where all four checks passed, among them the slew at the clock pins (45.5 ps
+at TT, limit 60) and each port register's distance from its tree's mean
+arrival (core_clk 17.0 ps at SS, limit 37.0). It has not ended on F6, whose
+ports and constraints EC1 keeps, nor in any of the runs S11 to S18, made on
+two build machines on which it searched four to seven times more slowly than
+in S10, S18 at four times the time-outs (run record constraint_audit,
+sections 7 to 10). The early runs E2 (F6) and E3 (EC1) on the routed design
+passed sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3) in
+both modes.
 
 The SRAM views are typical only, so every timing figure through an SRAM pin,
 the SRAM clock advance and the SRAM power in the drop analysis are

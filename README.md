@@ -25,9 +25,10 @@ The following table holds the block's targets against the measured results of
 release 1.1: the ECO database EC1 on layout F6, its whole sign-off run S8 and
 the own checks on it, all from commit 51c6f79, and its release run S10 from
 commit cf5b198, which changed only the configuration's patience. EC1 and F6
-were rebuilt byte for byte this release, and the release run S13 at commit
-5855766 passed slack (42 of 42), electrical, ir and the bench again, but
-printed no figures, since it was stopped before its end.
+were rebuilt byte for byte on the current build machine (final DEF md5
+7c434adf... and 828b2a4e...), and the release run S13 at commit 5855766
+passed slack (42 of 42), electrical, ir and the bench again, but printed no
+figures, since it was stopped before its end.
 Figures on SRAM paths rest on the macros' typical-only timing views and are
 estimates.
 
@@ -65,43 +66,36 @@ every other cell's place, and its sign-off configuration
 (signoff/celestine_tre_eco.toml) checks that against F6 with a frozen table
 and its own goals.
 
-Neither release is signed off. The release runs of this release were made
-at commit 5855766 and stopped before their constraint audits could end
-(run record release, section 6), so neither gave a verdict line. S13 on EC1
-passed all 24 checks that ended, among them slack (42 of 42), electrical,
-ir, drc, lvs, routing, frozen, equiv, bench, gatesim (24 of 24) and mutants,
-and was stopped after 96 minutes, when its audit had made 200 of the shift
-mode's 2,884 searches in 64 minutes. S14 on F6 passed the 17 checks that
-ended in its first 54 minutes and was stopped because its audit could not
-start before its gate simulation ended, which would have taken it past the
-session. The last verdicts therefore stand: S10 for release 1.1 (SIGNOFF
-FAIL on record alone, commit cf5b198) and R1 for release 1.0 (SIGNOFF FAIL on
-the four audit checks, commit f1c0c87).
+Neither release is signed off. The last verdicts are S10 for release 1.1
+(SIGNOFF FAIL on record alone, commit cf5b198) and R1 for release 1.0
+(SIGNOFF FAIL on the four audit checks, commit f1c0c87). No release run
+has ended since. The release runs S13 (EC1) and S14 (F6) at commit 5855766
+passed every check that ended (24 and 17) and were stopped before their
+constraint audits could end (run record release, section 6).
 
 The constraint audit that clocks, sdc, constrained and exceptions share is
-what keeps both releases open. Both configurations now give the sign-off
-three times its time-outs (patience = 3). At that patience the audit ended on
-EC1 once, in the release run S10 on the earlier machine (commit cf5b198),
-where the four checks passed and only record failed, on the audit's four
-figures that runs/signoff.csv does not hold. The record runs S11 (F6) and
-S12 (EC1) that were to write those figures shared the machine with each
-other and with the bench runs, searched the shift mode at about 10 to 15 s
-a port against 2.4 s in S9, and were stopped before their 180-minute
-time-out with no figure written (run record constraint_audit, section 7).
-F6's four audit rows and the ECO's record row stay in signoff/pending, and
-the ECO's four audit checks are listed there again, since neither S12 nor
-S13 ended its audit on this machine. The early runs E2 (F6) and E3 (EC1)
-stand in for sdc, constrained and exceptions. A third record run, S15, had
-the machine to itself and searched no faster (section 8 of the same
-record). Two more, S16 (EC1) and S17 (F6) at commit 2a0a364, ran with the
-timer's memory in large pages: S16's timing reports, and its audit listing
-as far as both wrote, equal S15's byte for byte, and neither searched
-faster (section 9). The memory
-probe (`make machine-probe`, runs M1 and M2) reads 140 to 830 ns a load in
-small pages on this machine, idle or loaded. On this machine the audit does
-not end at patience 3: at the rates of S16 the shift audit needs about 11
-to 13 hours, that is patience 11 to 13. Neither such a patience nor a
-faster machine has been decided.
+what keeps both releases open. It ended on EC1 once, in S10 on the first
+build machine, where its shift audit took 108 minutes at 2.2 s a search and
+the four checks passed, with only record failing on the audit's four
+figures, which runs/signoff.csv does not hold yet. On the second build
+machine five record runs at three times the time-outs, alone or shared and
+in small or large pages, searched at 10 to 17 s a search and were stopped
+(S11, S12, S15, S16 and S17, run record constraint_audit, sections 7 to 9).
+
+Both configurations now give the audit four times the time-outs
+(patience 4, commit 9b4341e), 240 minutes a mode. On the third build
+machine the ECO's record run S18 at that commit, alone on the machine,
+searched 269 of the shift audit's 2,884 ports in 71 minutes, at 10.4 s a
+search, and was stopped, since at that rate the shift audit needs about 8
+to 9 hours (run record constraint_audit, section 10). Its memory probe run
+M3 reads loads faster than the second machine, yet the audit searched as
+slowly. A profile of the audit sessions shows the time in the timer's path
+end search and its lookups into the layout database, not in delay
+calculation. The ECO's release run and F6's record and release runs were
+therefore not started on this machine. F6's four audit rows and the ECO's
+record and audit rows stay in signoff/pending with these figures, and the
+early runs E2 (F6) and E3 (EC1) stand in for sdc, constrained and
+exceptions.
 
 The bench was strengthened for this release. Every survivor of the mutant
 draws with seeds 1, 2, 7 and 8 on the ECO's configuration is now caught by a
@@ -142,16 +136,16 @@ Known weaknesses and checks not made:
   writes on RTL only.
 - Stall pairs closer than about 1,150 cycles, at which the derivation makes
   frames start late, were not run.
-- `make signoff` was not run whole this release. Its parts took, on this
-  machine: `make final` about 9 minutes and `make eco-layout` about 4 from an
-  empty build folder, and the own checks on both layouts 4 minutes. Each
-  whole sign-off run then takes as long as its constraint audit: about 113
-  minutes for EC1 when the audit ended in S10, on the earlier machine, and
-  the audit's 180-minute time-out plus the 30 minutes or so before it
-  starts where the audit does not end, as at the rates seen here. With the
-  two runs one after the other, the whole command takes about four hours
-  where the audit ends as in S10, and up to about seven hours where it runs
-  into its time-out.
+- `make signoff` was not run whole. On the current build machine `make
+  final` took 11.2 minutes and `make eco-layout` 4.7 from an empty build
+  folder, on 8 threads, and the own checks on both layouts took about 4
+  minutes on the previous one. Each whole sign-off run lasts until its
+  constraint audit ends or reaches its 240-minute time-out, and the audit
+  starts 17 to 32 minutes into the run (S18, S13). At S18's rates the audit runs into
+  that time-out, so each run takes a little over four hours and the whole
+  command about nine, longer than a working session. On the first build
+  machine, where S10 ended its audit in 108 minutes, each run took about
+  two hours.
 
 ## RTL freeze
 
