@@ -10,6 +10,7 @@ HANDOFF_LAYOUT  ?= $(LAYOUT_WORK)
 HANDOFF_RESULTS  = $(HANDOFF_LAYOUT)/results/asap7/celestine_tre/base
 HANDOFF_RELEASE ?= release 1.0 (layout F6)
 HANDOFF_TARGET  ?= handoff
+HANDOFF_DIE     ?= 311.04 x 155.52 um
 HANDOFF_THREADS ?= $(LAYOUT_THREADS)
 HANDOFF_TCL      = $(CURDIR)/flow/handoff_views.tcl
 HANDOFF_ENV      = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DIR=$(abspath $(HANDOFF_DIR)) \
@@ -67,7 +68,7 @@ $(HANDOFF_DIR)/README.txt: tools/handoff.mk
 	  echo; \
 	  echo "celestine_tre.odb      routed database of the final layout"; \
 	  echo "celestine_tre.def      routed layout in DEF"; \
-	  echo "celestine_tre.gds      merged layout, top cell celestine_tre, die 311.04 x 155.52 um"; \
+	  echo "celestine_tre.gds      merged layout, top cell celestine_tre, die $(HANDOFF_DIE)"; \
 	  echo "celestine_tre.lef      abstract with pins, obstructions and the VDD and VSS straps on M9"; \
 	  echo "celestine_tre.v        routed netlist, flat, without taps, fill and decaps"; \
 	  echo "celestine_tre.spef     parasitics of the routed layout, one extraction for every corner"; \

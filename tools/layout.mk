@@ -10,7 +10,7 @@ LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/celestine_tre/base
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/celestine_tre/base
 LAYOUT_KEYS    = $(LAYOUT_WORK)/keys
-LAYOUT_CONFIG  = $(CURDIR)/flow/config.mk
+LAYOUT_CONFIG ?= $(CURDIR)/flow/config.mk
 PNR            = $(shell command -v laypnr)
 
 # Options of laypnr's tree builder that OpenROAD lacks: a bound on skew, the
@@ -37,7 +37,10 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 
 # A key file is rewritten only when the content of its stage's inputs
-# changes, so dates alone never redo a stage.
+# changes, so dates alone never redo a stage. A configuration that includes
+# another names the included file in LAYOUT_KEY_FILES, which every stage's
+# key then holds whole.
+LAYOUT_KEY_FILES ?=
 COMMON_SECTIONS = Design|Libraries|Routing|Reports
 
 KEY_INPUTS_synth     = '$(COMMON_SECTIONS)' $(LAYOUT_NETLIST) $(LAYOUT_SDC)
@@ -66,7 +69,7 @@ $(LAYOUT_KEYS)/synth.key: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 
 $(LAYOUT_KEYS)/%.key: layout-key-check
 	@mkdir -p $(@D)
-	@scripts/stage_key.sh flow/config.mk $(KEY_INPUTS_$*) > $@.new
+	@scripts/stage_key.sh $(LAYOUT_CONFIG) $(KEY_INPUTS_$*) $(LAYOUT_KEY_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
 
 # ----------------------------------------------------------------------------
