@@ -420,3 +420,126 @@ working session. By the plan for these runs, no further sign-off run was
 made on this machine: the ECO's release run and F6's record and release
 runs were not started. The four audit rows of F6 and the ECO's record and
 audit rows stay in signoff/pending with these figures.
+
+
+11 Record run on a fourth build machine
+=======================================
+
+The build machine was replaced again after S18. Nothing in the RTL, the
+bench, the constraints, the layouts or the configurations changed, and both
+configurations keep patience 4.
+
+11.1 Machine and rebuild
+------------------------
+
+The following table describes the machine as ``lscpu``, ``free`` and the
+tools' own version options report it.
+
+.. table:: Fourth build machine
+
+   ===========================  ================================================
+   Item                         Reading
+   ===========================  ================================================
+   Processor                    AMD EPYC (family 23, model 1), under KVM
+   Cores                        15, one thread each, one socket, one NUMA node
+   Caches                       L1d 32 KiB and L2 512 KiB a core, L3 8 MiB
+   Memory                       47 GiB (48,330 MiB), no swap
+   Large pages                  transparent on request (madvise), none reserved
+   Sign-off command             signoff 1.6d
+   Timer of the sign-off        OpenROAD 26Q2, OpenSTA 3.1.0
+   Flow tools                   as listed in tools/README.rst, the same versions
+   ===========================  ================================================
+
+Of these, only the core count and the memory size (15 cores and 47 GiB) were
+recorded for the earlier machines, and the last-level cache (8 MiB) for the
+second. Their processor models, the versions of the sign-off command and of
+its timer, and their page settings are not known, so none of them can be
+compared with this machine.
+
+``make final`` and ``make eco-layout`` rebuilt F6 and EC1 from an empty build
+folder in 8.3 and 3.2 minutes on 8 threads, and the final DEFs have the md5
+sums of F6 (7c434adf...) and EC1 (828b2a4e...).
+
+Run M4 is ``make machine-probe`` on the idle machine at 13:10, before the
+rebuild. Two further probes ran while synthesis ran beside them and are not
+counted. The following table gives M4 beside the idle runs M2 and M3.
+
+.. table:: Mean time of one dependent load on the idle machines (ns)
+
+   ======  ============  ============  ============  ============  ======  ======
+   Buffer  M2, 4 KiB     M2, 2 MiB     M3, 4 KiB     M3, 2 MiB     M4,     M4,
+                                                                   4 KiB   2 MiB
+   ======  ============  ============  ============  ============  ======  ======
+   4 MiB   200 to 248    88 to 202     66 to 158     111 to 160    17.9    26.7
+   64 MiB  408 to 473    137 to 142    272 to 361    125 to 141    289.3   133.9
+   1 GiB   613 to 831    306 to 369    425 to 774    198 to 393    485.5   190.1
+   ======  ============  ============  ============  ============  ======  ======
+
+The 4 MiB buffer now stays in the cache, and the larger buffers load about
+as fast as on the third machine.
+
+11.2 Record run S19
+-------------------
+
+S19 is the ECO's record run, ``signoff run signoff/celestine_tre_eco.toml
+--only clocks,sdc,constrained,exceptions --record -j 12 --out
+build/signoff-s19``, on the files of commit e0d60e0, started at 13:29 with
+nothing else running on the machine. Its six timing sessions ended at 13:42,
+when the two audit sessions started, one a mode on one thread each. The
+first port searches were in the listings by 14:07. The listings were then
+read every two minutes, and the following table gives the searches of the
+first pass. Each count is good to one block of about 35 searches.
+
+.. table:: Audit progress in S19
+
+   ======  ========================  ==========  =====
+   Time    Minutes from the start    Functional  Shift
+           of the audit sessions
+   ======  ========================  ==========  =====
+   14:07   25                        189         59
+   14:18   36                        364         95
+   14:26   44                        434         130
+   14:34   52                        505         165
+   ======  ========================  ==========  =====
+
+From 14:07 to 14:34 the shift audit made 106 searches in 27.8 minutes, 15.7 s
+a search, and the last two blocks of 35 came about 8 minutes apart, 13.7 s a
+search. The functional audit made 316 searches in the same time, 5.3 s a
+search. At 13.7 s the shift audit's 2,884 searches take about 11 hours, far
+past its 240 minutes, so S19 was stopped at 14:36 after 30 minutes of
+searching, as the plan for these runs asks. It wrote no figure, and
+runs/signoff.csv is unchanged.
+
+The following table adds S19 to the rates of the ECO's earlier runs.
+
+.. table:: Shift audit rates of the ECO on four machines
+
+   ====  ===================  ================  ================================
+   Run   Machine              Patience, pages   Shift
+   ====  ===================  ================  ================================
+   S10   first, alone         3, small          2,884 in 108 min, 2.2 s a search
+   S15   second, alone        3, small          200 at 64 min
+   S18   third, alone         4, small          269 at 71 min, 10.4 s a search
+   S19   fourth, alone        4, small          165 at 52 min, 13.7 s a search
+   ====  ===================  ================  ================================
+
+The functional audit ran at S18's pace to the search (364 at 36 minutes in
+S19 against 364 at 42 in S18), and the shift audit as slowly as on the second
+and third machines. The probe reads this machine's memory as fast as the
+third machine's or faster, and its 4 MiB buffer is served from the cache, yet
+the audit searched no faster. The machine's memory latency as the probe
+measures it does not set the audit's pace.
+
+11.3 What follows
+-----------------
+
+This is the third build machine in a row on which the audit cannot end in
+the time that a run can last. It makes one search of the whole block for
+each port bit and pass, 2,884 a mode, and at the shift rates of the machines
+since S11 (10 to 17 s a search, 13.7 s here) the shift audit needs 8 to 11
+hours. It ended and passed once, in S10 at 2.2 s a search. By the plan for
+these runs, no further sign-off run of releases 1.0 and 1.1 was made on this
+machine: the ECO's release run and F6's record and release runs were not
+started. The four audit rows of both configurations and the ECO's record
+row now state the command's limit, with 'tool:' reasons, and the early runs
+E2 and E3 and the project's clock tree check stand in for them.

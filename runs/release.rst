@@ -216,3 +216,27 @@ The last verdicts therefore stand: S10 for release 1.1 (SIGNOFF FAIL on
 record alone, commit cf5b198, section 5) and R1 for release 1.0 (SIGNOFF
 FAIL on the four audit checks, commit f1c0c87, section 3). Neither release
 is signed off.
+
+
+8 Release runs on the fourth build machine
+==========================================
+
+The plan was the same four runs, one at a time and alone on the machine, at
+patience 4. ``make final`` and ``make eco-layout`` rebuilt F6 and EC1 first,
+with unchanged final DEFs.
+
+The ECO's record run S19 (``--only clocks,sdc,constrained,exceptions
+--record -j 12``) started at 13:29 on the files of commit e0d60e0 and was
+stopped at 14:36, after 30 minutes of port searches. Its shift audit had
+made 165 of 2,884 searches, at 13.7 s a search over its last two blocks,
+which projects to about 11 hours (run record constraint_audit, section 11).
+The plan stops a run at that point and makes no further run on the same
+machine, so the ECO's release run and both runs of F6 were not started, and
+this round has no check table or verdict line. S19 wrote no figure.
+
+This is the third machine in a row on which the audit cannot end, so the
+four audit rows of both configurations and the ECO's record row in
+signoff/pending now start with 'tool:' and give these figures. The last
+verdicts stand: S10 for release 1.1 (SIGNOFF FAIL on record alone, commit
+cf5b198, section 5) and R1 for release 1.0 (SIGNOFF FAIL on the four audit
+checks, commit f1c0c87, section 3). Neither release is signed off.

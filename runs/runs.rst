@@ -86,7 +86,10 @@ release runs S13 (EC1) and S14 (F6), both at commit 5855766, in the record
 release (section 6). The ECO's record run S18 at four times the time-outs and
 the probe run M3, both on the third build machine, are in the record
 constraint_audit (section 10), and the release runs that were not started after
-it in the record release (section 7). The mutant draws and gate simulation of
+it in the record release (section 7). The ECO's record run S19 and the probe run
+M4 on the fourth build machine are in the record constraint_audit (section
+11), and the release runs that were not started after it in the record
+release (section 8). The mutant draws and gate simulation of
 the merged bench are in the record eco_mutants (section 7). None of these runs
 changed a layout.
 

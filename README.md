@@ -74,28 +74,25 @@ passed every check that ended (24 and 17) and were stopped before their
 constraint audits could end (run record release, section 6).
 
 The constraint audit that clocks, sdc, constrained and exceptions share is
-what keeps both releases open. It ended on EC1 once, in S10 on the first
+what keeps both releases open, and it is a limit of the sign-off command on
+the build machines at hand. It makes one search of the whole block for each
+port bit and pass, 2,884 a mode. It ended on EC1 once, in S10 on the first
 build machine, where its shift audit took 108 minutes at 2.2 s a search and
 the four checks passed, with only record failing on the audit's four
-figures, which runs/signoff.csv does not hold yet. On the second build
-machine five record runs at three times the time-outs, alone or shared and
-in small or large pages, searched at 10 to 17 s a search and were stopped
-(S11, S12, S15, S16 and S17, run record constraint_audit, sections 7 to 9).
+figures, which runs/signoff.csv does not hold yet. On the three build
+machines since, the shift audit searched at 10 to 17 s a search, alone or
+shared and in small or large pages, so it needs 8 to 11 hours, longer than
+any run can last here (run record constraint_audit, sections 7 to 11).
 
-Both configurations now give the audit four times the time-outs
-(patience 4, commit 9b4341e), 240 minutes a mode. On the third build
-machine the ECO's record run S18 at that commit, alone on the machine,
-searched 269 of the shift audit's 2,884 ports in 71 minutes, at 10.4 s a
-search, and was stopped, since at that rate the shift audit needs about 8
-to 9 hours (run record constraint_audit, section 10). Its memory probe run
-M3 reads loads faster than the second machine, yet the audit searched as
-slowly. A profile of the audit sessions shows the time in the timer's path
-end search and its lookups into the layout database, not in delay
-calculation. The ECO's release run and F6's record and release runs were
-therefore not started on this machine. F6's four audit rows and the ECO's
-record and audit rows stay in signoff/pending with these figures, and the
-early runs E2 (F6) and E3 (EC1) stand in for sdc, constrained and
-exceptions.
+Both configurations give the audit four times the time-outs (patience 4),
+240 minutes a mode. On the current build machine the ECO's record run S19,
+alone on the machine at commit e0d60e0, searched 165 of the shift audit's
+2,884 ports in 52 minutes, at 13.7 s a search, and was stopped after 30
+minutes of searching (run record constraint_audit, section 11). The ECO's
+release run and F6's record and release runs were therefore not started.
+The four audit rows of both configurations and the ECO's record row stand
+in signoff/pending as 'tool:' rows with these figures, and the early runs E2
+(F6) and E3 (EC1) and the project's clock tree check stand in for them.
 
 The bench was strengthened for this release. Every survivor of the mutant
 draws with seeds 1, 2, 7 and 8 on the ECO's configuration is now caught by a
@@ -137,15 +134,15 @@ Known weaknesses and checks not made:
 - Stall pairs closer than about 1,150 cycles, at which the derivation makes
   frames start late, were not run.
 - `make signoff` was not run whole. On the current build machine `make
-  final` took 11.2 minutes and `make eco-layout` 4.7 from an empty build
+  final` took 8.3 minutes and `make eco-layout` 3.2 from an empty build
   folder, on 8 threads, and the own checks on both layouts took about 4
-  minutes on the previous one. Each whole sign-off run lasts until its
-  constraint audit ends or reaches its 240-minute time-out, and the audit
-  starts 17 to 32 minutes into the run (S18, S13). At S18's rates the audit runs into
-  that time-out, so each run takes a little over four hours and the whole
-  command about nine, longer than a working session. On the first build
-  machine, where S10 ended its audit in 108 minutes, each run took about
-  two hours.
+  minutes on an earlier one. Each whole sign-off run lasts until
+  its constraint audit ends or reaches its 240-minute time-out, and the
+  audit starts 13 to 32 minutes into the run (S19, S13). At S19's rates the
+  audit runs into that time-out, so each run takes a little over four hours
+  and the whole command, with its three runs, about thirteen, longer than a
+  working session. On the first build machine, where S10 ended its audit in
+  108 minutes, each run took about two hours.
 
 ## RTL freeze
 
