@@ -159,8 +159,11 @@ check-hold-cells: $(VIEWS_DIR)/celestine_tre.def
 	@echo "check-hold-cells: stage $$(head -1 $(VIEWS_DIR)/stage.txt)"
 	python3 scripts/check_targets.py hold --def $<
 
+# The starting utilization that the layout's outline was computed from
+OUTLINE_UTILIZATION ?= 66.0
+
 check-outline: $(VIEWS_DIR)/2_floorplan.def
-	python3 scripts/check_targets.py outline --def $<
+	python3 scripts/check_targets.py outline --def $< --utilization $(OUTLINE_UTILIZATION)
 
 # Layout, corner, report and parasitics
 define clock_tree_run
