@@ -101,6 +101,11 @@ export TEST_CLOCK_PORT        = scan_clk
 export TEST_MODE_PORT         = scan_mode
 export TEST_ENABLE_PORT       = scan_en
 
+# The SRAM clock pins are hung on the register trees this far ahead of the
+# mean register arrival at SS (ps), which gives their inputs hold margin and
+# their read paths time.
+export SRAM_CLOCK_ADVANCE = 25.0
+
 # Strong SLVT buffers keep the core tree within its insertion limit. The
 # router's own options of the tree builder come from CTS_TOOL_ARGS.
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \

@@ -11,11 +11,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # Settings
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins are aimed this far ahead of the mean register arrival
-# at SS. Each pin is driven by a pair of buffers of its own, because a macro
-# clock pin loads its net with 25 fF and few ungated tree nets reach the
-# macro channels at the right time. The buffers' size sets the last few ps.
-set macro_advance   25.0
+# The SRAM clock pins are aimed SRAM_CLOCK_ADVANCE ps ahead of the mean
+# register arrival at SS. Each pin is driven by a pair of buffers of its own,
+# because a macro clock pin loads its net with 25 fF and few ungated tree
+# nets reach the macro channels at the right time. The buffers' size sets
+# the last few ps.
+set macro_advance   $::env(SRAM_CLOCK_ADVANCE)
 set macro_tolerance 4.0
 set tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
