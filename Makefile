@@ -259,6 +259,76 @@ eco-view-diff: eco-layout $(addprefix $(HANDOFF_DIR)/,$(ECO_VIEW_FILES))
 	cat $(ECO_DIR)/view_diff.txt
 
 # ----------------------------------------------------------------------------
+# Release 1.2, compact derivative
+# ----------------------------------------------------------------------------
+
+# Release 1.1's netlist, synthesized from the patched copy, is laid out anew
+# in the smaller outline of flow/compact/config.mk, in a build folder of its
+# own. The settings of the released flow hold unless that file changes them.
+COMPACT_DIR      = build/compact
+COMPACT_LAYOUT   = $(COMPACT_DIR)/layout
+COMPACT_RESULTS  = $(COMPACT_LAYOUT)/results/asap7/celestine_tre/base
+COMPACT_CONFIG   = signoff/celestine_tre_compact.toml
+COMPACT_SETTINGS = LAYOUT_WORK=$(COMPACT_LAYOUT) LAYOUT_NETLIST=$(ECO_SYNTH)/celestine_tre.v \
+  LAYOUT_CONFIG=$(CURDIR)/flow/compact/config.mk LAYOUT_KEY_FILES=flow/config.mk
+COMPACT_STAGES   = floorplan place cts grt route final
+
+COMPACT_CHECK_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV_PREFIX=compact- \
+  CHECKS_DIR=$(COMPACT_DIR)/checks CHECK_LAYOUT=$(COMPACT_LAYOUT) OUTLINE_UTILIZATION=70.2
+COMPACT_HANDOFF_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV_PREFIX=compact- \
+  HANDOFF_DIR=$(COMPACT_DIR)/handoff HANDOFF_LAYOUT=$(COMPACT_LAYOUT) \
+  HANDOFF_RELEASE='release 1.2 (compact layout K)' HANDOFF_TARGET=compact-handoff \
+  HANDOFF_DIE='298.08 x 149.04 um'
+
+COMPACT_CHECKS = $(addprefix compact-,$(SIGNOFF_SCRIPTS) equivalence-synth equivalence-layout \
+  $(TARGET_CHECKS))
+
+.PHONY: compact $(addprefix compact-,$(COMPACT_STAGES)) compact-checks $(COMPACT_CHECKS) \
+  compact-check-floorplan compact-early compact-handoff compact-handoff-check compact-picture \
+  signoff-compact
+
+compact: compact-final
+
+$(addprefix compact-,$(COMPACT_STAGES)): eco-synth
+	$(MAKE) --no-print-directory layout-$(patsubst compact-%,%,$@) $(COMPACT_SETTINGS)
+
+$(COMPACT_CHECKS): compact-final
+	$(MAKE) --no-print-directory $(patsubst compact-%,%,$@) $(COMPACT_CHECK_SETTINGS)
+
+# Every check runs, and the target fails if any of them failed
+compact-checks: compact-final
+	@failed=""; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory compact-$$target || failed="$$failed compact-$$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "compact-checks: FAILED:$$failed"; exit 1; fi; \
+	echo "compact-checks: every check passed"
+
+compact-check-floorplan: compact-place
+	python3 scripts/check_floorplan.py --def $(COMPACT_LAYOUT)/3_place.def \
+	  --chains $(COMPACT_RESULTS)/scan_chains.tsv --config flow/compact/config.mk
+
+compact-early: compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_LAYOUT)/3_place.def --out build/signoff-compact-early
+
+compact-handoff: compact-final
+	$(MAKE) --no-print-directory handoff $(COMPACT_HANDOFF_SETTINGS)
+
+compact-handoff-check: compact-handoff
+	$(MAKE) --no-print-directory handoff-check $(COMPACT_HANDOFF_SETTINGS)
+
+compact-picture: compact-final
+	DEF=$(abspath $(COMPACT_LAYOUT))/final.def PNG=$(abspath runs/compact_layout.png) WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+# The whole sign-off run of the derivative, then its own checks
+signoff-compact: compact-final
+	status=0; \
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Build machine
 # ----------------------------------------------------------------------------
 

@@ -126,7 +126,7 @@ def check_hold(components, masters):
     (fail if share >= HOLD_LIMIT_PCT else passed)(message)
 
 
-def check_outline(die, rows, components, masters):
+def check_outline(die, rows, components, masters, target_pct):
     width = die[2] - die[0]
     height = die[3] - die[1]
     aspect = width / height
@@ -145,9 +145,9 @@ def check_outline(die, rows, components, masters):
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print("      core %.3f x %.3f um, cells %.1f um2, macros %.1f um2"
           % (core[2] - core[0], core[3] - core[1], cell_area, macro_area))
-    message = "starting utilization %.1f %% (%.0f within %.0f points)" \
-        % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE)
-    (fail if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE else passed)(message)
+    message = "starting utilization %.1f %% (%.1f within %.0f points)" \
+        % (utilization, target_pct, UTILIZATION_TOLERANCE)
+    (fail if abs(utilization - target_pct) > UTILIZATION_TOLERANCE else passed)(message)
 
 
 # ----------------------------------------------------------------------------
@@ -158,6 +158,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check the SLVT share, hold cell share or outline of a DEF.")
     parser.add_argument("check", choices=["slvt", "hold", "outline"])
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT,
+                        help="starting utilization of the outline in percent")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -170,7 +172,7 @@ def main():
     elif args.check == "hold":
         check_hold(components, masters)
     else:
-        check_outline(die, rows, components, masters)
+        check_outline(die, rows, components, masters, args.utilization)
 
     if failures:
         print("check_targets %s: %d failures in %s" % (args.check, len(failures), args.def_file))

@@ -94,6 +94,20 @@ for check in check-slvt check-hold-cells check-outline check-clock-tree; do
   step "eco-$check" make "eco-$check"
 done
 
+# ----------------------------------------------------------------------------
+# Release 1.2 compact layout of release 1.1's netlist
+# ----------------------------------------------------------------------------
+
+step compact-layout make compact
+step compact-routed-timing python3 scripts/check_routed_timing.py \
+  build/compact/layout/reports/asap7/celestine_tre/base/final_timing.rpt
+step compact-early make compact-early
+step compact-check-floorplan make compact-check-floorplan
+step compact-equivalence make compact-equivalence-layout
+for check in check-slvt check-hold-cells check-outline check-clock-tree; do
+  step "compact-$check" make "compact-$check"
+done
+
 echo "listed misses: $listed (see signoff/pending)"
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
