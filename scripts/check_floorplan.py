@@ -60,9 +60,19 @@ def read_lef_sizes(paths):
     return sizes
 
 
+# A configuration may include another by its own folder's path, as the
+# compact layout's includes the released one; later settings win.
+INCLUDE_HERE = "$(dir $(lastword $(MAKEFILE_LIST)))"
+
+
 def read_config(path):
     settings = {}
     for line in open(path):
+        include = re.match(r"^\s*include\s+(.+?)\s*$", line)
+        if include:
+            name = include.group(1).replace(INCLUDE_HERE, os.path.dirname(os.path.abspath(path)) + "/")
+            settings.update(read_config(name))
+            continue
         match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
