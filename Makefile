@@ -123,16 +123,20 @@ SIGNOFF_ECO_CONFIG = signoff/celestine_tre_eco.toml
 # For example SIGNOFF_FLAGS='--record -j 12' to write runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# F6 and the ECO are both built before either run. A failed ECO build fails
-# the target but leaves F6's run and checks to go ahead.
+# F6, the ECO and the compact layout are all built before any run. A failed
+# build fails the target but leaves the other layouts' runs and checks to go
+# ahead.
 .PHONY: signoff signoff-eco
 signoff: final
-	status=0; eco=1; \
+	status=0; eco=1; compact=1; \
 	$(MAKE) --no-print-directory eco-layout || { status=1; eco=0; echo "signoff: the ECO did not build, so its run and checks are not run"; }; \
+	$(MAKE) --no-print-directory compact || { status=1; compact=0; echo "signoff: the compact layout did not build, so its run and checks are not run"; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$eco = 1 ]; then signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; fi; \
+	if [ $$compact = 1 ]; then signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; fi; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	if [ $$eco = 1 ]; then $(MAKE) --no-print-directory eco-checks || status=1; fi; \
+	if [ $$compact = 1 ]; then $(MAKE) --no-print-directory compact-checks || status=1; fi; \
 	exit $$status
 
 # The ECO's frozen checks compare it with F6's finished layout
@@ -284,7 +288,7 @@ COMPACT_CHECKS = $(addprefix compact-,$(SIGNOFF_SCRIPTS) equivalence-synth equiv
   $(TARGET_CHECKS))
 
 .PHONY: compact $(addprefix compact-,$(COMPACT_STAGES)) compact-checks $(COMPACT_CHECKS) \
-  compact-check-floorplan compact-early compact-handoff compact-handoff-check compact-picture \
+  compact-check-floorplan compact-early compact-handoff compact-handoff-check compact-picture compact-congestion \
   signoff-compact
 
 compact: compact-final
@@ -320,6 +324,16 @@ compact-handoff-check: compact-handoff
 compact-picture: compact-final
 	DEF=$(abspath $(COMPACT_LAYOUT))/final.def PNG=$(abspath runs/compact_layout.png) WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+# Global route congestion of the placed and clock-tree layout, drawn over
+# the floorplan
+compact-congestion: compact-cts
+	rm -f runs/compact_congestion.png
+	DEF=$(abspath $(COMPACT_LAYOUT))/4_cts.def PNG=$(abspath runs/compact_congestion.png) \
+	  CSV=$(abspath $(COMPACT_DIR))/congestion.csv WIDTH=640 \
+	  MAX_ROUTING_LAYER=M7 QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_init -threads 4 \
+	  scripts/congestion_map.tcl
+	test -s runs/compact_congestion.png
 
 # The whole sign-off run of the derivative, then its own checks
 signoff-compact: compact-final
