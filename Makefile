@@ -40,7 +40,7 @@ final: layout-final
 # The picture is drawn offscreen from the finished DEF
 FINAL_DEF = $(LAYOUT_WORK)/final.def
 picture: runs/layout.png
-runs/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+runs/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl scripts/read_layout.tcl
 	DEF=$(abspath $(FINAL_DEF)) PNG=$(abspath $@) WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 

@@ -8,15 +8,7 @@
 # the viewer, and the script ends that session itself. The layers and
 # reserves are the flow's own.
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
-  read_lef $platform/lef/$macro.lef
-}
-read_def $::env(DEF)
+source [file dirname [info script]]/read_layout.tcl
 
 # Routing layers and reserves. The DEF brings its tracks.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
