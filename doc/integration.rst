@@ -543,3 +543,44 @@ since the netlist, the GDS, the parasitics and the timing models change with
 the ECO.
 
 Release 1.1 is not signed off; section 10 gives its status.
+
+
+12 Release 1.2
+==============
+
+Release 1.2 has release 1.1's function, ports, clocks, constraints and
+register map in a smaller die, for the chip's eight ports. It is a new
+layout of release 1.1's netlist (K2, ``make compact``), not an ECO, so every
+view changes and the chip must take the release 1.2 views as a whole.
+
+The die is 298.08 x 149.04 um (44,425.8 um2), 12.96 um narrower and 6.48
+um lower than release 1.1's, with the core 2.16 um inside it on every side
+(run record compact_layout). The following table gives the pins of K2 by
+interface, as read from its routed DEF. Exact positions are in the abstract.
+
+.. table:: Pins by interface (K2)
+
+   ===========================  =====  ======  ========================  =====
+   Ports                        Edge   Layers  Span (um)                 Count
+   ===========================  =====  ======  ========================  =====
+   desc_valid, desc_ready,      North  M5, M7  x 21.13 to 84.43          130
+   desc_data
+   fetch_valid, fetch_ready,    North  M5, M7  x 84.97 to 123.47         66
+   fetch_data
+   core_clk, core_rst_n         North  M5, M7  x 125.24 and 128.27       2
+   frm_valid, frm_ready,        North  M5, M7  x 129.90 to 295.76        514
+   frm_data
+   tx_clk, tx_rst_n             South  M5, M7  x 151.98 and 154.00       2
+   line_data                    South  M5, M7  x 155.05 to 254.16        512
+   line_ctrl                    South  M5, M7  x 254.36 to 270.61        64
+   cfg_*, cfg_clk, cfg_rst_n    West   M4, M6  y 3.28 to 24.97           85
+   scan_clk, scan_mode,         East   M4, M6  y 4.24 to 144.83          67
+   scan_en, scan_in, scan_out
+   VDD, VSS                     Area   M9      14 straps each            28
+   ===========================  =====  ======  ========================  =====
+
+The pin order on each edge and the pin layers are those of release 1.1, and
+the frame and line pins keep their pitch over their macro pairs. Every span
+moves with the outline, so no pin of release 1.2 lies where it lay in
+release 1.1. The M9 straps keep their width and pitch (1.6 um, pairs every
+21.6 um) and run over the new core's height.

@@ -49,10 +49,14 @@ runs.
    F5   routing     high     +12.8     0           +6.0       0         0    17,871.9    route_hold_margin
    F6   routing     high     +15.4     0           +6.2       0         0    17,115.2    final_layout
    EC1  ECO         high     +15.5     0           +6.2       0         0    17,117.1    eco_stage
+   K1   routing     ECO      +15.7     0           +6.1       3         0    16,931.3    compact_layout
+   K2   routing     ECO      +16.5     0           +6.1       1         0    16,876.7    compact_layout
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
-synthesis (84,297 cells) and high the current one (80,591 cells). P6 to P8
+synthesis (84,297 cells) and high the current one (80,591 cells). ECO is
+the netlist of release 1.1's patched RTL, synthesized whole at high effort,
+which release 1.2 lays out. P6 to P8
 include the setup repair after detailed placement, and P1 to P5 do not. P8
 has a die of exactly 2:1, and the runs before it a core of 2:1. C1
 is timed with its propagated stock trees after the stage's own repair.
@@ -89,7 +93,11 @@ constraint_audit (section 10), and the release runs that were not started after
 it in the record release (section 7). The ECO's record run S19 and the probe run
 M4 on the fourth build machine are in the record constraint_audit (section
 11), and the release runs that were not started after it in the record
-release (section 8). The mutant draws and gate simulation of
+release (section 8). K1 and K2 are the layouts of release 1.2 in the
+smaller die, each built whole by ``make compact``; their overflow is the
+global route's last count before repair. The partial run K1S on K1, the whole
+run S20 on K2, stopped at its audit's gauge, and the early run E4 on K2 are
+in the record compact_layout. The mutant draws and gate simulation of
 the merged bench are in the record eco_mutants (section 7). None of these runs
 changed a layout.
 

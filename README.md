@@ -17,7 +17,9 @@ descriptor store at the west edge, the frame buffer pairs in the north-east,
 the line FIFO along the south edge and the scan ports on the east edge.
 Release 1.1 keeps this layout and changes the frame buffer's write queue by
 a functional ECO that adds 68 cells and removes 47; runs/eco_layout.png
-marks the new cells (drawn by `make eco-picture`).
+marks the new cells (drawn by `make eco-picture`). Release 1.2 lays release
+1.1's netlist out again in a die of 298.08 x 149.04 um, 8% smaller
+(runs/compact_layout.png, section Release 1.2).
 
 ## Targets
 
@@ -144,6 +146,49 @@ Known weaknesses and checks not made:
   working session. On the first build machine, where S10 ended its audit in
   108 minutes, each run took about two hours.
 
+## Release 1.2
+
+Release 1.2 is layout K2, release 1.1's function in a die of 298.08 x
+149.04 um (44,425.8 um2, goal 44,500), built by `make compact` from commit
+215ad19 into build/compact. It is a new layout of the ECO's netlist from the
+floorplan on, with the released flow, floorplan scripts and grid on the
+smaller core (70.2% starting utilization) and one change: the SRAM clock
+pins are aimed 18 ps ahead of the registers in place of 25, which took
+core_clk's skew at SS from 60.7 ps in the first run K1 to 43.2 ps (run
+record compact_layout). Its configuration is signoff/celestine_tre_compact.toml.
+
+The following table holds release 1.2's targets against K2's results. S20
+is its whole sign-off run at patience 4 with `--record` at commit 215ad19,
+alone on the machine, stopped by the audit gauge after 23 checks had passed
+and none had failed; K2 checks are the project's own checks on K2 at the
+same commit. Figures on SRAM paths are estimates.
+
+| Target                                   | Limit                              | Measured                                  | Run               |
+|------------------------------------------|------------------------------------|-------------------------------------------|-------------------|
+| Setup at SS (0.63 V, 100 C), 5% OCV      | no negative slack, func and shift  | +24.4 ps func, +5,358.1 ps shift; 42 of 42 slack items | S20 on K2 |
+| Hold at SS, TT and FF, both modes        | no negative slack                  | +21.5 / +12.7 / +4.7 ps (SS/TT/FF), both modes | S20 on K2 |
+| Uncertainty and port budgets             | setup 3% of period, hold 10 ps; 300/330 ps core, 640 ps line, 2.5 ns register | in the constraints, unchanged; slack above; port registers within 16.1 ps of the mean arrival at SS | S20, K2 clock tree check |
+| Clock skew within each domain            | 60 ps                              | core 43.2 / 32.4 / 31.9 ps (SS/TT/FF), tx 37.0, cfg 2.1 at SS | K2 clock tree check |
+| Insertion delay, core_clk and tx_clk     | 380 ps                             | core 342.1 ps, tx 233.4 ps at SS          | K2 clock tree check |
+| SLVT cells                               | 25% of cells                       | 8.3%                                      | K2 target check   |
+| Hold buffers and delay cells             | under 7% of standard-cell area     | 4.62% (781.0 of 16,902.6 um2)             | K2 target check   |
+| Static IR drop                           | 3% per rail                        | 2.65% VDD (18.6 mV), 2.39% VSS (16.7 mV)  | S20 on K2         |
+| Release interval and line rate           | 2.0 cycles, 400 Gb/s               | 2.00, 400.0                               | S20 bench         |
+| Lead after a 200-cycle fetch stall       | back within 1,356 core cycles      | 1,327 cycles                              | S20 bench         |
+| Die                                      | 2:1, at most 44,500 um2            | 298.08 x 149.04 um (44,425.8 um2)         | K2 floorplan check |
+
+Release 1.2 is not signed off. S20 passed every check that ended, among
+them bench, mutants, gate simulation, equivalence, crossings, slack,
+electrical, power, IR, DRC and LVS (23 of 23). Its constraint audit searched
+the shift mode at 14.7 s a search and was stopped by the gauge, as on
+releases 1.0 and 1.1, so clocks, sdc, constrained, exceptions, goals and
+record stand in signoff/pending as 'tool:' rows; the early run E4 on K2's
+routed layout and the project's clock tree check stand in for the audit.
+The own checks pass on K2: equivalence of the synthesized and routed
+netlists, power-up, scan shift through all 32 chains, the targets and the
+floorplan. The hand-off views are built by `make compact-handoff` and read
+back by `make compact-handoff-check` (run record compact_layout, section 6).
+
 ## RTL freeze
 
 The RTL was frozen at commit 5d9f69b, with NUM_STREAMS = 32. After the
@@ -176,12 +221,17 @@ is `make ci` (through .ci/run).
 | `make early`            | constraints and taps of the placed design, by the sign-off command |
 | `make handoff`          | routed database, DEF, GDS, LEF, netlist, SPEF, Liberty at three corners, SDC, crossing list and hold reports per corner in build/handoff/ |
 | `make handoff-check`    | each hand-off view read back by a tool that uses it                |
-| `make signoff`          | builds F6 and the ECO, runs both whole sign-off runs, then both sets of own checks (`SIGNOFF_FLAGS='--record -j 12'` records the figures) |
+| `make signoff`          | builds F6, the ECO and the compact layout, runs their three whole sign-off runs, then their own checks (`SIGNOFF_FLAGS='--record -j 12'` records the figures) |
 | `make eco-layout`       | release 1.1: patched copy, its synthesis, the changed cones and the ECO stage on F6's routed database, in build/eco/ |
 | `make eco-checks`       | equivalence, power-up, scan shift and the targets on the ECO      |
 | `make eco-handoff`      | the hand-off views of the ECO in build/eco/handoff/ (`make eco-handoff-check` reads them back) |
 | `make eco-picture`      | runs/eco_layout.png, the ECO's layout with its new cells marked   |
 | `make signoff-eco`      | the ECO's whole sign-off run, then its own checks                 |
+| `make compact`          | release 1.2: the ECO's netlist laid out in the smaller die, in build/compact/ (also `make compact-place` and the other stages) |
+| `make compact-checks`   | equivalence, power-up, scan shift and the targets on the compact layout (`make compact-check-floorplan` and `make compact-early` for its placement) |
+| `make compact-handoff`  | the hand-off views of release 1.2 in build/compact/handoff/ (`make compact-handoff-check` reads them back) |
+| `make compact-picture`  | runs/compact_layout.png; `make compact-congestion` draws runs/compact_congestion.png |
+| `make signoff-compact`  | the compact layout's whole sign-off run, then its own checks       |
 | `make machine-probe`    | memory load latency of the build machine, in small and large pages, to read before a long sign-off run |
 | `make ci`               | the steps of continuous integration, with a pass and fail count   |
 
