@@ -101,7 +101,8 @@ $(HANDOFF_DIR)/README.txt: tools/handoff.mk
 READBACK_DIR     ?= $(HANDOFF_DIR)
 READBACK_WORK    ?= $(READBACK_DIR)-check
 READBACK_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-READBACK_DIE      = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
+HANDOFF_FLOW_CONFIG ?= flow/config.mk
+READBACK_DIE      = $(shell sed -n 's/^export DIE_AREA *= *//p' $(HANDOFF_FLOW_CONFIG))
 READBACK_READERS  = handoff-check-copies handoff-check-gds handoff-check-views handoff-check-netlist
 HANDOFF_EQUIV_NAME ?= $(EQUIV_PREFIX)handoff
 HANDOFF_CASE      = tests/cases/handoff_bad
