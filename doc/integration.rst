@@ -458,9 +458,9 @@ back, and no session read the SPEF against the netlist.
 10 Sign-off status
 ==================
 
-Neither release is signed off. The views handed off are those of release
-1.1 (EC1, ``make eco-handoff``) and release 1.0 (F6, ``make handoff``). Their
-sign-off status is as follows.
+No release is signed off. The views handed off are those of release 1.2
+(K2, ``make compact-handoff``), release 1.1 (EC1, ``make eco-handoff``) and
+release 1.0 (F6, ``make handoff``). Their sign-off status is as follows.
 
 .. table:: Sign-off status of the views handed off
 
@@ -475,6 +475,9 @@ sign-off status is as follows.
                   the four audit checks; S14 at commit     exceptions; record of the four
                   5855766 stopped after 54 minutes, 17     audit figures
                   checks passed
+   1.2 (K2)       none; the whole run S20 at commit        clocks, sdc, constrained,
+                  215ad19 stopped at its audit's gauge,    exceptions, goals and record
+                  23 checks passed
    =============  =======================================  ==================================
 
 Every check of S13 that ended passed: among them slack in both modes at
@@ -487,12 +490,13 @@ has ended once on EC1, in the release run S10 at three times the time-outs,
 where all four checks passed, among them the slew at the clock pins (45.5 ps
 at TT, limit 60) and each port register's distance from its tree's mean
 arrival (core_clk 17.0 ps at SS, limit 37.0). It has not ended on F6, whose
-ports and constraints EC1 keeps, nor in any of the runs S11 to S18, made on
-two build machines on which it searched four to seven times more slowly than
-in S10, S18 at four times the time-outs (run record constraint_audit,
-sections 7 to 10). The early runs E2 (F6) and E3 (EC1) on the routed design
-passed sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3) in
-both modes.
+ports and constraints EC1 keeps, nor in any of the runs S11 to S19, made on
+three build machines on which it searched four to seven times more slowly
+than in S10, S18 and S19 at four times the time-outs (run record
+constraint_audit, sections 7 to 11). The audit rows of every configuration
+now stand in signoff/pending as 'tool:' rows. The early runs E2 (F6) and
+E3 (EC1) on the routed design passed sdc (23 of 23), constrained (19 of 19)
+and exceptions (3 of 3) in both modes.
 
 The SRAM views are typical only, so every timing figure through an SRAM pin,
 the SRAM clock advance and the SRAM power in the drop analysis are
@@ -584,3 +588,17 @@ the frame and line pins keep their pitch over their macro pairs. Every span
 moves with the outline, so no pin of release 1.2 lies where it lay in
 release 1.1. The M9 straps keep their width and pitch (1.6 um, pairs every
 21.6 um) and run over the new core's height.
+
+``make compact-handoff`` builds the views of section 9 from K2 in
+build/compact/handoff, and ``make compact-handoff-check`` reads them back;
+run H4 read every view back and proved the routed netlist equal to the
+patched RTL. The hold reports of K2 give +20.87, +13.06 and +4.30 ps at SS,
+TT and FF in functional mode and +3.71 ps at FF in shift mode, with no end
+below 0 ps, and hold and delay cells take 4.62% of the standard-cell area.
+The port budgets and constraints are those of release 1.1. The clock trees
+are new: core_clk has 43.2 ps of skew and 342.1 ps of insertion at SS, and
+the SRAM clock pins are aimed 18 ps ahead of the registers in place of 25.
+The block drew 156.2 mW on the workload in the first layout K1, and K2's
+static drop is 2.65% on VDD and 2.39% on VSS.
+
+Release 1.2 is not signed off; section 10 gives its status.

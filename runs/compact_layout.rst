@@ -286,6 +286,14 @@ reports them with extracted parasitics, 5% OCV and the uncertainties::
     shift setup SS  +5,358 ps scan_en to u_frame_buffer/gen_queue[0].u_gate
     shift hold  FF   +4.7 ps  the same macro input as in functional mode
 
+Run E4 is ``signoff run signoff/celestine_tre_compact.toml --early
+build/compact/layout/final.def -j 4``, the early run on K2's routed layout
+with ideal clocks and no parasitics, which stands in for the stopped audit
+as E2 and E3 do for F6 and EC1. It passed sdc (23 of 23), constrained (19 of
+19), exceptions (3 of 3), placement and lock::
+
+    SIGNOFF PARTIAL celestine_tre-compact (not signed off): 5 passed; not run: ...
+
 The power check passed on the workload, but S20 printed no power figure.
 K1S gave 156.2 mW on K1, the same as F6's 156.2 mW in S7, and the drop of
 K2 (2.65%) equals K1's to the hundredth.
@@ -313,7 +321,50 @@ The following table gives them.
                                         32 chains through 26,894 scan flops
    ===========================  ======  ==============================================
 
+The ECO's netlist, resynthesized whole from the patched RTL, holds 76,159
+cells as S20's size check counts them, against 80,745 for F6's netlist in
+S7, and 15,096 um2 of cells after the scan swap against 15,484 um2. After
+the tree, repair and hold repair K2 holds 98,219 standard cells without
+taps and fill (F6: 102,442), of which 10,778 are hold and delay cells.
+
 The floorplan check first failed on K2 with one item, the routing layers,
 which it read as empty: it did not follow the compact configuration's
 include of the released settings. It now reads included settings, and
 passes on K2 and on F6, and its bad case still fails as listed.
+
+``make compact-handoff`` wrote release 1.2's hand-off views in
+build/compact/handoff, and ``make compact-handoff-check`` read every view
+back (run H4): the database, DEF, GDS, parasitics and constraints equal the
+layout's own files, the GDS's top cell spans the die, the abstract is a
+298.080 x 149.040 um block with 1,442 signal pins and both supplies, each
+timing model links at its corner (worst hold on the models 89.7 ps at TT and
+63.5 ps at FF with zero budgets outside), and the routed netlist of the
+views was proved equal to the patched RTL. The hold reports give the
+following worst slack, with no end below 0 ps.
+
+.. table:: Hold reports of K2 (ps)
+
+   ======  ======  ======  ======  ============================
+   Mode    SS      TT      FF      Ends below 10 ps at FF
+   ======  ======  ======  ======  ============================
+   func    +20.87  +13.06  +4.30   1,684
+   shift   +20.87  +13.06  +3.71   1,709
+   ======  ======  ======  ======  ============================
+
+Hold and delay cells take 781.0 of 16,902.6 um2, 4.62%: 425.9 um2 on scan
+links, 199.1 um2 on SRAM inputs, 150.7 um2 on port paths and 5.3 um2
+elsewhere.
+
+7 Open and not run
+==================
+
+* The constraint audit of clocks, sdc, constrained and exceptions did not
+  end, and goals and record were not reached (section 5), so release 1.2 is
+  not signed off. These stand in signoff/pending as 'tool:' rows. No release
+  run was made, since the audit cannot end on this machine.
+* S20 printed no power figure; K1S's 156.2 mW on K1 stands for it.
+* K2's tx_clk skew rose to 37.0 ps from K1's 25.5 ps; its cause was not
+  traced.
+* The first attempt closed every target but the skew, which one change
+  fixed, so no smaller die was tried. Whether a die smaller than 44,426 um2
+  would close was not tried.

@@ -68,9 +68,10 @@ every other cell's place, and its sign-off configuration
 (signoff/celestine_tre_eco.toml) checks that against F6 with a frozen table
 and its own goals.
 
-Neither release is signed off. The last verdicts are S10 for release 1.1
-(SIGNOFF FAIL on record alone, commit cf5b198) and R1 for release 1.0
-(SIGNOFF FAIL on the four audit checks, commit f1c0c87). No release run
+No release is signed off; release 1.2 has its own section below. The last
+verdicts are S10 for release 1.1 (SIGNOFF FAIL on record alone, commit
+cf5b198) and R1 for release 1.0 (SIGNOFF FAIL on the four audit checks,
+commit f1c0c87). No release run
 has ended since. The release runs S13 (EC1) and S14 (F6) at commit 5855766
 passed every check that ended (24 and 17) and were stopped before their
 constraint audits could end (run record release, section 6).
@@ -135,6 +136,10 @@ Known weaknesses and checks not made:
   writes on RTL only.
 - Stall pairs closer than about 1,150 cycles, at which the derivation makes
   frames start late, were not run.
+- Release 1.2's whole run S20 printed no power figure before it was
+  stopped; the 156.2 mW of the partial run K1S on K1 stands for it. K2's
+  tx_clk skew rose from 25.5 to 37.0 ps against K1, within its limit, and
+  the cause was not traced.
 - `make signoff` was not run whole. On the current build machine `make
   final` took 8.3 minutes and `make eco-layout` 3.2 from an empty build
   folder, on 8 threads, and the own checks on both layouts took about 4
