@@ -96,8 +96,8 @@ M4 on the fourth build machine are in the record constraint_audit (section
 release (section 8). K1 and K2 are the layouts of release 1.2 in the
 smaller die, each built whole by ``make compact``; their overflow is the
 global route's last count before repair. The partial run K1S on K1, the whole
-run S20 on K2, stopped at its audit's gauge, and the early run E4 on K2 are
-in the record compact_layout. The mutant draws and gate simulation of
+run S20 on K2, stopped at its audit's gauge, the early run E4 and the
+hand-off run H4 on K2 are in the record compact_layout. The mutant draws and gate simulation of
 the merged bench are in the record eco_mutants (section 7). None of these runs
 changed a layout.
 

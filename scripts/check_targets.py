@@ -145,7 +145,7 @@ def check_outline(die, rows, components, masters, target_pct):
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print("      core %.3f x %.3f um, cells %.1f um2, macros %.1f um2"
           % (core[2] - core[0], core[3] - core[1], cell_area, macro_area))
-    message = "starting utilization %.1f %% (%.1f within %.0f points)" \
+    message = "starting utilization %.1f %% (%g within %.0f points)" \
         % (utilization, target_pct, UTILIZATION_TOLERANCE)
     (fail if abs(utilization - target_pct) > UTILIZATION_TOLERANCE else passed)(message)
 
