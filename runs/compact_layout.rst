@@ -193,7 +193,9 @@ routed layout with its extracted parasitics and without derates. The tx_clk
 skew of K2 is 37.0 ps against 25.5 ps in K1, with its latest register 10.5
 ps later; the cause was not traced, and the skew stays within its limit. K1
 was built twice and gave the same final DEF (md5 5954805d...) both times.
-K2 (md5 97f92eb0...) is what ``make compact`` builds from commit 215ad19.
+K2 (md5 97f92eb0...) is what ``make compact`` builds from commit 215ad19,
+and a rehearsal of continuous integration in a clean clone of commit 22bf656
+built it again with the same md5 in 411 s, with F6 and EC1 also unchanged.
 
 4 Sign-off runs
 ===============
