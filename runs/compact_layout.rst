@@ -37,9 +37,10 @@ core height of 67 steps:
    ==========================  ====================  ====================
 
 The cell area is the one that the floorplan stage counts on the netlist
-with every flip-flop in its scan form. It is lower than F6's because the
-ECO's netlist was synthesized again from the patched RTL. One step more of
-core height (146.88 um) gives a die of 45,795 um2, over the goal. The
+with every flip-flop in its scan form. The ECO's netlist, synthesized whole
+from the patched RTL, holds 388 um2 less than F6's; where synthesis saved it
+was not traced. One step more of core height (146.88 um) gives a die of
+302.40 x 151.20 um (45,722.9 um2), over the goal. The
 project's outline check reads 70.4% on the floorplan, whose rows end 0.27
 um short of the core's top edge.
 
@@ -81,9 +82,8 @@ The pins keep their edges and order: descriptors and fetch requests on the
 north edge over the west column, the frame words over their frame pair, the
 line port under its FIFO pair, the register port on the west edge beside
 the south-west corner, and the scan ports spread over the east edge. The
-spans follow the macro groups, so the frame and line pins keep their pitch
-(0.34 and 0.30 um), and the north pins over the west column move closer
-together.
+spans follow the macro groups, so the frame and line pins keep their pitch,
+and the north pins over the west column move closer together.
 
 The power grid keeps the released pitches and widths: M5 straps of 0.12 um
 and M6 straps of 0.288 um every 5.4 um, M7 straps of 0.544 um every 10.8 um,
@@ -91,8 +91,8 @@ and the M8 and M9 mesh of 1.6 um straps every 21.6 um, with the line FIFO
 macros' own M5 straps every 1.08 um. The cells' power density rises by the
 die's ratio, about 9%, so the drop of K1 was measured before any change
 (section 4). It read 2.65% on VDD, worst at a line FIFO macro as in F6
-(2.68%), whose drop is set by the macro's own current and its strap grid,
-not by the cells around it, so no grid change was made.
+(2.68%). The drop there thus follows mostly the macro's own current and its
+strap grid, which did not change, so no grid change was made.
 
 The following table gives the standard-cell density of each floorplan region
 after detailed placement.
