@@ -146,8 +146,10 @@ sections 7.1 to 7.3, specifies it.
    core_rst_n  desc_ready, frm_ready and fetch_valid   Every descriptor, release, buffered word,
                at 0, line port idle from the third     register and counter is cleared and the line
                tx_clk edge until line words follow     time restarts at 0. A frame on the line is
-               the release                             cut without a terminate. A pending register
-                                                       access is performed after the reset.
+               the release                             cut without a terminate. A register access
+                                                       pending when the reset asserts completes,
+                                                       with a read's value from before the reset
+                                                       or after it.
    tx_rst_n    line port idle from the third tx_clk    The frame in progress is dropped and counted
                edge until line words follow the        in FRAMES_DROPPED, and the words in the line
                release                                 FIFO are lost. Descriptors and releases go

@@ -20,7 +20,7 @@ byte at 400 Gb/s, so one line word of 64 bytes lasts 1280 ps, one tx_clk cycle.
 A block is 8 bytes (160 ps). Bit 0 of a field is its least significant bit.
 A transfer on a valid/ready port takes place on a rising clock edge at which
 both valid and ready are 1. Once valid is 1, the sender holds valid and the
-data until the transfer.
+data until the transfer. A valid output of the engine never waits for ready.
 
 2 Ports
 =======
@@ -159,7 +159,7 @@ A frame that starts at line byte S occupies the following bytes:
   terminate, and exactly one terminate follows each frame.
 
 A line word holds at most one start and at most one terminate. A line word with
-neither a frame byte nor a start holds 64 idles.
+no frame byte, start or terminate holds 64 idles.
 
 4 Line time
 ===========
@@ -169,9 +169,9 @@ on the line port, and writes idle words when no frame is due, so the line FIFO
 stays full. The line time is 64 times the number of words written since the
 core reset ended, in byte-times, with 48 bits; LINE_TIME can preset it. Line
 byte b is the byte at offset b mod 64 of the word written at line time
-64 floor(b/64). Word n written to the FIFO leaves on the line port a fixed
-number of tx_clk cycles later, so the distance between two bytes on the line
-port in byte-times equals the distance between their line times.
+64 floor(b/64). Once the first word after a reset has left, the line port takes
+a word from the FIFO in every tx_clk cycle, so the distance between two bytes
+on the line port in byte-times equals the distance between their line times.
 
 The line time counts a word when it is launched into the aligner's pipeline,
 at most four words ahead of the FIFO write. A tx reset takes back the words
@@ -220,7 +220,9 @@ When ENABLE goes from 0 to 1, the engine sets T0 to the line time plus
 START_DELAY. T0 is 0 after a core reset. START_DELAY gives the fetch block time
 for the first frames. Descriptors taken while ENABLE is 0 wait in the
 descriptor store, and a first descriptor among them counts from the T0 set
-when ENABLE next rises.
+when ENABLE next rises. A first descriptor counts from the T0 in force when it
+enters the scheduler, so one still in the store when ENABLE falls counts from
+the next rise.
 
 5.3 Release order
 -----------------
@@ -235,9 +237,10 @@ released in the order of its descriptors.
 
 A released frame gets a fetch request and a record with its planned block.
 The fetch request is issued only when the frame buffer has room for all of the
-frame's words (512 words in all) and fewer than 128 released frames wait to
+frame's words (512 words in all) and fewer than 131 released frames wait to
 start. While ENABLE is 0 no frame is released, descriptors are still taken,
-and frames already released go to the line.
+and frames already released go to the line. A frame picked before ENABLE
+falls still gets its fetch request.
 
 A stream time that falls 2^30 byte-times (21.5 ms) or more behind the line
 time, whether the stream has a descriptor waiting or not, is set to the line
@@ -272,9 +275,7 @@ after its transfer, five when a read of the frame buffer holds its bank in the
 cycle in which it would be written. A frame held back by its words therefore
 starts in the first line word decided once its last word counts. That line
 word is written no earlier than 11 core cycles after the transfer of the last
-word, and no later than 12 when a FIFO credit is in hand. Release 1.0 gave
-only the earliest figure, because its writes could wait behind the reads for
-longer.
+word, and no later than 12 when a FIFO credit is in hand.
 
 After each start, D becomes max(0, D + 12 - (S - E)). A frame that starts after
 8P is counted in FRAMES_LATE; every frame that starts is counted in
@@ -325,6 +326,7 @@ taking descriptors, rejected ones included.
 A read of LINE_TIME_LOW returns the current low half and captures the high
 half, which the next read of LINE_TIME_HIGH returns. A write of LINE_TIME_LOW
 is held, and a write of LINE_TIME_HIGH loads the whole line time from both.
+Bits 5:0 of a loaded line time must be 0.
 A loaded line time applies to frames already released too: their planned
 blocks are compared with the new time, so they may start late or wait. Load
 the line time while ENABLE is 0 and STATUS.IDLE is 1.
@@ -345,9 +347,12 @@ about six cfg_clk cycles and six core_clk cycles.
 Each domain has its own reset pin. A reset asserts asynchronously at the pin
 and acts on the domain's logic from the third rising edge of its clock after
 the pin falls. Release takes four rising edges after the pin rises; the logic
-runs normally from the fifth. No port accepts a transfer while the logic behind
-it is in reset: desc_ready, frm_ready and fetch_valid are 0 while the core
-domain is in reset, and cfg_ack is 0 while the cfg domain is in reset.
+runs normally from the fifth. A reset pin is held low for at least three
+rising edges of every clock whose domain it resets (core_clk and tx_clk for
+core_rst_n and tx_rst_n, cfg_clk for cfg_rst_n). No port accepts a transfer
+while the logic behind it is in reset: desc_ready, frm_ready and fetch_valid
+are 0 while the core domain is in reset, and cfg_ack is 0 while the cfg
+domain is in reset.
 
 At power-up all three resets must be asserted together, with all clocks
 running, and held until every domain's reset has acted (three edges of
@@ -365,9 +370,9 @@ arrive again after release. A frame in progress on the line is cut without a
 terminate.
 
 The frame fetch block must be reset with core_rst_n, so that it owes no frame
-word after the reset. A register access that is pending across a core reset is
-performed after the reset ends. A write in progress when the reset asserts may
-take effect before the reset, after it, or both.
+word after the reset. An access pending when a core reset asserts completes. A
+read returns the register's value from before the reset or from after it, and a
+write takes effect before the reset, after it, or both.
 
 7.2 tx reset
 ------------
@@ -410,7 +415,7 @@ Where requests can meet on one resource, the outcome is as follows.
                                       the store, because T0 is not known before ENABLE rises.
    frame buffer full                  the next release waits until the buffer has room for its
                                       whole frame; releases stay in order
-   128 frames released, not started   the next release waits
+   131 frames released, not started   the next release waits
    stream queue empty                 the stream takes no part; its next descriptor's time
                                       counts from its previous time
    equal times                        lower stream number released first
@@ -427,8 +432,9 @@ Where requests can meet on one resource, the outcome is as follows.
 
 The engine releases one frame every two core_clk cycles when streams are due
 and neither the buffer nor the fetch port holds it back; one stream alone
-sustains that rate. The line carries one word per tx_clk cycle, so 64-byte
-frames recorded at the minimum gap of 84 byte-times leave at 400 Gb/s. With
-128 released frames in flight, a fetch latency of up to 200 ns is covered at
-line rate with 64-byte frames; larger frames are limited by the 512-word
+sustains that rate. The intake takes one descriptor every two core_clk cycles
+while the store has room. The line carries one word per tx_clk cycle, so
+64-byte frames recorded at the minimum gap of 84 byte-times leave at 400 Gb/s.
+With 131 released frames in flight, a fetch latency of up to 200 ns is covered
+at line rate with 64-byte frames; larger frames are limited by the 512-word
 buffer, 655 ns of line time.
