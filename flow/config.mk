@@ -151,10 +151,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_repair.tcl
 # Timing is repaired once more on extracted parasitics in both modes. The
 # stage clears the margins of the earlier stages, so it has its own, and
 # setup keeps 15 ps for the fill cells and the final extraction, which took
-# 16 ps from a margin of 5 ps.
+# 16 ps from a margin of 5 ps. The closure session after it repairs only
+# where a fresh extraction finds setup under 5 ps or hold under 0.
 export DETAILED_ROUTE_END_ITERATION = 64
 export ROUTED_SETUP_MARGIN          = 15
 export ROUTED_HOLD_MARGIN           = 6
+export CLOSURE_SETUP_MARGIN         = 5
 
 # ----------------------------------------------------------------------------
 # Finishing

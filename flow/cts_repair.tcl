@@ -10,11 +10,12 @@ source $::env(FLOW_DIR)/cts_taps.tcl
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
 
-# The port delays count from the mean register arrival, which is known only
-# now, so the functional constraints are read again.
+# The port delays count from the register nearest the mean arrival, which is
+# known only now and is chosen when the constraints are read, so they are
+# read again once the tree's wires are estimated.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(FUNC_SDC_FILE)
 
 report_timing_summary $report "before repair"
 

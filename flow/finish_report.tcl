@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/cts_report.tcl
+source $::env(FLOW_DIR)/shift_constraints.tcl
 
 set report [open $::env(REPORTS_DIR)/final_timing.rpt w]
 set spef $::env(RESULTS_DIR)/6_final.spef
@@ -33,10 +34,17 @@ report_tree_arrivals $report "routed tree, fast corner, no derates" arrival_min_
 # Shift mode
 # ----------------------------------------------------------------------------
 
-delete_clock [all_clocks]
-unset_case_analysis [get_ports $::env(TEST_CLOCK_PORT)]
-read_sdc $::env(SHIFT_SDC_FILE)
+read_shift_constraints
 report_timing_summary $report "routed, shift mode"
+
+# Scan enable tree to the SE pins and the clock gates' test enables
+set enable [get_ports $::env(TEST_ENABLE_PORT)]
+foreach corner {slow fast} {
+  set slacks [lmap path [find_timing_paths -from $enable -path_delay min -corner $corner] {
+    get_property $path slack
+  }]
+  puts $report [format "  %-20s %12.1f" scan_en_hold_${corner}_ps [tcl::mathfunc::min {*}$slacks]]
+}
 report_hold_ends $report "routed, shift mode hold misses"
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   > $::env(REPORTS_DIR)/final_shift_hold_paths.rpt

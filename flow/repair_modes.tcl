@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/cts_report.tcl
+source $::env(FLOW_DIR)/shift_constraints.tcl
 
 # Places the cells that a repair added, and routes their nets again where
 # global routes exist
@@ -33,10 +34,8 @@ proc repair_hold_modes {report estimate} {
 
   # Shift mode. Chain links are repaired in functional mode already, where
   # the scan input keeps its hold check, so this adds the paths between the
-  # domains and those of the ports.
-  delete_clock [all_clocks]
-  unset_case_analysis [get_ports $::env(TEST_CLOCK_PORT)]
-  read_sdc $::env(SHIFT_SDC_FILE)
+  # domains, those of the ports and the scan enable tree.
+  read_shift_constraints
   estimate_parasitics $estimate
   report_hold_ends $report "hold misses, shift mode"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$tool_args
@@ -44,8 +43,8 @@ proc repair_hold_modes {report estimate} {
   report_timing_summary $report "shift, after hold repair"
   set_dont_use $::env(HOLD_CELLS)
 
-  # The test controls are constant in both modes, so no repair sees their
-  # nets, yet sign-off holds them to the slew limit. They are freed for one
+  # scan_mode is constant in both modes, so no repair sees its net, yet
+  # sign-off holds it to the slew limit. The test controls are freed for one
   # repair of slew and capacitance.
   unset_case_analysis [get_ports [list $::env(TEST_MODE_PORT) $::env(TEST_ENABLE_PORT)]]
   repair_design

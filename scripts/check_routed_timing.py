@@ -24,12 +24,15 @@ for line in lines:
     if line.startswith("routed, ") and line.endswith(" mode"):
         section = line.split(", ")[1].split()[0]
         continue
-    match = re.match(r"^\s+(setup|hold)_wns_(slow|fast)_ps\s+(-?[0-9.]+)$", line)
+    match = re.match(r"^\s+(setup|hold|scan_en_hold)_(?:wns_)?(slow|fast)_ps\s+(-?[0-9.]+)$", line)
     if match and section:
         figures["%s %s %s" % (section, match.group(1), match.group(2))] = float(match.group(3))
 
+# The shift figures count only with the scan enable's own hold slack, which
+# shows that scan_en was free when they were taken
 expected = ["functional setup slow", "functional hold slow", "functional hold fast",
-            "shift setup slow", "shift hold slow", "shift hold fast"]
+            "shift setup slow", "shift hold slow", "shift hold fast",
+            "shift scan_en_hold slow", "shift scan_en_hold fast"]
 failures = 0
 for key in expected:
     if key not in figures:
