@@ -22,8 +22,10 @@ CTS_TOOL_ARGS = -max_skew 30 -max_slew 65 -no_inverters
 # hold already.
 HOLD_TOOL_ARGS = -hold_missed_only
 
-# laypnr repairs the routed design on extracted parasitics in both modes
+# laypnr repairs the routed design on extracted parasitics in both modes,
+# and a session of its own then closes what is left on a fresh extraction
 ROUTE_REPAIR_HOOK = tools/hooks/route_repair.tcl
+CLOSURE_STAGE     = tools/hooks/closure_stage.tcl
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
@@ -54,13 +56,13 @@ KEY_INPUTS_place     = '$(COMMON_SECTIONS)|Placement' flow/layout_plan.tcl flow/
   flow/post_global_place.tcl flow/scan_stitch.tcl flow/region_density.tcl \
   flow/post_detail_place.tcl $(wildcard tools/hooks/place*.tcl)
 KEY_INPUTS_cts       = '$(COMMON_SECTIONS)|Clock tree' $(wildcard flow/*cts*.tcl) \
-  flow/repair_modes.tcl constraints/shift.sdc tools/layout.mk
+  flow/repair_modes.tcl flow/shift_constraints.tcl constraints/shift.sdc tools/layout.mk
 KEY_INPUTS_grt       = '$(COMMON_SECTIONS)|Clock tree|Global route' $(wildcard flow/global_route*.tcl) \
-  flow/repair_modes.tcl flow/cts_report.tcl tools/layout.mk
+  flow/repair_modes.tcl flow/shift_constraints.tcl flow/cts_report.tcl tools/layout.mk
 KEY_INPUTS_route     = '$(COMMON_SECTIONS)|Detailed route' $(wildcard flow/detail_route*.tcl) \
-  $(ROUTE_REPAIR_HOOK) flow/cts_report.tcl
+  $(ROUTE_REPAIR_HOOK) $(CLOSURE_STAGE) flow/shift_constraints.tcl flow/cts_report.tcl
 KEY_INPUTS_finish    = '$(COMMON_SECTIONS)|Finishing|Reports' $(wildcard flow/finish*.tcl) \
-  flow/supply_layers.tcl
+  flow/supply_layers.tcl flow/shift_constraints.tcl flow/cts_report.tcl
 
 .PHONY: layout-key-check
 layout-key-check:
@@ -104,7 +106,9 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_KEYS)/grt.key $(LAYOUT_RESULTS)/4_cts.od
 	$(LAYOUT_FLOW) do-5_1_grt
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_KEYS)/route.key $(LAYOUT_RESULTS)/5_1_grt.odb
-	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT_FLOW) do-5_2_route
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(CLOSURE_STAGE)) RUN_LOG_NAME_STEM=5_2_closure
+	$(LAYOUT_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final report writes 6_final.def, and KLayout merges the cell GDS into
 # the final GDS.

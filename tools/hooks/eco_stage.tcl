@@ -10,6 +10,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 source $::env(FLOW_DIR)/cts_report.tcl
+source $::env(FLOW_DIR)/shift_constraints.tcl
 
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 set timing_args  [list -for_timing {*}$extract_args]
@@ -72,9 +73,7 @@ repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::e
   -extract_args $extract_args -hold_args $hold_args -route_args $route_args
 report_timing_summary $report "patched, functional, after repair"
 
-delete_clock [all_clocks]
-unset_case_analysis [get_ports $::env(TEST_CLOCK_PORT)]
-read_sdc $::env(SHIFT_SDC_FILE)
+read_shift_constraints
 extract_parasitics {*}$timing_args
 report_timing_summary $report "patched, shift"
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_design \

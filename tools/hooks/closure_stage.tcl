@@ -1,0 +1,61 @@
+# ============================================================================
+# closure_stage.tcl    Routed timing closure in a fresh session, laypnr
+# ============================================================================
+
+# Runs on the routed and repaired database before the fill cells. The
+# router's repair times its own changes from the parasitics that it keeps,
+# and a hold buffer that it put on a port net cost no setup slack there, yet
+# 13 ps in the final extraction (run record reset_mends). This stage extracts
+# the whole layout again, reads the constraints on those wires and repairs
+# only what is still short.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(FLOW_DIR)/cts_report.tcl
+source $::env(FLOW_DIR)/shift_constraints.tcl
+
+set extract_args [list -ext_model_file $::env(RCX_RULES)]
+set timing_args  [list -for_timing {*}$extract_args]
+set hold_args    [list {*}$::env(HOLD_TOOL_ARGS)]
+set report [open $::env(REPORTS_DIR)/closure.rpt w]
+
+proc short_of {setup_margin hold_margin} {
+  expr {[worst_slack -max -corner slow] < $setup_margin || [worst_slack -min -corner fast] < $hold_margin}
+}
+
+# ----------------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+extract_parasitics {*}$timing_args
+set_mode func
+read_sdc $::env(FUNC_SDC_FILE)
+report_timing_summary $report "closure, functional, before"
+
+unset_dont_use $::env(HOLD_CELLS)
+if {[short_of $::env(CLOSURE_SETUP_MARGIN) 0]} {
+  repair_routed_timing -setup_margin $::env(CLOSURE_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -extract_args $extract_args -hold_args $hold_args
+  extract_parasitics {*}$timing_args
+  report_timing_summary $report "closure, functional, after repair"
+}
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+
+read_shift_constraints
+report_timing_summary $report "closure, shift, before"
+if {[short_of 0 0]} {
+  repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_design \
+    -extract_args $extract_args -hold_args $hold_args
+  extract_parasitics {*}$timing_args
+  report_timing_summary $report "closure, shift, after repair"
+}
+set_dont_use $::env(HOLD_CELLS)
+close $report
+
+# The final report times both modes again on the finished layout, the shift
+# repair's cells included
+write_db $::env(RESULTS_DIR)/5_2_route.odb
