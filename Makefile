@@ -22,8 +22,9 @@ SCAN_CHAINS    = $(LAYOUT_RESULTS)/scan_chains.tsv
 model:
 	python3 -m unittest model.selftest
 
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+# The bench runs on the patched copy of the RTL and bench, which make builds
+bench: eco-source
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff-bench
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -123,21 +124,11 @@ SIGNOFF_ECO_CONFIG = signoff/celestine_tre_eco.toml
 # For example SIGNOFF_FLAGS='--record -j 12' to write runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# F6, the ECO and the compact layout are all built before any run. A failed
-# build fails the target but leaves the other layouts' runs and checks to go
-# ahead.
+# The released design is the compact layout of the patched copy. F6 and the
+# ECO on it are earlier releases, built only at the commit that the README
+# names.
 .PHONY: signoff signoff-eco
-signoff: final
-	status=0; eco=1; compact=1; \
-	$(MAKE) --no-print-directory eco-layout || { status=1; eco=0; echo "signoff: the ECO did not build, so its run and checks are not run"; }; \
-	$(MAKE) --no-print-directory compact || { status=1; compact=0; echo "signoff: the compact layout did not build, so its run and checks are not run"; }; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	if [ $$eco = 1 ]; then signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; fi; \
-	if [ $$compact = 1 ]; then signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; fi; \
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
-	if [ $$eco = 1 ]; then $(MAKE) --no-print-directory eco-checks || status=1; fi; \
-	if [ $$compact = 1 ]; then $(MAKE) --no-print-directory compact-checks || status=1; fi; \
-	exit $$status
+signoff: signoff-compact
 
 # The ECO's frozen checks compare it with F6's finished layout
 signoff-eco: final eco-layout
@@ -147,12 +138,13 @@ signoff-eco: final eco-layout
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# ECO of release 1.1
+# Patched copy
 # ----------------------------------------------------------------------------
 
 # The frozen RTL and bench are copied and the patches of eco/ applied to the
-# copy, which is synthesized apart. The changed cones of the frame buffer are
-# then built into F6's routed database.
+# copy, which is synthesized apart. The released layout is built from this
+# netlist. Release 1.1 built the changed cones of the frame buffer into F6's
+# routed database instead, by the ECO stage below.
 ECO_DIR      = build/eco
 ECO_SRC      = $(ECO_DIR)/src
 ECO_DESIGN   = $(ECO_DIR)/design.json
@@ -170,7 +162,7 @@ eco-cones: $(ECO_DIR)/cones.tcl
 ECO_KEYS = $(ECO_DIR)/keys
 KEY_INPUTS_eco_source = $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
 KEY_INPUTS_eco_cones  = $(SYNTH_DIR)/celestine_tre.v $(ECO_SYNTH)/celestine_tre.v scripts/eco_cones.py
-KEY_INPUTS_eco_stage  = $(ECO_DIR)/cones.tcl flow/eco_patch.tcl flow/config.mk tools/hooks/eco_stage.tcl \
+KEY_INPUTS_eco_stage  = $(ECO_DIR)/cones.tcl flow/eco_patch.tcl flow/shift_constraints.tcl flow/config.mk tools/hooks/eco_stage.tcl \
   tools/eco.mk $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc
 
 $(ECO_KEYS)/%.key: FORCE
@@ -263,12 +255,12 @@ eco-view-diff: eco-layout $(addprefix $(HANDOFF_DIR)/,$(ECO_VIEW_FILES))
 	cat $(ECO_DIR)/view_diff.txt
 
 # ----------------------------------------------------------------------------
-# Release 1.2, compact derivative
+# Released layout in the compact outline
 # ----------------------------------------------------------------------------
 
-# Release 1.1's netlist, synthesized from the patched copy, is laid out anew
-# in the smaller outline of flow/compact/config.mk, in a build folder of its
-# own. The settings of the released flow hold unless that file changes them.
+# The patched copy's netlist is laid out in the outline of
+# flow/compact/config.mk, in a build folder of its own. The settings of the
+# base flow hold unless that file changes them.
 COMPACT_DIR      = build/compact
 COMPACT_LAYOUT   = $(COMPACT_DIR)/layout
 COMPACT_RESULTS  = $(COMPACT_LAYOUT)/results/asap7/celestine_tre/base
@@ -281,7 +273,7 @@ COMPACT_CHECK_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV
   CHECKS_DIR=$(COMPACT_DIR)/checks CHECK_LAYOUT=$(COMPACT_LAYOUT) OUTLINE_UTILIZATION=70.2
 COMPACT_HANDOFF_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV_PREFIX=compact- \
   HANDOFF_DIR=$(COMPACT_DIR)/handoff HANDOFF_LAYOUT=$(COMPACT_LAYOUT) \
-  HANDOFF_RELEASE='release 1.2 (layout K2)' HANDOFF_TARGET=compact-handoff \
+  HANDOFF_RELEASE='release 1.3 (layout K3)' HANDOFF_TARGET=compact-handoff \
   HANDOFF_DIE='298.08 x 149.04 um' HANDOFF_FLOW_CONFIG=flow/compact/config.mk
 
 COMPACT_CHECKS = $(addprefix compact-,$(SIGNOFF_SCRIPTS) equivalence-synth equivalence-layout \
@@ -335,7 +327,7 @@ compact-congestion: compact-cts
 	  scripts/congestion_map.tcl
 	test -s runs/compact_congestion.png
 
-# The whole sign-off run of the derivative, then its own checks
+# The whole sign-off run of the released layout, then its own checks
 signoff-compact: compact-final
 	status=0; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \

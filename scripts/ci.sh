@@ -49,64 +49,40 @@ step() {
 # Reference model and testbench
 # ----------------------------------------------------------------------------
 
+# The design is the frozen RTL and bench with the patches of eco/, in a copy
 step model make model
-step function signoff run signoff/celestine_tre.toml --only lock,design,bench,coverage,mutants \
+step source make eco-source
+step function signoff run signoff/celestine_tre_compact.toml --only lock,design,bench,coverage,mutants \
   -j "$THREADS" --out build/signoff-ci-function
 
 # ----------------------------------------------------------------------------
 # Synthesis and layout at full size
 # ----------------------------------------------------------------------------
 
-step synthesis make synth
-step layout make ${CI_LAYOUT_TARGET:-final}
+step synthesis make eco-synth
+step layout make compact
 step routed-timing python3 scripts/check_routed_timing.py \
-  build/layout/reports/asap7/celestine_tre/base/final_timing.rpt
+  build/compact/layout/reports/asap7/celestine_tre/base/final_timing.rpt
 step routed-timing-case expect_failure python3 scripts/check_routed_timing.py \
   tests/cases/routed_timing_bad/final_timing.rpt
-step early make early
-step check-floorplan make check-floorplan
+step routed-timing-enable-case expect_failure python3 scripts/check_routed_timing.py \
+  tests/cases/routed_timing_enable_bad/final_timing.rpt
+step early make compact-early
+step check-floorplan make compact-check-floorplan
 step check-floorplan-case make check-floorplan-case
 
 # ----------------------------------------------------------------------------
 # Equivalence, simulations and target checks on the last netlist
 # ----------------------------------------------------------------------------
 
-step equivalence make equivalence
-step power-up make power-up
-step scan-shift make scan-shift
+step equivalence make compact-equivalence
+step power-up make compact-power-up
+step scan-shift make compact-scan-shift
 for check in check-slvt check-hold-cells check-outline check-clock-tree; do
-  step "$check" make "$check"
+  step "$check" make "compact-$check"
 done
 step check-targets-case make check-targets-case
 step hold-report-case make hold-report-case
-
-# ----------------------------------------------------------------------------
-# Release 1.1 ECO on F6's routed database
-# ----------------------------------------------------------------------------
-
-step eco-source make eco-source
-step eco-bench signoff run signoff/celestine_tre_eco.toml --only design,bench \
-  -j "$THREADS" --out build/signoff-ci-eco-bench
-step eco-synthesis make eco-synth
-step eco-layout make eco-layout
-step eco-equivalence make eco-equivalence-layout
-for check in check-slvt check-hold-cells check-outline check-clock-tree; do
-  step "eco-$check" make "eco-$check"
-done
-
-# ----------------------------------------------------------------------------
-# Release 1.2 compact layout of release 1.1's netlist
-# ----------------------------------------------------------------------------
-
-step compact-layout make compact
-step compact-routed-timing python3 scripts/check_routed_timing.py \
-  build/compact/layout/reports/asap7/celestine_tre/base/final_timing.rpt
-step compact-early make compact-early
-step compact-check-floorplan make compact-check-floorplan
-step compact-equivalence make compact-equivalence-layout
-for check in check-slvt check-hold-cells check-outline check-clock-tree; do
-  step "compact-$check" make "compact-$check"
-done
 
 echo "listed misses: $listed (see signoff/pending)"
 if [ "$failed" -gt 0 ]; then

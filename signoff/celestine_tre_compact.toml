@@ -1,12 +1,12 @@
 # ============================================================================
-# celestine_tre_compact.toml    Sign-off configuration of release 1.2
+# celestine_tre_compact.toml    Sign-off configuration of the released layout
 # ============================================================================
 
 include = ["signoff/celestine_tre.limits.toml", "signoff/celestine_tre.common.toml"]
 name    = "celestine_tre-compact"
 
-# Release 1.1's function: the frozen RTL and bench with the patches of eco/
-# applied, in a copy that make builds
+# The frozen RTL and bench with the patches of eco/ applied, in a copy that
+# make builds
 design = "build/eco/design.json"
 
 # The constraint audit of clocks, sdc, constrained and exceptions does not
@@ -23,7 +23,7 @@ def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
-# Goals of the derivative
+# Goals of the compact layout
 # ----------------------------------------------------------------------------
 
 [[goal]]
