@@ -9,7 +9,8 @@ Celestine-TRE Design Review
 The table below holds the faults found when the plan was worked through case by
 case before design work began. Findings R1 to R12 come from the first review
 and S1 to S6 from a second review of the revised plan. S7 comes from the
-review of the write queue change of release 1.1. Each row gives the
+review of the write queue change of release 1.1, and T1 to T3 are faults
+found in release 1.2 and mended in release 1.3. Each row gives the
 failing case, its severity, the change made to the plan (or why none was
 made), and the testbench run or layout run that covers it. Testbench runs are
 selected with ``+test=NAME``.
@@ -267,3 +268,38 @@ selected with ``+test=NAME``.
      - The testbench's start check against the last word, exact to the
        cycle, with the upper figure in the ECO's bench (run record
        fetch_stall)
+   * - T1
+     - A read of START_DELAY is performed, and core_rst_n falls 10 core
+       cycles after cfg_req rose, while the acknowledge level crosses. The
+       core reset clears the held read data, and the register port returns
+       0, a value that no register held. After a reset of a few cycles the
+       core performed a read still pending a second time while the port
+       could take the first one's data.
+     - Serious
+     - The core side of the handshake and the held read data take no reset.
+       A core reset only holds off new accesses, so an access performed
+       before it is acknowledged once with its own data, and a pending one
+       is performed after it (Specification, section 4.8).
+     - ``core_reset`` (the sweep of core_reset_read, 0 to 39 cycles after
+       the request, on START_DELAY and WINDOW)
+   * - T2
+     - A tx reset ends with small frames due. The line FIFO starts empty,
+       its read side reads the first line word at once, and the second,
+       which waits for a pair of frame words, arrives a cycle late, so an
+       idle word goes out inside the first frame.
+     - Serious
+     - After every reset the read side starts only once eight words are
+       written (Specification, section 4.7).
+     - ``tx_reset`` (tx_reset_restart, 40 restarts in frames of 65 to 127
+       bytes)
+   * - T3
+     - The flow's shift-mode sessions read the shift constraints over the
+       functional ones, which hold scan_en at 0, so the scan enable tree to
+       the SE pins and clock gate test enables was neither repaired nor
+       reported.
+     - Moderate
+     - Each shift session removes the functional clocks and the test ports'
+       case analysis before it reads the shift constraints, and fails when
+       no path from scan_en is timed. The final report gives scan_en's hold
+       slack, which the routed timing check requires.
+     - CI routed-timing step, and its bad case without the scan_en figures

@@ -108,6 +108,12 @@ side takes its reset two core edges after the pin falls, and the read side two
 tx edges after it, while the zeroed write pointer needs two more tx edges
 through its synchronizer. The read side is therefore in reset before it can see
 the zeroed pointer, and the same holds for a tx reset in the other direction.
+After every reset the read side waits for eight words before its first read
+(section 4.7).
+
+The core side of the register handshake is the exception to core_reset: the
+request synchronizer, the acknowledge level and the held read data take no
+reset (section 4.8).
 
 Only the reset synchronizers' first two stages have an asynchronous clear,
 because no ASAP7 scan flip-flop has one. Control registers take a synchronous
@@ -342,7 +348,10 @@ start rule allows, at most 51.1% of line words need a pair, and back-to-back
 65-byte frames give 43 pairs in 85 line words (50.6%). The aligner therefore
 needs at most 1.51 cycles a line word, while credits arrive every 1.73 cycles
 at line rate, so the one cycle for which a pair holds its credit never slows
-the line. Each FIFO entry is reserved seven cycles before its write, so at
+the line while the FIFO is full. After a reset the FIFO starts empty, and its
+first words can reach the read side at under one a tx_clk cycle, because of a
+pair wait and the write pointer's synchronizer. The read side therefore starts
+only once eight words are written (section 4.7). Each FIFO entry is reserved seven cycles before its write, so at
 line rate about four of the 64 entries are reserved and not yet written.
 
 The decision itself must stay short, because it fans out to the load enables
@@ -444,10 +453,20 @@ one entry with reserve for every line word that it decides, seven cycles
 before the word's write. A reservation pointer counts the reservations, and
 the registered credit is 1 while at least one entry is neither reserved nor
 written and unread, with the reservation of the same cycle counted, so a
-credit is never granted beyond the free entries. The read side reads one word a
-tx_clk cycle while the FIFO is not empty, registers the macro output in the
-line output register, and drives an idle word when the FIFO is empty. Words
-are read only below the synchronized write pointer.
+credit is never granted beyond the free entries. Words are read only below the
+synchronized write pointer.
+
+After a reset of either domain, and at power-up, the read side waits until
+the synchronized write pointer shows eight words, and from then on reads one
+word a tx_clk cycle while the FIFO is not empty. It registers the macro output
+in the line output register and drives an idle word in any cycle without a
+read. The eight words cover the two or three cycles of the write pointer's
+synchronizer and the pair waits among the first line words. Started with one
+word, the line ran dry after the first word of a frame of 65 to 127 bytes in
+about one tx reset in six, and sent an idle word inside the frame (Design
+Review, row T2). The aligner fills the FIFO in about 64 core cycles after a
+reset, so the start costs the line only idle words that it would carry
+anyway.
 
 4.8 Registers and register port
 -------------------------------
@@ -457,6 +476,20 @@ core and waits for the acknowledge level through u_acknowledge_sync. tre_regs
 synchronizes the request level through u_request_sync, performs the access,
 registers the read data and raises the acknowledge level. Address, write data
 and read data are held stable while the levels that qualify them cross.
+
+The core side of the handshake takes no reset. u_request_sync and the
+acknowledge level follow the request level, which the cfg reset clears, and a
+core reset only holds off new accesses while it lasts. An access performed
+before a core reset is therefore acknowledged once, with the read data that
+it loaded, and one still pending is performed in the first cycle after the
+reset. The read data is loaded at every access and holds until the next one.
+With a reset on these registers, a core reset cleared the read data while the
+acknowledge still crossed, so the register port returned 0, and after a short
+reset the core performed a pending read again while the port could take the
+first one's data (Design Review, row T1). At power-up the three registers are
+unknown until the request level, cleared by the cfg reset, has passed the
+synchronizer. The Interface Datasheet, section 7, holds all resets until the
+cfg reset has acted, so no access is performed before then.
 
 5 Internal interfaces
 =====================
