@@ -65,15 +65,19 @@ power-up:
 	  || { echo "power-up: FAIL, see $(CHECKS_DIR)/power_up/sim.log"; exit 1; }
 	@echo "power-up: pass"
 
-# Each patch takes one reset out of a copy of the RTL, and the bench must
-# fail on it with the message listed in expected.txt.
+# Each patch changes one reset in a copy of the RTL, and the bench must
+# fail on it with the message listed in expected.txt. POWER_UP_SOURCE is the
+# folder that holds the checked RTL's rtl/ folder.
+POWER_UP_SOURCE ?= .
+
 power-up-case:
 	@for patch in $(POWER_UP_CASES)/*.patch; do \
 	  name=$$(basename $$patch .patch); \
 	  dir=$(CHECKS_DIR)/power_up_bad/$$name; \
 	  expected=$$(awk -F'\t' -v name=$$name '$$1 == name {print $$2}' $(POWER_UP_CASES)/expected.txt); \
 	  test -n "$$expected" || { echo "power-up-case: no expected failure for $$name"; exit 1; }; \
-	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ && patch -s -p1 -d $$dir < $$patch || exit 1; \
+	  rm -rf $$dir && mkdir -p $$dir/$(POWER_UP_SOURCE) && cp -r $(POWER_UP_SOURCE)/rtl $$dir/$(POWER_UP_SOURCE)/ \
+	    && patch -s -p1 -d $$dir/$(POWER_UP_SOURCE) < $$patch || exit 1; \
 	  if $(SIMULATE) $(POWER_UP_BENCH) $(SIM_MODELS) $(addprefix $$dir/,$(CHECK_RTL)) --top power_up_tb \
 	      > $$dir/sim.log 2>&1; then \
 	    echo "power-up-case: $$name passed the bench"; exit 1; \
