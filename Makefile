@@ -270,14 +270,15 @@ COMPACT_SETTINGS = LAYOUT_WORK=$(COMPACT_LAYOUT) LAYOUT_NETLIST=$(ECO_SYNTH)/cel
 COMPACT_STAGES   = floorplan place cts grt route final
 
 COMPACT_CHECK_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV_PREFIX=compact- \
-  CHECKS_DIR=$(COMPACT_DIR)/checks CHECK_LAYOUT=$(COMPACT_LAYOUT) OUTLINE_UTILIZATION=70.2
+  CHECKS_DIR=$(COMPACT_DIR)/checks CHECK_LAYOUT=$(COMPACT_LAYOUT) OUTLINE_UTILIZATION=70.2 \
+  POWER_UP_SOURCE=$(ECO_SRC)
 COMPACT_HANDOFF_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV_PREFIX=compact- \
   HANDOFF_DIR=$(COMPACT_DIR)/handoff HANDOFF_LAYOUT=$(COMPACT_LAYOUT) \
   HANDOFF_RELEASE='release 1.3 (layout K3)' HANDOFF_TARGET=compact-handoff \
   HANDOFF_DIE='298.08 x 149.04 um' HANDOFF_FLOW_CONFIG=flow/compact/config.mk
 
 COMPACT_CHECKS = $(addprefix compact-,$(SIGNOFF_SCRIPTS) equivalence-synth equivalence-layout \
-  $(TARGET_CHECKS))
+  $(TARGET_CHECKS) power-up-case)
 
 .PHONY: compact $(addprefix compact-,$(COMPACT_STAGES)) compact-checks $(COMPACT_CHECKS) \
   compact-check-floorplan compact-early compact-handoff compact-handoff-check compact-picture compact-congestion \

@@ -119,7 +119,9 @@ Only the reset synchronizers' first two stages have an asynchronous clear,
 because no ASAP7 scan flip-flop has one. Control registers take a synchronous
 reset; data registers qualified by a valid bit take none. Every
 tre_clock_gate ORs its domain's reset into its enable, so gated registers see
-the clock during reset. Its test enable is scan_en.
+the clock during reset, except the gate of the register file's held read
+data, which stays closed so that the data holds through a core reset
+(section 4.8). Its test enable is scan_en.
 
 4 Units
 =======

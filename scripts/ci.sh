@@ -77,6 +77,7 @@ step check-floorplan-case make check-floorplan-case
 
 step equivalence make compact-equivalence
 step power-up make compact-power-up
+step power-up-case make compact-power-up-case
 step scan-shift make compact-scan-shift
 for check in check-slvt check-hold-cells check-outline check-clock-tree; do
   step "$check" make "compact-$check"

@@ -14,8 +14,18 @@ module clock_gate_check (
   realtime  last_edge;
   int       edges_in_reset [3];
   int       checks;
+  bit       held_closed;
+
+  // The register file's read data takes no reset and must hold through a
+  // core reset until the register port has taken it, so its gate is the one
+  // that stays closed in reset. That gate is checked the other way round.
+  localparam string HELD_GATE = "u_regs.u_read_data_gate.u_reset_enable_check";
 
   initial begin
+    string path;
+    path = $sformatf("%m");
+    held_closed = path.len() > HELD_GATE.len()
+                  && path.substr(path.len() - HELD_GATE.len(), path.len() - 1) == HELD_GATE;
     gates_bound++;
   end
 
@@ -42,9 +52,15 @@ module clock_gate_check (
         gates_checked++;
       end
       checks++;
-      assert (cell_enable === 1'b1)
-        else $error("power-up: %m enable is %b in edge %0d of the %s reset", cell_enable,
-                    edges_in_reset[domain], DOMAIN_NAME[domain]);
+      if (held_closed) begin
+        assert (cell_enable === 1'b0)
+          else $error("power-up: %m enable is %b in edge %0d of the %s reset, where the held data must not load",
+                      cell_enable, edges_in_reset[domain], DOMAIN_NAME[domain]);
+      end else begin
+        assert (cell_enable === 1'b1)
+          else $error("power-up: %m enable is %b in edge %0d of the %s reset", cell_enable,
+                      edges_in_reset[domain], DOMAIN_NAME[domain]);
+      end
     end
   end
 

@@ -225,7 +225,7 @@ module power_up_tb;
     end
 
     $display("power-up: %0d output checks, %0d failed", checks, failures);
-    $display("power-up: %0d of %0d clock gates held enabled through their reset", gates_checked, gates_bound);
+    $display("power-up: %0d of %0d clock gates checked through their reset", gates_checked, gates_bound);
     if (gates_bound == 0 || gates_checked != gates_bound) begin
       $error("power-up: %0d clock gates were never seen in their reset", gates_bound - gates_checked);
     end
