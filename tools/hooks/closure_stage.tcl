@@ -2,12 +2,12 @@
 # closure_stage.tcl    Routed timing closure in a fresh session, laypnr
 # ============================================================================
 
-# Runs on the routed and repaired database before the fill cells. The
-# router's repair times its own changes from the parasitics that it keeps,
-# and a hold buffer that it put on a port net cost no setup slack there, yet
-# 13 ps in the final extraction (run record reset_mends). This stage extracts
-# the whole layout again, reads the constraints on those wires and repairs
-# only what is still short.
+# Runs on the routed and repaired database before the fill cells. The routed
+# repair's own session, extracted again after the repair, read +21.8 ps of
+# setup on K3, while a fresh session on the same database and the final
+# report read -13 ps on the port path fetch_ready to gap control (run record
+# reset_mends). This stage loads the database afresh, extracts it, reads the
+# constraints on those wires and repairs only what is still short.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc

@@ -7,8 +7,8 @@
 # functional constraints and then with the shift constraints in their place.
 # The constraints are read after the extraction, because the port delays
 # count from the register nearest the mean clock arrival, which is chosen
-# when they are read. The extraction is handed to the timer, so that the
-# reports before each repair see the wires.
+# when they are read. The repair leaves its working parasitics in the
+# session, so the layout is extracted again for each report.
 
 source $::env(FLOW_DIR)/cts_report.tcl
 source $::env(FLOW_DIR)/shift_constraints.tcl
@@ -31,6 +31,7 @@ report_timing_summary $report "routed, functional, before repair"
 unset_dont_use $::env(HOLD_CELLS)
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args $extract_args -hold_args $hold_args
+extract_parasitics {*}$timing_args
 report_timing_summary $report "routed, functional, after repair"
 
 # ----------------------------------------------------------------------------
@@ -42,6 +43,7 @@ extract_parasitics {*}$timing_args
 report_timing_summary $report "routed, shift, before repair"
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_design \
   -extract_args $extract_args -hold_args $hold_args
+extract_parasitics {*}$timing_args
 report_timing_summary $report "routed, shift, after repair"
 set_dont_use $::env(HOLD_CELLS)
 close $report
