@@ -330,8 +330,10 @@ proc net_fanout {net} {
       }
     }
   }
+  # An output that drives nothing, such as the unused carry of a full adder,
+  # adds no endpoint. A cell whose every path ends so stays untraced.
   if {![llength [dict get $summary kinds]]} {
-    set summary [leaf unknown "" "[plain_name $net], no load"]
+    set summary [dict create kinds {} trees {} example "[plain_name $net], no load"]
   }
   dict set fanout_of_net $id $summary
   return $summary
