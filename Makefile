@@ -315,7 +315,7 @@ compact-handoff-check: compact-handoff
 	$(MAKE) --no-print-directory handoff-check $(COMPACT_HANDOFF_SETTINGS)
 
 compact-picture: compact-final
-	DEF=$(abspath $(COMPACT_LAYOUT))/final.def PNG=$(abspath runs/compact_layout.png) WIDTH=640 \
+	DEF=$(abspath $(COMPACT_LAYOUT))/final.def PNG=$(abspath runs/release_layout.png) WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 # Global route congestion of the placed and clock-tree layout, drawn over
