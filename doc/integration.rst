@@ -7,14 +7,17 @@ Celestine-TRE Integration Notes
 ===============================
 
 Celestine-TRE is placed once in each 400GbE test port, between the port's
-frame fetch block and its MAC/PCS. It is a flat hard block with 19 SRAM macros,
-on a die of 311.04 x 155.52 um, fixed at RTL freeze (Celestine-TRE
-Specification, section 8). Its ports and registers are specified in the
-Celestine-TRE Interface Datasheet. These notes give what the chip must supply
-and what it receives.
+frame fetch block and its MAC/PCS. It is a flat hard block with 19 SRAM macros.
+The current release, 1.3, is the layout K3 on a die of 298.08 x 149.04 um
+(section 13); releases 1.0 and 1.1 used the die of 311.04 x 155.52 um fixed
+at RTL freeze (Celestine-TRE Specification, section 8). Its ports and
+registers are specified in the Celestine-TRE Interface Datasheet. These notes
+give what the chip must supply and what it receives.
 
-Every figure below names the run that produced it. F6 is the routed layout
-that ``make final`` builds from the current RTL, in which the aligner reads
+Every figure below names the run that produced it. Sections 1 to 10 give
+the figures of release 1.0 unless they say otherwise, and sections 11 to 13
+what each later release changes. F6 is the routed layout that ``make final``
+built from the frozen RTL, in which the aligner reads
 its frame words at fixed offsets (Celestine-TRE Specification, section 4.6),
 S6 the sign-off's slack and electrical checks on F6, and S7 the whole
 sign-off run on F6. Figures not yet taken on F6 are those of the previous
@@ -460,9 +463,10 @@ back, and no session read the SPEF against the netlist.
 10 Sign-off status
 ==================
 
-No release is signed off. The views handed off are those of release 1.2
-(K2, ``make compact-handoff``), release 1.1 (EC1, ``make eco-handoff``) and
-release 1.0 (F6, ``make handoff``). Their sign-off status is as follows.
+No release is signed off. The views handed off are those of release 1.3
+(K3, ``make compact-handoff``). Releases 1.2 (K2), 1.1 (EC1, ``make
+eco-handoff``) and 1.0 (F6, ``make handoff``) build at commit 0caf001. Their
+sign-off status is as follows.
 
 .. table:: Sign-off status of the views handed off
 
@@ -480,6 +484,10 @@ release 1.0 (F6, ``make handoff``). Their sign-off status is as follows.
    1.2 (K2)       none; the whole run S20 at commit        clocks, sdc, constrained,
                   215ad19 stopped at its audit's gauge,    exceptions, goals and record
                   23 checks passed
+   1.3 (K3)       none; the whole run S21 at commit        clocks, sdc, constrained and
+                  df1f057 stopped at its audit's gauge,    exceptions; the project's
+                  23 checks passed; S22 with every other   outline check
+                  check passed 24
    =============  =======================================  ==================================
 
 Every check of S13 that ended passed: among them slack in both modes at
@@ -604,3 +612,42 @@ The block drew 156.2 mW on the workload in the first layout K1, and K2's
 static drop is 2.65% on VDD and 2.39% on VSS.
 
 Release 1.2 is not signed off; section 10 gives its status.
+
+
+13 Release 1.3
+==============
+
+Release 1.3 mends two faults at the ports of release 1.2 and is laid out
+anew from its netlist in release 1.2's outline (K3, ``make compact``). Its
+ports, clocks, constraints, register map, die, pin placement scripts and
+power grid are those of release 1.2. Every view changes, so the chip must
+take the release 1.3 views as a whole.
+
+The chip sees the following changes.
+
+* A register access pending when a core reset asserts completes. A read
+  returns the register's value from before the reset or from after it,
+  never 0 in place of a value that no register held, and cfg_ack may rise
+  while the core is still in reset for an access that the core performed
+  before it (Celestine-TRE Interface Datasheet, section 7.1).
+* After a core or tx reset, and at power-up, the line port carries idle
+  words until the line FIFO holds eight words, and from then on takes a
+  word in every tx_clk cycle, so no idle word falls inside a frame
+  (datasheet, section 4). The aligner fills the FIFO within about 64 core
+  cycles after the reset, during which the line would carry idles anyway.
+* The netlist holds 83,236 cells against 76,333, from a different course of
+  synthesis's timing repair (run record reset_mends), and the cells start
+  at 71.6% of the core against 70.2%.
+
+``make compact-handoff`` builds the views of section 9 from K3 in
+build/compact/handoff, and ``make compact-handoff-check`` reads them back;
+run H5 read every view back and proved the routed netlist equal to the
+patched RTL. The hold reports of K3 give +16.60, +11.33 and +4.80 ps at SS,
+TT and FF in both modes, with no end below 0 ps, and hold and delay cells
+take 4.28% of the standard-cell area. The sign-off run S22 gives +11.8 ps of
+setup at SS, 156.4 mW on the workload and a static drop of 2.64% on VDD and
+2.68% on VSS. The clock trees are new: core_clk has 43.2 ps of skew and
+327.7 ps of insertion at SS, tx_clk 9.4 ps and 192.4 ps.
+
+Release 1.3 is not signed off; section 10 gives its status.
+

@@ -768,6 +768,9 @@ loses 12.96 um of width and the band between the FIFO and the frame buffer
 register arrival at SS in this layout (section 9.2), because the register
 tree's spread grows in the narrower south band.
 
+Release 1.3 keeps this outline. Its netlist holds 15,652 um2 of standard
+cells after the scan swap, so it starts at 71.6% of the same core.
+
 9 Clocking
 ==========
 

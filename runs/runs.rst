@@ -51,12 +51,17 @@ runs.
    EC1  ECO         high     +15.5     0           +6.2       0         0    17,117.1    eco_stage
    K1   routing     ECO      +15.7     0           +6.1       3         0    16,931.3    compact_layout
    K2   routing     ECO      +16.5     0           +6.1       1         0    16,876.7    compact_layout
+   K3a  routing     1.3      -13.2     -23.8       +6.1       1         0    17,092.2    reset_mends
+   K3b  routing     Gray     -14.6     -29.0       +6.1       n/a       0    17,175.8    reset_mends
+   K3   routing     1.3      +7.1      0           +6.1       1         0    17,092.1    reset_mends
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
 synthesis (84,297 cells) and high the current one (80,591 cells). ECO is
 the netlist of release 1.1's patched RTL, synthesized whole at high effort,
-which release 1.2 lays out. P6 to P8
+which release 1.2 lays out. 1.3 is the netlist of release 1.3's patched
+RTL (83,236 cells), and Gray its variant with the line FIFO's start
+test on the Gray pointer bits (80,318 cells). P6 to P8
 include the setup repair after detailed placement, and P1 to P5 do not. P8
 has a die of exactly 2:1, and the runs before it a core of 2:1. C1
 is timed with its propagated stock trees after the stage's own repair.
@@ -97,7 +102,13 @@ release (section 8). K1 and K2 are the layouts of release 1.2 in the
 smaller die, each built whole by ``make compact``; their overflow is the
 global route's last count before repair. The partial run K1S on K1, the whole
 run S20 on K2, stopped at its audit's gauge, the early run E4 and the
-hand-off run H4 on K2 are in the record compact_layout. The mutant draws and gate simulation of
-the merged bench are in the record eco_mutants (section 7). None of these runs
-changed a layout.
+hand-off run H4 on K2 are in the record compact_layout. K3a, K3b and K3
+are the layouts of release 1.3, each built by ``make compact``, K3 with the
+closure session after routing; their area is the final report's cell area.
+The partial run K3aS on K3a, the whole run S21 on K3, stopped at its
+audit's gauge, the partial run S22 with every check but the audit, the
+early run E5 and the hand-off run H5 on K3 are in the record reset_mends.
+The mutant draws and gate simulation of
+the merged bench are in the record eco_mutants (section 7). None of the
+sign-off runs changed a layout.
 
