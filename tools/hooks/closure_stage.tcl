@@ -3,11 +3,10 @@
 # ============================================================================
 
 # Runs on the routed and repaired database before the fill cells. The routed
-# repair's own session, extracted again after the repair, read +21.8 ps of
-# setup on K3, while a fresh session on the same database and the final
-# report read -13 ps on the port path fetch_ready to gap control (run record
-# reset_mends). This stage loads the database afresh, extracts it, reads the
-# constraints on those wires and repairs only what is still short.
+# repair's own session can read setup tens of ps better than a fresh session
+# on the same database and the final report (run record reset_mends), so this
+# stage loads the database afresh, extracts it, reads the constraints on
+# those wires and repairs only what is still short.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
