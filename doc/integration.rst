@@ -626,10 +626,9 @@ take the release 1.3 views as a whole.
 The chip sees the following changes.
 
 * A register access pending when a core reset asserts completes. A read
-  returns the register's value from before the reset or from after it,
-  never 0 in place of a value that no register held, and cfg_ack may rise
-  while the core is still in reset for an access that the core performed
-  before it (Celestine-TRE Interface Datasheet, section 7.1).
+  returns the register's value from before the reset or from after it, and
+  cfg_ack may rise while the core is still in reset for an access that the
+  core performed before it (Celestine-TRE Interface Datasheet, section 7.1).
 * After a core or tx reset, and at power-up, the line port carries idle
   words until the line FIFO holds eight words, and from then on takes a
   word in every tx_clk cycle, so no idle word falls inside a frame

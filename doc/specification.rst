@@ -463,12 +463,9 @@ the synchronized write pointer shows eight words, and from then on reads one
 word a tx_clk cycle while the FIFO is not empty. It registers the macro output
 in the line output register and drives an idle word in any cycle without a
 read. The eight words cover the two or three cycles of the write pointer's
-synchronizer and the pair waits among the first line words. Started with one
-word, the line ran dry after the first word of a frame of 65 to 127 bytes in
-about one tx reset in six, and sent an idle word inside the frame (Design
-Review, row T2). The aligner fills the FIFO in about 64 core cycles after a
-reset, so the start costs the line only idle words that it would carry
-anyway.
+synchronizer and the pair waits among the first line words (Design Review,
+row T2). The aligner fills the FIFO in about 64 core cycles after a reset, so
+the start costs the line only idle words that it would carry anyway.
 
 4.8 Registers and register port
 -------------------------------
@@ -484,11 +481,9 @@ acknowledge level follow the request level, which the cfg reset clears, and a
 core reset only holds off new accesses while it lasts. An access performed
 before a core reset is therefore acknowledged once, with the read data that
 it loaded, and one still pending is performed in the first cycle after the
-reset. The read data is loaded at every access and holds until the next one.
-With a reset on these registers, a core reset cleared the read data while the
-acknowledge still crossed, so the register port returned 0, and after a short
-reset the core performed a pending read again while the port could take the
-first one's data (Design Review, row T1). At power-up the three registers are
+reset. The read data is loaded at every access and holds until the next one,
+so it is stable whenever the register port may take it (Design Review, row
+T1). At power-up the three registers are
 unknown until the request level, cleared by the cfg reset, has passed the
 synchronizer. The Interface Datasheet, section 7, holds all resets until the
 cfg reset has acted, so no access is performed before then.
