@@ -95,7 +95,9 @@ Known weaknesses and checks not made:
   figure, and the difference was not traced.
 - No test at the ports reaches a second performance of a pending read after
   a short core reset, or an empty line FIFO after a core reset or at
-  power-up; the mends remove both by construction.
+  power-up. The mends cover both by construction: no access is performed
+  during a core reset, and the read side waits for eight words after every
+  reset.
 - The bench's run list is at the sign-off command's limit of 12 runs, so
   the new tests run inside core_reset and tx_reset. Frames two addresses
   apart carry the same bytes about half the time, and the line monitor
