@@ -281,7 +281,8 @@ selected with ``+test=NAME``.
        before it is acknowledged once with its own data, and a pending one
        is performed after it (Specification, section 4.8).
      - ``core_reset`` (the sweep of core_reset_read, 0 to 39 cycles after
-       the request, on START_DELAY and WINDOW)
+       the request, on START_DELAY and WINDOW), and the assertion
+       read_data_held in every run
    * - T2
      - A tx reset ends with small frames due. The line FIFO starts empty,
        its read side reads the first line word at once, and the second,

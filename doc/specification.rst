@@ -483,7 +483,8 @@ before a core reset is therefore acknowledged once, with the read data that
 it loaded, and one still pending is performed in the first cycle after the
 reset. The read data is loaded at every access and holds until the next one,
 so it is stable whenever the register port may take it (Design Review, row
-T1). At power-up the three registers are
+T1). The assertion read_data_held in tre_cfg_port checks in every bench run
+that the read data holds over the three cfg edges before the port takes it. At power-up the three registers are
 unknown until the request level, cleared by the cfg reset, has passed the
 synchronizer. The Interface Datasheet, section 7, holds all resets until the
 cfg reset has acted, so no access is performed before then.

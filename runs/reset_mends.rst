@@ -76,9 +76,23 @@ expected, beside the two earlier bad cases. The check passes on K3 with
 
 The second hazard of the read, a second performance after a short reset,
 cannot be seen at the ports in a zero-delay simulation, since the data
-reloaded is a value that the register held. No test checks it; the mend
-removes it by construction, because no access is performed during a reset
-and the acknowledge is not cleared.
+reloaded is a value that the register held. eco/read_data_check.patch adds
+the assertion read_data_held to tre_cfg_port: at the edge that takes the
+read data, the data must equal its values at the two edges before, from the
+one at which the acknowledge's first stage sampled the level. On release
+1.2's RTL the sweep fails it at the first bad read:
+
+.. code-block:: text
+
+   %Error: tre_cfg_port.sv:126: Assertion failed in
+     celestine_tre_tb.dut.u_cfg_port.read_data_held: read data 00000000
+     taken, after 00000000 and 00010000 at the two edges before it
+
+With the mends core_reset_read passes it. No test makes a reset short
+enough for a pending read to be performed twice; the mend removes that case
+by construction, because no access is performed during a reset and the
+acknowledge is not cleared. Synthesis removes the check's registers, and
+the netlist is unchanged by the patch (md5 fcf2904b...).
 
 3 Shift constraints in the flow
 ===============================
@@ -274,6 +288,13 @@ clocks and no parasitics, and passed in 4 minutes:
    PASS  sdc          23 of 23 items passed, 230 s
    figures: timed_endpoints=1.4135e+05 exceptions=33 excepted_endpoints=434
      max_delays_ns=17.021
+
+S23 ran the checks that read the RTL or the bench again, ``--only lock,
+design, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+structure``, at commit 2b1bf33, after the read data check of section 2 was
+added; the netlist and the layout did not change. It passed all ten in 11
+minutes, gate simulation 24 of 24, and the own equivalence, power-up and
+power-up bad cases passed again on the same copy.
 
 8 Hand-off
 ==========

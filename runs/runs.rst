@@ -107,7 +107,8 @@ are the layouts of release 1.3, each built by ``make compact``, K3 with the
 closure session after routing; their area is the final report's cell area.
 The partial run K3aS on K3a, the whole run S21 on K3, stopped at its
 audit's gauge, the partial run S22 with every check but the audit, the
-early run E5 and the hand-off run H5 on K3 are in the record reset_mends.
+partial run S23 after the read data check, the early run E5 and the
+hand-off run H5 on K3 are in the record reset_mends.
 The mutant draws and gate simulation of
 the merged bench are in the record eco_mutants (section 7). None of the
 sign-off runs changed a layout.

@@ -48,8 +48,8 @@ paths rest on the macros' typical-only timing views and are estimates.
 ## Status
 
 Release 1.3 is layout K3: the frozen RTL with the patches of eco/ (release
-1.1's write queue, and release 1.3's register handshake across a core reset
-and line FIFO start after a reset), synthesized whole and laid out anew in
+1.1's write queue, and release 1.3's register handshake across a core reset,
+its read data check and the line FIFO start after a reset), synthesized whole and laid out anew in
 release 1.2's outline by the flow of flow/compact/config.mk, which now reads
 the shift constraints with scan_en free in every shift session and closes
 the last setup misses in a session of its own after routing (run record
@@ -58,7 +58,8 @@ reset_mends). Its configuration is signoff/celestine_tre_compact.toml.
 Release 1.3 is not signed off. S22 passed every check that it ran (24),
 among them the bench with the two new tests, mutants, gate simulation,
 equivalence, crossings, slack in both modes at every corner, electrical,
-power, IR, DRC, LVS and the goals. The constraint audit that clocks, sdc,
+power, IR, DRC, LVS and the goals, and S23 passed the ten checks that read
+the RTL or the bench again after the read data check was added. The constraint audit that clocks, sdc,
 constrained and exceptions share did not end on this machine either: in the
 whole run S21 the functional audit searched at 1.8 to 3.6 s a search but
 the shift audit at 8.1 s, which projects its 2,884 searches to about 6.5
@@ -93,11 +94,13 @@ Known weaknesses and checks not made:
 - The routed repair's own session read +21.8 ps of setup on K3 where a
   fresh session read -13.0 ps; the closure session closed K3 from the fresh
   figure, and the difference was not traced.
-- No test at the ports reaches a second performance of a pending read after
-  a short core reset, or an empty line FIFO after a core reset or at
-  power-up. The mends cover both by construction: no access is performed
-  during a core reset, and the read side waits for eight words after every
-  reset.
+- No test at the ports reaches an empty line FIFO after a core reset or at
+  power-up, or a second performance of a pending read after a short core
+  reset. The mends cover both by construction: the read side waits for
+  eight words after every reset, and no access is performed during a core
+  reset. The assertion read_data_held checks in every bench run that the
+  read data holds over the three cfg edges before the register port takes
+  it.
 - The bench's run list is at the sign-off command's limit of 12 runs, so
   the new tests run inside core_reset and tx_reset. Frames two addresses
   apart carry the same bytes about half the time, and the line monitor
@@ -131,8 +134,8 @@ freeze the aligner's read path was changed, because a check of the
 read-to-write bound failed in every bench run (run record aligner_read_path).
 Every later change to the RTL and bench is a patch in eco/, which `make
 eco-source` applies to a copy in build/eco/src: write_queue.patch (release
-1.1), read_data_hold.patch and line_fifo_start.patch (release 1.3), and the
-bench's bench.patch and reset_tests.patch. The frozen outline, computed from
+1.1), read_data_hold.patch, line_fifo_start.patch and read_data_check.patch
+(release 1.3), and the bench's bench.patch and reset_tests.patch. The frozen outline, computed from
 the scan netlist at 66% starting utilization, is die 311.04 x 155.52 um
 (48,373 um2) in flow/config.mk. Release 1.2 moved the design to 298.08 x
 149.04 um in flow/compact/config.mk, which release 1.3 keeps.
