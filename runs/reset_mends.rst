@@ -323,3 +323,12 @@ empty line FIFO after a core reset or at power-up, are not reached by any
 test at the ports. The synthesis's growth of section 4 and the difference
 between the routed repair's session and a fresh one (section 5) were not
 traced further.
+
+10 Continuous integration
+=========================
+
+``.ci/run`` was rehearsed twice in a clean clone with an empty HOME, at
+commits a4e016c and d4235d1. Both passed 21 steps and failed none, with
+check-outline listed, in 12.6 and 12.3 minutes; CI builds only the release
+layout now, against about 46 minutes for the three layouts of release 1.2.
+Both rebuilt K3 with the final DEF md5 sum bcaa164a....
