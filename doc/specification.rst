@@ -144,9 +144,41 @@ is taken.
 The store holds 256 entries of 128 bits, the low half in u_ram_low and the
 high half in u_ram_high, which share address and control. The link table
 (256 x 8 bits), the free list and each stream's queue head, tail and count are
-flip-flops. The macros have one port. The cycle after each pick is a refill
-read for the picked stream. In every other cycle an intake write comes first,
-then a fill read for a stream whose next slot is empty and whose queue is not.
+flip-flops. The macros have one port, which each cycle gives to one access
+as the following table shows.
+
+.. table:: Store port
+
+   ================  ===============================================================
+   Cycle             Access
+   ================  ===============================================================
+   A (pick)          refill read of the winner's queue head
+   B                 intake write, if one waits
+   Any other         intake write if one waits, else the planned fill read
+   ================  ===============================================================
+
+A fill read loads the next slot of a stream whose next slot is empty and whose
+queue is not, or the head of a stream whose head is empty. The fill is planned
+one cycle ahead, and a plan for the stream whose fill was launched in the cycle
+before is dropped, because its queue head has moved. The B cycle takes no fill,
+because its queue bookkeeping serves the refill.
+
+With picks every two cycles and the intake writing every two cycles, every
+cycle is an A or a B cycle, so the port has no cycle for a fill. The refill of
+a stream whose head stays valid loads its next slot, and such a stream needs
+no fill while its queue holds descriptors. A stream picked with an empty next
+slot has its refill loaded into the head, and the picks then wait two cycles
+for its row and column update (section 4.3). Its fill is planned in the B
+cycle, ahead of every other stream, from the queue as it stands after the
+refill. After a write in the B cycle the intake leaves the first update cycle
+free, so the fill is read there and the next slot is full when the stream is
+picked again. The
+releases then return to one every two cycles while the intake keeps its rate.
+Where the intake writes in the first update cycle instead, the fill is planned
+again among the other streams' fills and goes in a later free cycle. A pick
+of the stream before it arrives takes the arriving fill as head, waits once
+more for the update, and fills the next slot by its refill. A stream pays the
+two cycles again only when its queue is empty at a pick.
 
 4.3 Scheduler
 -------------
