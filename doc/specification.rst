@@ -769,25 +769,30 @@ frame buffer pairs of the north-east region.
 The standard-cell power is not known until the workload has run on the final
 netlist.
 
-8.7 Release 1.2 outline
------------------------
+8.7 Compact outline
+-------------------
 
-Release 1.2 lays release 1.1's netlist out in a die of at most 44,500 um2,
-8% under the frozen outline, with the same shape, margin, regions, macro
-groups, pin edges and grid. The core height stays a whole number of 2.16 um
-steps, and 67 steps give the largest 2:1 die under the limit. The following
-table gives the outline.
+The released layout uses a die of at most 44,500 um2, 8% under the frozen
+outline, with the same shape, margin, regions, macro groups, pin edges and
+grid. The core height stays a whole number of 2.16 um steps, and 67 steps
+give the largest 2:1 die under the limit. The starting utilization is
+derived from the scan netlist that is laid out, release 1.4's. Its standard
+cells take 15,504.5 um2 after the scan swap, and with the macros' 14,747.0
+um2 they fill (15,504.5 + 14,747.0) / 42,433.6 = 71.3% of the placement
+rows, which cover 293.76 x 144.45 um of the core. The following table gives
+the outline.
 
-.. table:: Release 1.2 outline
+.. table:: Compact outline
 
    ============================  ====================
    Figure                        Value
    ============================  ====================
    Die                           298.08 x 149.04 um
    Core                          293.76 x 144.72 um
+   Placement rows                293.76 x 144.45 um
    Macro area                    14,747 um2
-   Standard cells, scan netlist  15,096 um2
-   Starting utilization          70.2%
+   Standard cells, scan netlist  15,505 um2
+   Starting utilization          71.3%
    ============================  ====================
 
 The frame buffer and the line FIFO keep their widths, so the west column
@@ -795,9 +800,6 @@ loses 12.96 um of width and the band between the FIFO and the frame buffer
 6.48 um of height. The SRAM clock pins are aimed 18 ps ahead of the mean
 register arrival at SS in this layout (section 9.2), because the register
 tree's spread grows in the narrower south band.
-
-Release 1.3 keeps this outline. Its netlist holds 15,652 um2 of standard
-cells after the scan swap, so it starts at 71.6% of the same core.
 
 9 Clocking
 ==========

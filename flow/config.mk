@@ -158,6 +158,12 @@ export ROUTED_SETUP_MARGIN          = 15
 export ROUTED_HOLD_MARGIN           = 6
 export CLOSURE_SETUP_MARGIN         = 5
 
+# The closure session gives port registers that arrive more than 25 ps
+# ahead of their clock's mean at SS, derate included, a clock buffer of
+# about 15 ps, which keeps them inside the clock tree check's 30 ps.
+export PORT_CLOCK_LIMIT  = 25
+export PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_SL
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

@@ -2,8 +2,9 @@
 # config.mk    Layout flow settings of the compact derivative
 # ============================================================================
 
-# Release 1.2 lays release 1.1's netlist out in a smaller die. Every setting
-# of the released flow holds unless a section below changes it.
+# The released netlist is laid out in a die 8% smaller than the frozen
+# outline. Every setting of the base flow holds unless a section below
+# changes it.
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 # ----------------------------------------------------------------------------
@@ -12,7 +13,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 # The die is the largest 2:1 outline under 44,500 um2 whose core height is
 # a whole number of 2.16 um steps, with the released margin of 2.16 um. The
-# scan netlist's cells and macros fill 70.2% of its core at the start.
+# standard cells of release 1.4's scan netlist (15,504.5 um2) and the macros
+# (14,747.0 um2) fill 71.3% of its rows (293.76 x 144.45 um) at the start.
 export DIE_AREA   = 0 0 298.08 149.04
 export CORE_AREA  = 2.16 2.16 295.92 146.88
 
