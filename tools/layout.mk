@@ -60,7 +60,7 @@ KEY_INPUTS_cts       = '$(COMMON_SECTIONS)|Clock tree' $(wildcard flow/*cts*.tcl
 KEY_INPUTS_grt       = '$(COMMON_SECTIONS)|Clock tree|Global route' $(wildcard flow/global_route*.tcl) \
   flow/repair_modes.tcl flow/shift_constraints.tcl flow/cts_report.tcl tools/layout.mk
 KEY_INPUTS_route     = '$(COMMON_SECTIONS)|Detailed route' $(wildcard flow/detail_route*.tcl) \
-  $(ROUTE_REPAIR_HOOK) $(CLOSURE_STAGE) flow/shift_constraints.tcl flow/cts_report.tcl
+  $(ROUTE_REPAIR_HOOK) $(CLOSURE_STAGE) flow/shift_constraints.tcl flow/cts_report.tcl flow/port_clock.tcl
 KEY_INPUTS_finish    = '$(COMMON_SECTIONS)|Finishing|Reports' $(wildcard flow/finish*.tcl) \
   flow/supply_layers.tcl flow/shift_constraints.tcl flow/cts_report.tcl
 

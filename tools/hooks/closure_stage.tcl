@@ -5,13 +5,15 @@
 # Runs on the routed and repaired database before the fill cells. The routed
 # repair's own session can read setup tens of ps better than a fresh session
 # on the same database and the final report (run record reset_mends), so this
-# stage loads the database afresh, extracts it, reads the constraints on
-# those wires and repairs only what is still short.
+# stage loads the database afresh, extracts it and reads the constraints on
+# those wires. It buffers the clocks of port registers that arrive far ahead
+# of their clock's mean, and repairs only what is still short.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/cts_report.tcl
 source $::env(FLOW_DIR)/shift_constraints.tcl
+source $::env(FLOW_DIR)/port_clock.tcl
 
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 set timing_args  [list -for_timing {*}$extract_args]
@@ -31,6 +33,19 @@ extract_parasitics {*}$timing_args
 set_mode func
 read_sdc $::env(FUNC_SDC_FILE)
 report_timing_summary $report "closure, functional, before"
+
+# Port registers far ahead of their clock's mean arrival
+set port_buffers 0
+foreach clock {core_clk tx_clk cfg_clk} {
+  incr port_buffers [delay_early_port_clocks $report $clock $::env(PORT_CLOCK_LIMIT) $::env(PORT_CLOCK_BUFFER)]
+}
+if {$port_buffers > 0} {
+  extract_parasitics {*}$timing_args
+  foreach clock {core_clk tx_clk cfg_clk} {
+    report_port_clocks $report "after" $clock $::env(PORT_CLOCK_LIMIT)
+  }
+  report_timing_summary $report "closure, functional, after port clocks"
+}
 
 unset_dont_use $::env(HOLD_CELLS)
 if {[short_of $::env(CLOSURE_SETUP_MARGIN) 0]} {
