@@ -323,15 +323,14 @@ proc net_fanout {net} {
     }
     foreach output [lsort -unique $outputs] {
       set next [$inst findITerm $output]
-      if {[$next getNet] eq "NULL"} {
-        set summary [merge $summary [leaf unknown "" "$example, open output"]]
-      } else {
+      if {[$next getNet] ne "NULL"} {
         set summary [merge $summary [net_fanout [$next getNet]]]
       }
     }
   }
-  # An output that drives nothing, such as the unused carry of a full adder,
-  # adds no endpoint. A cell whose every path ends so stays untraced.
+  # An output that drives nothing, open or on a net without loads, such as
+  # the unused sum or carry of a full adder, adds no endpoint. A cell whose
+  # every path ends so stays untraced.
   if {![llength [dict get $summary kinds]]} {
     set summary [dict create kinds {} trees {} example "[plain_name $net], no load"]
   }
