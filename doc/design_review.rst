@@ -9,8 +9,9 @@ Celestine-TRE Design Review
 The table below holds the faults found when the plan was worked through case by
 case before design work began. Findings R1 to R12 come from the first review
 and S1 to S6 from a second review of the revised plan. S7 comes from the
-review of the write queue change of release 1.1, and T1 to T3 are faults
-found in release 1.2 and mended in release 1.3. Each row gives the
+review of the write queue change of release 1.1, T1 to T3 are faults
+found in release 1.2 and mended in release 1.3, and T4 is a fault found in
+release 1.3 and mended in release 1.4. Each row gives the
 failing case, its severity, the change made to the plan (or why none was
 made), and the testbench run or layout run that covers it. Testbench runs are
 selected with ``+test=NAME``.
@@ -304,3 +305,18 @@ selected with ``+test=NAME``.
        no path from scan_en is timed. The final report gives scan_en's hold
        slack, which the routed timing check requires.
      - CI routed-timing step, and its bad case without the scan_en figures
+   * - T4
+     - One stream of 64-byte frames 84 byte-times apart is fed at the
+       intake's rate from the ENABLE rise. Each pick finds the next slot
+       empty, the refill loads the head, and the intake's writes take every
+       free cycle of the store port, so the next slot is never filled and
+       each release waits for a row and column update: one fetch request
+       every four core cycles, and 498 of 601 frames late in a capture
+       started just in time.
+     - Serious
+     - The fill of a stream picked with an empty next slot is planned in
+       its B cycle ahead of every other stream and read in the first cycle
+       of the update, which the intake leaves free (Specification, section
+       4.2).
+     - ``record_depth`` (stream_rate: 1, 2, 17 and 24 streams fed from
+       several starts, and two captures with a fetch latency of 60 cycles)

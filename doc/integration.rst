@@ -8,14 +8,14 @@ Celestine-TRE Integration Notes
 
 Celestine-TRE is placed once in each 400GbE test port, between the port's
 frame fetch block and its MAC/PCS. It is a flat hard block with 19 SRAM macros.
-The current release, 1.3, is the layout K3 on a die of 298.08 x 149.04 um
-(section 13); releases 1.0 and 1.1 used the die of 311.04 x 155.52 um fixed
+The current release, 1.4, is the layout K4 on a die of 298.08 x 149.04 um
+(section 14); releases 1.0 and 1.1 used the die of 311.04 x 155.52 um fixed
 at RTL freeze (Celestine-TRE Specification, section 8). Its ports and
 registers are specified in the Celestine-TRE Interface Datasheet. These notes
 give what the chip must supply and what it receives.
 
 Every figure below names the run that produced it. Sections 1 to 10 give
-the figures of release 1.0 unless they say otherwise, and sections 11 to 13
+the figures of release 1.0 unless they say otherwise, and sections 11 to 14
 what each later release changes. F6 is the routed layout that ``make final``
 built from the frozen RTL, in which the aligner reads
 its frame words at fixed offsets (Celestine-TRE Specification, section 4.6),
@@ -463,10 +463,10 @@ back, and no session read the SPEF against the netlist.
 10 Sign-off status
 ==================
 
-No release is signed off. The views handed off are those of release 1.3
-(K3, ``make compact-handoff``). Releases 1.2 (K2), 1.1 (EC1, ``make
-eco-handoff``) and 1.0 (F6, ``make handoff``) build at commit 0caf001. Their
-sign-off status is as follows.
+No release is signed off. The views handed off are those of release 1.4
+(K4, ``make compact-handoff``). Release 1.3 (K3) builds at commit 75863f5,
+and releases 1.2 (K2), 1.1 (EC1, ``make eco-handoff``) and 1.0 (F6, ``make
+handoff``) at commit 0caf001. Their sign-off status is as follows.
 
 .. table:: Sign-off status of the views handed off
 
@@ -488,6 +488,8 @@ sign-off status is as follows.
                   df1f057 stopped at its audit's gauge,    exceptions; the project's
                   23 checks passed; S22 with every other   outline check
                   check passed 24
+   1.4 (K4)       none; S24 with every check but the       clocks, sdc, constrained and
+                  audit passed 24; the audit was not run   exceptions
    =============  =======================================  ==================================
 
 Every check of S13 that ended passed: among them slack in both modes at
@@ -650,3 +652,38 @@ setup at SS, 156.4 mW on the workload and a static drop of 2.64% on VDD and
 
 Release 1.3 is not signed off; section 10 gives its status.
 
+
+14 Release 1.4
+==============
+
+Release 1.4 mends the release rate of a stream fed while it plays and is
+laid out anew from its netlist in the same outline (K4, ``make compact``).
+Its ports, clocks, constraints, register map, die, pin placement scripts and
+power grid are those of release 1.3. Every view changes, so the chip must
+take the release 1.4 views as a whole.
+
+The chip sees the following changes.
+
+* A stream fed at the intake's rate is released every two core cycles,
+  where release 1.3 released it every four, and one pick in each round of
+  the streams took four cycles with more streams (Celestine-TRE
+  Interface Datasheet, section 9). The fetch port can therefore see a
+  request every two cycles from a single stream.
+* The netlist holds 80,533 cells against 83,236, and the cells start at
+  71.3% of the core.
+* The two registers of frm_ready and of the frame input's skid index get
+  their clock through one more buffer, which brings them within 18.1 ps of
+  core_clk's mean register arrival at SS.
+
+``make compact-handoff`` builds the views of section 9 from K4 in
+build/compact/handoff, and ``make compact-handoff-check`` reads them back
+(run H6); H6 read every view back and proved the routed netlist equal to
+the patched RTL. The hold reports of K4 give +17.23, +11.51 and +5.33 ps at
+SS, TT and FF in both modes, with no end below 0 ps, and hold and delay
+cells take 5.23% of the standard-cell area. The sign-off run S24 gives +12.0 ps of setup at SS, hold of
++17.3, +11.8 and +2.8 ps at SS, TT and FF, 156.9 mW on the workload and a
+static drop of 2.77% on VDD and 2.70% on VSS. core_clk has 45.4 ps of skew
+and 353.2 ps of insertion at SS, and tx_clk 36.8 ps and 234.5 ps, three line
+FIFO macros' read clocks lying about 32 ps ahead of the tx registers' mean.
+
+Release 1.4 is not signed off; section 10 gives its status.
