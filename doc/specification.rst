@@ -920,7 +920,9 @@ Port delays are referenced to the mean clock arrival at the registers of the
 port's clock. The tree's insertion delay therefore cancels out of the port
 budgets, and only the spread of the port registers around that mean counts
 against them. Port registers are placed near their pins to keep that spread
-small.
+small. After routing, a port register that its tree reaches more than 25 ps
+ahead of the mean at SS, derate included, gets a clock buffer in front of
+its clock pin, which keeps the spread within 30 ps.
 
 10 Scan
 =======
