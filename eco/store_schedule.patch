@@ -95,13 +95,15 @@
    input  logic [NUM_STREAMS-1:0] fill_stream,
    input  logic [NUM_STREAMS-1:0] queue_nonempty,
    input  logic                   refill_valid,
-@@ -367,7 +368,8 @@
+@@ -367,7 +368,10 @@
    assign pick_valid        = pick_enable & (|eligible);
    assign pick_stream       = winner & {NUM_STREAMS{pick_enable}};
  
 -  assign slot_open = ~next_valid_q & {NUM_STREAMS{enable_q}};
++  // The refill of a stream picked with an empty next slot loads its head.
++  // Its fill waits while the engine is disabled, as every fill does.
 +  assign slot_open      = ~next_valid_q & {NUM_STREAMS{enable_q}};
-+  assign refill_to_head = |(refill_owner_q & ~head_valid_q);
++  assign refill_to_head = enable_q & |(refill_owner_q & ~head_valid_q);
  
    // Winner mux
    logic [47:0] winner_address;
