@@ -777,8 +777,8 @@ outline, with the same shape, margin, regions, macro groups, pin edges and
 grid. The core height stays a whole number of 2.16 um steps, and 67 steps
 give the largest 2:1 die under the limit. The starting utilization is
 derived from the scan netlist that is laid out, release 1.4's. Its standard
-cells take 15,504.5 um2 after the scan swap, and with the macros' 14,747.0
-um2 they fill (15,504.5 + 14,747.0) / 42,433.6 = 71.3% of the placement
+cells take 15,196.3 um2 after the scan swap, and with the macros' 14,747.0
+um2 they fill (15,196.3 + 14,747.0) / 42,433.6 = 70.6% of the placement
 rows, which cover 293.76 x 144.45 um of the core. The following table gives
 the outline.
 
@@ -791,8 +791,8 @@ the outline.
    Core                          293.76 x 144.72 um
    Placement rows                293.76 x 144.45 um
    Macro area                    14,747 um2
-   Standard cells, scan netlist  15,505 um2
-   Starting utilization          71.3%
+   Standard cells, scan netlist  15,196 um2
+   Starting utilization          70.6%
    ============================  ====================
 
 The frame buffer and the line FIFO keep their widths, so the west column
