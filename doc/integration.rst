@@ -488,7 +488,7 @@ handoff``) at commit 0caf001. Their sign-off status is as follows.
                   df1f057 stopped at its audit's gauge,    exceptions; the project's
                   23 checks passed; S22 with every other   outline check
                   check passed 24
-   1.4 (K4)       none; S24 with every check but the       clocks, sdc, constrained and
+   1.4 (K4)       none; S25 with every check but the       clocks, sdc, constrained and
                   audit passed 24; the audit was not run   exceptions
    =============  =======================================  ==================================
 
@@ -669,21 +669,22 @@ The chip sees the following changes.
   the streams took four cycles with more streams (Celestine-TRE
   Interface Datasheet, section 9). The fetch port can therefore see a
   request every two cycles from a single stream.
-* The netlist holds 80,533 cells against 83,236, and the cells start at
-  71.3% of the core.
-* The two registers of frm_ready and of the frame input's skid index get
-  their clock through one more buffer, which brings them within 18.1 ps of
-  core_clk's mean register arrival at SS.
+* The netlist holds 77,615 cells against 83,236, and the cells start at
+  70.6% of the core.
+* After routing, the flow gives a port register that its tree reaches more
+  than 25 ps ahead of its clock's mean arrival a clock buffer. K4 needed
+  none: its port registers lie within 12.3 ps of the mean at SS.
 
 ``make compact-handoff`` builds the views of section 9 from K4 in
-build/compact/handoff, and ``make compact-handoff-check`` reads them back
-(run H6); H6 read every view back and proved the routed netlist equal to
-the patched RTL. The hold reports of K4 give +17.23, +11.51 and +5.33 ps at
-SS, TT and FF in both modes, with no end below 0 ps, and hold and delay
-cells take 5.23% of the standard-cell area. The sign-off run S24 gives +12.0 ps of setup at SS, hold of
-+17.3, +11.8 and +2.8 ps at SS, TT and FF, 156.9 mW on the workload and a
-static drop of 2.77% on VDD and 2.70% on VSS. core_clk has 45.4 ps of skew
-and 353.2 ps of insertion at SS, and tx_clk 36.8 ps and 234.5 ps, three line
-FIFO macros' read clocks lying about 32 ps ahead of the tx registers' mean.
+build/compact/handoff, and ``make compact-handoff-check`` reads them back;
+run H7 read every view back and proved the routed netlist equal to the
+patched RTL. The hold reports of K4 give +19.77, +10.40 and +2.72 ps at SS,
+TT and FF in both modes, with no end below 0 ps, and hold and delay cells
+take 4.68% of the standard-cell area. The sign-off run S25 gives +25.6 ps
+of setup at SS, hold of +19.4, +10.2 and +4.5 ps at SS, TT and FF,
+156.7 mW on the workload and a static drop of 2.64% on VDD and 2.38% on
+VSS. core_clk has 54.9 ps of skew and 347.4 ps of insertion at SS, with the
+SRAM clock pins 5.0 ps ahead of the mean register arrival, and tx_clk
+32.5 ps and 205.0 ps.
 
 Release 1.4 is not signed off; section 10 gives its status.

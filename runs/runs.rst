@@ -54,8 +54,9 @@ runs.
    K3a  routing     1.3      -13.2     -23.8       +6.1       1         0    17,092.2    reset_mends
    K3b  routing     Gray     -14.6     -29.0       +6.1       n/a       0    17,175.8    reset_mends
    K3   routing     1.3      +7.1      0           +6.1       1         0    17,092.1    reset_mends
-   K4a  routing     1.4      +5.3      0           +6.0       1         0    17,265.7    store_schedule
-   K4   routing     1.4      +5.3      0           +4.6       1         0    17,265.8    store_schedule
+   K4a  routing     1.4a     +5.3      0           +6.0       1         0    17,265.7    store_schedule
+   K4b  routing     1.4a     +5.3      0           +4.6       1         0    17,265.8    store_schedule
+   K4   routing     1.4      +22.6     0           +6.0       1         0    16,927.6    store_schedule
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
@@ -64,7 +65,8 @@ the netlist of release 1.1's patched RTL, synthesized whole at high effort,
 which release 1.2 lays out. 1.3 is the netlist of release 1.3's patched
 RTL (83,236 cells), and Gray its variant with the line FIFO's start
 test on the Gray pointer bits (80,318 cells). 1.4 is the netlist of
-release 1.4's patched RTL (80,533 cells). P6 to P8
+release 1.4's patched RTL (77,615 cells), and 1.4a that of the first form
+of its mend, without the ENABLE term (80,533 cells). P6 to P8
 include the setup repair after detailed placement, and P1 to P5 do not. P8
 has a die of exactly 2:1, and the runs before it a core of 2:1. C1
 is timed with its propagated stock trees after the stage's own repair.
@@ -111,11 +113,12 @@ closure session after routing; their area is the final report's cell area.
 The partial run K3aS on K3a, the whole run S21 on K3, stopped at its
 audit's gauge, the partial run S22 with every check but the audit, the
 partial run S23 after the read data check, the early run E5 and the
-hand-off run H5 on K3 are in the record reset_mends. K4a and K4 are the
-layouts of release 1.4, each built by ``make compact``, K4 with the clock
-buffer for early port registers in the closure session. The partial run
-S24 with every check but the audit, the early run E6 and the hand-off run
-H6 on K4 are in the record store_schedule.
+hand-off run H5 on K3 are in the record reset_mends. K4a, K4b and K4 are
+the layouts of release 1.4, each built by ``make compact``, K4b and K4 with
+the closure session's clock buffer for early port registers. The partial
+runs S24 on K4b and S25 on K4 with every check but the audit, the early
+runs E6 and E7 and the hand-off runs H6 and H7 on them are in the record
+store_schedule.
 The mutant draws and gate simulation of
 the merged bench are in the record eco_mutants (section 7). None of the
 sign-off runs changed a layout.

@@ -7,7 +7,7 @@ README.md    Block summary, targets and build
 Celestine-TRE is the frame release engine of one 400GbE test port. It replays
 a recorded capture by fetching each frame in release order and laying it on the
 line at its recorded time, with every start within one 8-byte block (160 ps)
-and no drift. It is one flat ASAP7 block at 1.35 GHz, of 80,533 synthesized
+and no drift. It is one flat ASAP7 block at 1.35 GHz, of 77,615 synthesized
 cells and 19 SRAM macros, with 32 streams.
 
 <img src="runs/release_layout.png" alt="Routed layout K4 of release 1.4" width="480">
@@ -20,31 +20,31 @@ east edge. `make compact-picture` draws it.
 ## Targets
 
 The following table holds the block's targets against the results of
-release 1.4, layout K4, which `make compact` built at commit e78b16c and
-continuous integration rebuilt unchanged from a clean clone at commit
-e2092f3 (final DEF md5 77122675...). S24 is its sign-off run with every check but the
-constraint audit, and K4 names the project's own checks on it (run record
-store_schedule). Figures on SRAM paths rest on the macros' typical-only
+release 1.4, layout K4, which `make compact` built at commit 6eb3079 and
+continuous integration rebuilt unchanged from a clean clone of that commit
+(final DEF md5 404343a7...). S25 is its sign-off run with every check but
+the constraint audit, and K4 names the project's own checks on it (run
+record store_schedule). Figures on SRAM paths rest on the macros' typical-only
 timing views and are estimates.
 
 | Target                                   | Limit                              | Measured                                  | Run               |
 |------------------------------------------|------------------------------------|-------------------------------------------|-------------------|
-| Setup at SS (0.63 V, 100 C), 5% OCV      | no negative slack, func and shift  | +12.0 ps func, +5,190.7 ps shift; 42 of 42 slack items | S24 on K4 |
-| Hold at SS, TT and FF, func and shift (capture pulse included) | no negative slack | +17.3 / +11.8 / +2.8 ps (SS/TT/FF), both modes | S24 on K4 |
-| Uncertainty                              | setup 3% of period, hold 10 ps     | in the constraints, unchanged; the early run passed sdc (the audit did not run) | E6 on K4 |
-| Port budgets                             | 300/330 ps core, 640 ps line, 2.5 ns register | in the constraints; slack above; port registers within 18.1 ps of the mean arrival at SS | S24, K4 clock tree check |
-| Clock skew within each domain            | 60 ps                              | core 45.4 / 31.8 / 32.7 ps (SS/TT/FF), tx 36.8, cfg 3.0 at SS | K4 clock tree check |
-| Insertion delay, core_clk and tx_clk     | 380 ps                             | core 353.2 ps, tx 234.5 ps at SS          | K4 clock tree check |
-| SLVT cells                               | 25% of cells                       | 13.7%                                     | K4 target check   |
-| Hold buffers and delay cells             | under 7% of standard-cell area     | 5.23% (905.0 of 17,291.7 um2)             | K4 target check, H6 |
-| Static IR drop                           | 3% per rail                        | 2.77% VDD (19.4 mV), 2.70% VSS (18.9 mV); 156.9 mW workload | S24 on K4 |
-| Frame-buffer read to line FIFO write     | 7 core cycles                      | 5, or 6 for the first word of a pair, in every bench run | aligner assertion, S24 bench |
-| Release interval                         | 2.0 core cycles                    | 2.00 on the workload; exactly 2 from request 24 on with one or two streams fed at the intake's rate | S24 bench, workload and record_depth |
-| Line rate, 64-byte frames                | 400 Gb/s                           | 400.0                                     | S24 bench, workload |
-| Lead after a 200-cycle fetch stall, 65-byte frames at line rate | back within 1,356 core cycles (Celestine-TRE Interface Datasheet, section 3.3) | lowest 171 words, back in 1,333 cycles | S24 bench |
-| Cell count                               | about 80,000                       | 80,533 synthesized (80,514 as the size check counts) | synthesis, S24 |
-| Die                                      | 2:1, at most 44,500 um2 (frozen outline 48,373 um2) | 298.08 x 149.04 um (44,425.8 um2), goal passed | S24 goals |
-| Outline                                  | starting utilization within one point of the 71.3% derived from the scan netlist laid out | 71.3% | K4 outline check |
+| Setup at SS (0.63 V, 100 C), 5% OCV      | no negative slack, func and shift  | +25.6 ps func, +4,896.3 ps shift; 42 of 42 slack items | S25 on K4 |
+| Hold at SS, TT and FF, func and shift (capture pulse included) | no negative slack | +19.4 / +10.2 / +4.5 ps (SS/TT/FF), both modes | S25 on K4 |
+| Uncertainty                              | setup 3% of period, hold 10 ps     | in the constraints, unchanged; the early run passed sdc (the audit did not run) | E7 on K4 |
+| Port budgets                             | 300/330 ps core, 640 ps line, 2.5 ns register | in the constraints; slack above; port registers within 12.3 ps of the mean arrival at SS | S25, K4 clock tree check |
+| Clock skew within each domain            | 60 ps                              | core 54.9 / 49.9 / 48.2 ps (SS/TT/FF), tx 32.5, cfg 3.1 at SS | K4 clock tree check |
+| Insertion delay, core_clk and tx_clk     | 380 ps                             | core 347.4 ps, tx 205.0 ps at SS          | K4 clock tree check |
+| SLVT cells                               | 25% of cells                       | 10.5%                                     | K4 target check   |
+| Hold buffers and delay cells             | under 7% of standard-cell area     | 4.68% (792.7 of 16,953.6 um2)             | K4 target check, H7 |
+| Static IR drop                           | 3% per rail                        | 2.64% VDD (18.5 mV), 2.38% VSS (16.6 mV); 156.7 mW workload | S25 on K4 |
+| Frame-buffer read to line FIFO write     | 7 core cycles                      | 5, or 6 for the first word of a pair, in every bench run | aligner assertion, S25 bench |
+| Release interval                         | 2.0 core cycles                    | 2.00 on the workload; exactly 2 from request 24 on with one or two streams fed at the intake's rate | S25 bench, workload and record_depth |
+| Line rate, 64-byte frames                | 400 Gb/s                           | 400.0                                     | S25 bench, workload |
+| Lead after a 200-cycle fetch stall, 65-byte frames at line rate | back within 1,356 core cycles (Celestine-TRE Interface Datasheet, section 3.3) | lowest 171 words, back in 1,333 cycles | S25 bench |
+| Cell count                               | about 80,000                       | 77,615 synthesized (77,596 as the size check counts) | synthesis, S25 |
+| Die                                      | 2:1, at most 44,500 um2 (frozen outline 48,373 um2) | 298.08 x 149.04 um (44,425.8 um2), goal passed | S25 goals |
+| Outline                                  | starting utilization within one point of the 70.6% derived from the scan netlist laid out | 70.6% | K4 outline check |
 
 ## Status
 
@@ -59,7 +59,7 @@ clock's mean arrival and closes the last setup misses (run records
 reset_mends and store_schedule). Its configuration is
 signoff/celestine_tre_compact.toml.
 
-Release 1.4 is not signed off. S24 passed every check that it ran (24),
+Release 1.4 is not signed off. S25 passed every check that it ran (24),
 among them the bench with the new stream_rate test, mutants, gate
 simulation, equivalence, crossings, slack in both modes at every corner,
 electrical, power, IR, DRC, LVS and the goals. The constraint audit that
@@ -68,12 +68,12 @@ On release 1.3's layout it did not end on this kind of machine: the shift
 audit searched at 8.1 s a search, which projects its 2,884 searches to
 about 6.5 hours against the 240 minutes of patience 4 (run record
 reset_mends). Those four checks stand in signoff/pending as 'tool:' rows,
-and the early run E6 on K4's routed layout and the project's clock tree
+and the early run E7 on K4's routed layout and the project's clock tree
 check stand in for them. The project's own checks pass on K4 (equivalence
 of the synthesized and routed netlists, power-up, scan shift through all 32
 chains, SLVT, hold cells, outline, clock trees, floorplan). The hand-off
 views are built by `make compact-handoff` and read back by `make
-compact-handoff-check` (run H6).
+compact-handoff-check` (run H7).
 
 Earlier releases stay in the tree as they were built, outside the build and
 CI. Release 1.3 (K3, `make compact`) builds at commit 75863f5, where `make
@@ -99,10 +99,14 @@ Known weaknesses and checks not made:
   request 4N + 4 on, and one and two streams from request 24 on; it leaves
   the many-stream cases out, with a line in the log, when STREAMS is below
   the count.
-- FF hold is +2.8 ps, on the scan link into frm_ready_q, whose clock the
-  port clock buffer delayed (+5.0 ps on K3). The hold and delay cells grew
-  from 732.4 um2 on K3 to 905.0 um2, on the ports (159.2 to 236.0 um2) and
-  the SRAM inputs (136.8 to 216.2 um2); why was not traced.
+- K4's core tree spreads to 54.9 ps at SS, against 43.2 ps on K3, and its
+  SRAM clock pins lie 5.0 ps ahead of the mean register arrival at SS
+  where 18 ps is aimed at; both were not traced and stay within the
+  targets. The port clock buffer of the closure session was needed on the
+  first form's layout (K4b, where it left FF hold at +2.8 ps on the scan
+  link into the buffered register), and not on K4.
+- The ENABLE term of the B-cycle fill plan was added by reasoning: no test
+  reaches a pick in the cycle in which ENABLE falls.
 - In the four-state simulator the aligner's read-to-write assertions
   report an unknown latency in every run, because their cycle counter
   (check_cycle_q) has no reset, so that simulator exits 1 on every bench
@@ -139,9 +143,9 @@ Known weaknesses and checks not made:
   stall pairs closer than about 1,150 cycles were not run.
 - The ECO stage of release 1.1 reads the shift constraints through the
   same script as the flow and was not run, since it is outside the build.
-- `make signoff` was not run whole: S24 is its sign-off part without the
+- `make signoff` was not run whole: S25 is its sign-off part without the
   audit and the own checks its scripts. On this machine `make compact` took
-  about 4.5 minutes from the synthesized netlist on 8 threads and S24 20
+  about 4 minutes from the synthesized netlist on 8 threads and S25 18
   minutes; a whole run lasts until its audit ends or reaches its 240-minute
   time-out.
 
