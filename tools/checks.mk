@@ -88,6 +88,57 @@ power-up-case:
 	done
 
 # ----------------------------------------------------------------------------
+# Four-state bench
+# ----------------------------------------------------------------------------
+
+# Every run of the sign-off bench on the patched copy, in four states. A run
+# passes by its exit status, so an unknown value in an assertion fails it.
+BENCH_DESIGN      ?= build/eco/design.json
+BENCH_STATE_DIR   ?= $(CHECKS_DIR)/bench_four_state
+BENCH_STATE_CASES  = tests/cases/bench_four_state_bad
+
+define bench_state_runs
+python3 scripts/bench_runs.py $(BENCH_DESIGN) --files $(1)/files.f $(2) > $(1)/runs.tsv || exit 1; \
+test -s $(1)/runs.tsv || { echo "bench-four-state: no bench runs in $(BENCH_DESIGN)"; exit 1; }; \
+failed=0; \
+while IFS=$$'\t' read -r name plusargs; do \
+  if $(SIMULATE) -f $(1)/files.f --top celestine_tre_tb $$plusargs > $(1)/$$name.log 2>&1; then \
+    echo "bench-four-state: $$name passed"; \
+  else \
+    echo "bench-four-state: $$name FAILED, exit status $$?, see $(1)/$$name.log"; \
+    grep -h -m 3 '^ERROR\|^%Error\|BENCH FAIL' $(1)/$$name.log; \
+    failed=$$((failed + 1)); \
+  fi; \
+done < $(1)/runs.tsv
+endef
+
+.PHONY: bench-four-state bench-four-state-case
+bench-four-state: $(BENCH_DESIGN)
+	@mkdir -p $(BENCH_STATE_DIR)
+	@$(call bench_state_runs,$(BENCH_STATE_DIR),); \
+	test $$failed -eq 0 || { echo "bench-four-state: FAIL, $$failed of $$(wc -l < $(BENCH_STATE_DIR)/runs.tsv) runs"; exit 1; }; \
+	echo "bench-four-state: pass, $$(wc -l < $(BENCH_STATE_DIR)/runs.tsv) runs"
+
+# Each patch spoils a copy of the patched source, and every run must fail
+# with the message listed in expected.txt
+bench-four-state-case: $(BENCH_DESIGN)
+	@for patch in $(BENCH_STATE_CASES)/*.patch; do \
+	  case_name=$$(basename $$patch .patch); \
+	  dir=$(CHECKS_DIR)/bench_four_state_bad/$$case_name; \
+	  expected=$$(awk -F'\t' -v name=$$case_name '$$1 == name {print $$2}' $(BENCH_STATE_CASES)/expected.txt); \
+	  test -n "$$expected" || { echo "bench-four-state-case: no expected failure for $$case_name"; exit 1; }; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(dir $(BENCH_DESIGN))src $$dir/src \
+	    && patch -s -p1 -d $$dir/src < $$patch || exit 1; \
+	  $(call bench_state_runs,$$dir,--source $$dir/src); \
+	  runs=$$(wc -l < $$dir/runs.tsv); \
+	  test $$failed -eq $$runs || { echo "bench-four-state-case: $$case_name passed $$((runs - failed)) of $$runs runs"; exit 1; }; \
+	  for log in $$dir/*.log; do \
+	    grep -q -F "$$expected" $$log || { echo "bench-four-state-case: $$log failed otherwise than expected"; exit 1; }; \
+	  done; \
+	  echo "bench-four-state-case: $$case_name failed every run as expected: $$expected"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 
