@@ -118,7 +118,7 @@ early: $(PLACED_DEF)
 
 # The project's own scripts run after the command, and every one runs even
 # when an earlier one fails
-SIGNOFF_SCRIPTS    = equivalence power-up scan-shift check-targets
+SIGNOFF_SCRIPTS    = equivalence power-up bench-four-state scan-shift check-targets
 SIGNOFF_ECO_CONFIG = signoff/celestine_tre_eco.toml
 
 # For example SIGNOFF_FLAGS='--record -j 12' to write runs/signoff.csv

@@ -52,6 +52,8 @@ step() {
 # The design is the frozen RTL and bench with the patches of eco/, in a copy
 step model make model
 step source make eco-source
+step bench-four-state make bench-four-state
+step bench-four-state-case make bench-four-state-case
 step function signoff run signoff/celestine_tre_compact.toml --only lock,design,bench,coverage,mutants \
   -j "$THREADS" --out build/signoff-ci-function
 
