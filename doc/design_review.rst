@@ -10,8 +10,9 @@ The table below holds the faults found when the plan was worked through case by
 case before design work began. Findings R1 to R12 come from the first review
 and S1 to S6 from a second review of the revised plan. S7 comes from the
 review of the write queue change of release 1.1, T1 to T3 are faults
-found in release 1.2 and mended in release 1.3, and T4 is a fault found in
-release 1.3 and mended in release 1.4. Each row gives the
+found in release 1.2 and mended in release 1.3, T4 is a fault found in
+release 1.3 and mended in release 1.4, and T5 and T6 are faults found in
+release 1.4 and mended in release 1.5. Each row gives the
 failing case, its severity, the change made to the plan (or why none was
 made), and the testbench run or layout run that covers it. Testbench runs are
 selected with ``+test=NAME``.
@@ -320,3 +321,28 @@ selected with ``+test=NAME``.
        4.2).
      - ``record_depth`` (stream_rate: 1, 2, 17 and 24 streams fed from
        several starts, and two captures with a fetch latency of 60 cycles)
+   * - T5
+     - One descriptor of stream 0 is taken before ENABLE, and 1, 2, 4, 8 or
+       32 streams are fed at the intake's rate from the ENABLE rise. While
+       picks and intake writes run back to back, a stream whose next
+       descriptor arrives after its pick gets no store cycle for the fill of
+       its next slot, is picked with that slot empty and waits for a row and
+       column update: four-cycle intervals after the first pick at which the
+       stream's next descriptor is in the store, 52 of 129 with 32 streams.
+     - Serious
+     - A pick whose stream's queue is empty gives its store cycle to the
+       planned fill, the fill that loads an empty head is followed at once by
+       the plan of the next slot, and an entry written into an empty queue is
+       planned in its write cycle (Specification, section 4.2).
+     - ``record_depth`` (stream_rate: every interval case checked from the
+       first request whose stream's next descriptor is in the store, and
+       2, 4, 8 and STREAMS streams with one descriptor before ENABLE)
+   * - T6
+     - The bench runs in a four-state simulator. The aligner's check
+       counters have no reset, so every read-to-write latency is unknown,
+       its three assertions fail on every frame word, and every run exits 1.
+     - Minor
+     - The check counters are cleared by the core reset. They drive no
+       output, so the netlist does not change.
+     - Four-state bench (every bench run passes by its exit status), and
+       its bad case without the counters' reset

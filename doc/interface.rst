@@ -433,12 +433,7 @@ Where requests can meet on one resource, the outcome is as follows.
 The engine releases one frame every two core_clk cycles when streams are due
 and neither the buffer nor the fetch port holds it back; one stream alone
 sustains that rate. The intake takes one descriptor every two core_clk cycles
-while the store has room. While the intake writes at that rate, a stream
-whose queue was empty at its last release can take four cycles for its next
-one, because its next descriptor is loaded into the engine's slots only then
-(Celestine-TRE Specification, section 4.2). A capture fed at exactly the
-intake's rate from the ENABLE rise therefore reaches the full release rate
-once each stream has three descriptors in the engine. The line carries one word per tx_clk cycle, so
+while the store has room. The line carries one word per tx_clk cycle, so
 64-byte frames recorded at the minimum gap of 84 byte-times leave at 400 Gb/s.
 With 131 released frames in flight, a fetch latency of up to 200 ns is covered
 at line rate with 64-byte frames; larger frames are limited by the 512-word

@@ -152,7 +152,8 @@ as the following table shows.
    ================  ===============================================================
    Cycle             Access
    ================  ===============================================================
-   A (pick)          refill read of the winner's queue head
+   A (pick)          refill read of the winner's queue head, or the planned fill read
+                     when that queue is empty
    B                 intake write, if one waits
    Any other         intake write if one waits, else the planned fill read
    ================  ===============================================================
@@ -161,24 +162,29 @@ A fill read loads the next slot of a stream whose next slot is empty and whose
 queue is not, or the head of a stream whose head is empty. The fill is planned
 one cycle ahead, and a plan for the stream whose fill was launched in the cycle
 before is dropped, because its queue head has moved. The B cycle takes no fill,
-because its queue bookkeeping serves the refill.
+because its queue bookkeeping serves the refill. A next slot counts as open
+unless a fill arriving in the cycle loads it, so the fill that loads an empty
+head is followed at once by the plan of the stream's next slot. Each cycle's
+plan takes the first of the following:
+
+#. In a B cycle whose refill loads the head, that stream, from its queue as it
+   stands after the refill.
+#. The lowest stream whose next slot is open and whose queue holds a
+   descriptor.
+#. The stream that the intake writes in this cycle, if its queue was empty and
+   its next slot is open, so that its fill can go in the next cycle.
 
 With picks every two cycles and the intake writing every two cycles, every
-cycle is an A or a B cycle, so the port has no cycle for a fill. The refill of
-a stream whose head stays valid loads its next slot, and such a stream needs
-no fill while its queue holds descriptors. A stream picked with an empty next
-slot has its refill loaded into the head, and the picks then wait two cycles
-for its row and column update (section 4.3). Its fill is planned in the B
-cycle, ahead of every other stream, from the queue as it stands after the
-refill. After a write in the B cycle the intake leaves the first update cycle
-free, so the fill is read there and the next slot is full when the stream is
-picked again. The
-releases then return to one every two cycles while the intake keeps its rate.
-Where the intake writes in the first update cycle instead, the fill is planned
-again among the other streams' fills and goes in a later free cycle. A pick
-of the stream before it arrives takes the arriving fill as head, waits once
-more for the update, and fills the next slot by its refill. A stream pays the
-two cycles again only when its queue is empty at a pick.
+cycle is an A or a B cycle. The refill of a stream whose queue holds a
+descriptor loads its next slot, so such a stream needs no fill. A stream whose
+queue is empty at its pick leaves the A cycle to the planned fill, so a stream
+whose next descriptor arrives after its last pick has its next slot filled in
+another stream's A cycle, before it is picked again. Each descriptor is read
+once, by a refill or by a fill, and the port keeps up with the intake and the
+picks together. A stream picked with an empty next slot while its queue holds
+descriptors has its refill loaded into the head, and the picks then wait two
+cycles for its row and column update (section 4.3). Its fill goes in the first
+update cycle, which the intake leaves free after its write in the B cycle.
 
 4.3 Scheduler
 -------------
@@ -211,6 +217,9 @@ stream alone sustains it.
            row and column; add the read gap to the new head time and register it as
            next; no pick
    ======  ===========================================================================
+
+When the winner's queue was empty at its pick, the store data of the B cycle
+is a fill of another stream, and the sum serves that stream's slot.
 
 A stream whose head is filled from empty, or whose time enters the window, or
 whose time is moved by the stale rule, is marked not current and is updated in
@@ -776,9 +785,9 @@ The released layout uses a die of at most 44,500 um2, 8% under the frozen
 outline, with the same shape, margin, regions, macro groups, pin edges and
 grid. The core height stays a whole number of 2.16 um steps, and 67 steps
 give the largest 2:1 die under the limit. The starting utilization is
-derived from the scan netlist that is laid out, release 1.4's. Its standard
-cells take 15,196.3 um2 after the scan swap, and with the macros' 14,747.0
-um2 they fill (15,196.3 + 14,747.0) / 42,433.6 = 70.6% of the placement
+derived from the scan netlist that is laid out, release 1.5's. Its standard
+cells take 15,123.3 um2 after the scan swap, and with the macros' 14,747.0
+um2 they fill (15,123.3 + 14,747.0) / 42,433.6 = 70.4% of the placement
 rows, which cover 293.76 x 144.45 um of the core. The following table gives
 the outline.
 
@@ -791,8 +800,8 @@ the outline.
    Core                          293.76 x 144.72 um
    Placement rows                293.76 x 144.45 um
    Macro area                    14,747 um2
-   Standard cells, scan netlist  15,196 um2
-   Starting utilization          70.6%
+   Standard cells, scan netlist  15,123 um2
+   Starting utilization          70.4%
    ============================  ====================
 
 The frame buffer and the line FIFO keep their widths, so the west column
