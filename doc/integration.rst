@@ -8,14 +8,14 @@ Celestine-TRE Integration Notes
 
 Celestine-TRE is placed once in each 400GbE test port, between the port's
 frame fetch block and its MAC/PCS. It is a flat hard block with 19 SRAM macros.
-The current release, 1.4, is the layout K4 on a die of 298.08 x 149.04 um
-(section 14); releases 1.0 and 1.1 used the die of 311.04 x 155.52 um fixed
+The current release, 1.5, is the layout K5 on a die of 298.08 x 149.04 um
+(section 15); releases 1.0 and 1.1 used the die of 311.04 x 155.52 um fixed
 at RTL freeze (Celestine-TRE Specification, section 8). Its ports and
 registers are specified in the Celestine-TRE Interface Datasheet. These notes
 give what the chip must supply and what it receives.
 
 Every figure below names the run that produced it. Sections 1 to 10 give
-the figures of release 1.0 unless they say otherwise, and sections 11 to 14
+the figures of release 1.0 unless they say otherwise, and sections 11 to 15
 what each later release changes. F6 is the routed layout that ``make final``
 built from the frozen RTL, in which the aligner reads
 its frame words at fixed offsets (Celestine-TRE Specification, section 4.6),
@@ -463,8 +463,9 @@ back, and no session read the SPEF against the netlist.
 10 Sign-off status
 ==================
 
-No release is signed off. The views handed off are those of release 1.4
-(K4, ``make compact-handoff``). Release 1.3 (K3) builds at commit 75863f5,
+No release is signed off. The views handed off are those of release 1.5
+(K5, ``make compact-handoff``). Release 1.4 (K4) builds at commit 6eb3079,
+release 1.3 (K3) at commit 75863f5,
 and releases 1.2 (K2), 1.1 (EC1, ``make eco-handoff``) and 1.0 (F6, ``make
 handoff``) at commit 0caf001. Their sign-off status is as follows.
 
@@ -489,6 +490,8 @@ handoff``) at commit 0caf001. Their sign-off status is as follows.
                   23 checks passed; S22 with every other   outline check
                   check passed 24
    1.4 (K4)       none; S25 with every check but the       clocks, sdc, constrained and
+                  audit passed 24; the audit was not run   exceptions
+   1.5 (K5)       none; S26 with every check but the       clocks, sdc, constrained and
                   audit passed 24; the audit was not run   exceptions
    =============  =======================================  ==================================
 
@@ -688,3 +691,42 @@ SRAM clock pins 5.0 ps ahead of the mean register arrival, and tx_clk
 32.5 ps and 205.0 ps.
 
 Release 1.4 is not signed off; section 10 gives its status.
+
+
+15 Release 1.5
+==============
+
+Release 1.5 mends the release intervals at a start fed at the intake's rate
+and the aligner's check counters, and is laid out anew from its netlist in
+the same outline (K5, ``make compact``). Its ports, clocks, constraints,
+register map, die, pin placement scripts and power grid are those of
+release 1.4. Every view changes, so the chip must take the release 1.5 views
+as a whole.
+
+The chip sees the following changes.
+
+* Streams fed at the intake's rate from the ENABLE rise are released every
+  two core cycles from the first pick at which the stream's next descriptor
+  is in the store, where release 1.4 lost up to 52 of the first 129
+  intervals to four-cycle ones (Celestine-TRE Interface Datasheet,
+  section 9).
+* An integrator's four-state simulation of the RTL no longer fails the
+  aligner's read-to-write assertions.
+* The netlist holds 76,494 cells against 77,615, and the cells start at
+  70.4% of the core.
+* The flow put its clock buffer for port registers far ahead of the mean
+  arrival in front of frm_ready_q, skid_count[1] and skid_write_index. K5's
+  port registers lie within 20.3 ps of core_clk's mean arrival at SS.
+
+``make compact-handoff`` builds the views of section 9 from K5 in
+build/compact/handoff, and ``make compact-handoff-check`` reads them back;
+run H8 read every view back and proved the routed netlist equal to the
+patched RTL. The hold reports of K5 give +17.04, +10.97 and +3.90 ps at SS,
+TT and FF in both modes, with no end below 0 ps, and hold and delay cells
+take 4.87% of the standard-cell area. The sign-off run S26 gives +30.4 ps of setup at SS, hold of
++16.7, +12.0 and +1.2 ps at SS, TT and FF, 156.3 mW on the workload and a
+static drop of 2.65% on VDD and 2.38% on VSS. core_clk has 46.9 ps of skew
+and 361.2 ps of latest arrival at SS, with the SRAM clock pins 17.4 ps
+ahead of the mean register arrival, and tx_clk 6.2 ps and 211.5 ps.
+
+Release 1.5 is not signed off; section 10 gives its status.

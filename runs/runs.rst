@@ -57,6 +57,7 @@ runs.
    K4a  routing     1.4a     +5.3      0           +6.0       1         0    17,265.7    store_schedule
    K4b  routing     1.4a     +5.3      0           +4.6       1         0    17,265.8    store_schedule
    K4   routing     1.4      +22.6     0           +6.0       1         0    16,927.6    store_schedule
+   K5   routing     1.5      +24.2     0           +2.4       1         0    16,930.8    start_rate
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
@@ -118,7 +119,9 @@ the layouts of release 1.4, each built by ``make compact``, K4b and K4 with
 the closure session's clock buffer for early port registers. The partial
 runs S24 on K4b and S25 on K4 with every check but the audit, the early
 runs E6 and E7 and the hand-off runs H6 and H7 on them are in the record
-store_schedule.
+store_schedule. K5 is the layout of release 1.5, built by ``make compact``;
+the partial run S26 with every check but the audit, the early run E8 and
+the hand-off run H8 on K5 are in the record start_rate.
 The mutant draws and gate simulation of
 the merged bench are in the record eco_mutants (section 7). None of the
 sign-off runs changed a layout.
