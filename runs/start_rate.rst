@@ -247,3 +247,11 @@ pick in the cycle in which ENABLE falls, nor a pick cycle whose stream's
 queue is empty while an intake write waits and a fill is planned; the
 store's address select for that cycle was written by reasoning. The
 three-cycle take interval of section 3 is not in the test.
+
+9 Continuous integration
+========================
+
+``.ci/run`` was rehearsed in a clean clone with an empty HOME at commit
+0fca526. It passed 23 steps and failed none, with no listed miss, in 14.1
+minutes, among them the four-state bench and its bad case, and rebuilt K5
+with the final DEF md5 sum f060076c....

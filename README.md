@@ -20,8 +20,9 @@ east edge. `make compact-picture` draws it.
 ## Targets
 
 The following table holds the block's targets against the results of
-release 1.5, layout K5, which `make compact` built at commit 9446405 (final
-DEF md5 f060076c...). S26 is its sign-off run with every check but the
+release 1.5, layout K5, which `make compact` built at commit 9446405 and
+continuous integration rebuilt unchanged from a clean clone of commit 0fca526
+(final DEF md5 f060076c...). S26 is its sign-off run with every check but the
 constraint audit, and K5 names the project's own checks on it (run record
 start_rate). Figures on SRAM paths rest on the macros' typical-only timing
 views and are estimates.
