@@ -152,17 +152,19 @@ as the following table shows.
    ================  ===============================================================
    Cycle             Access
    ================  ===============================================================
-   A (pick)          refill read of the winner's queue head, or the planned fill read
-                     when that queue is empty
-   B                 intake write, if one waits
+   A (pick)          refill read of the winner's queue head; when that queue is
+                     empty, the intake write if one waits, else the planned fill read
+   B                 intake write if one waits; after a pick whose queue was empty,
+                     else the planned fill read
    Any other         intake write if one waits, else the planned fill read
    ================  ===============================================================
 
 A fill read loads the next slot of a stream whose next slot is empty and whose
 queue is not, or the head of a stream whose head is empty. The fill is planned
 one cycle ahead, and a plan for the stream whose fill was launched in the cycle
-before is dropped, because its queue head has moved. The B cycle takes no fill,
-because its queue bookkeeping serves the refill. A next slot counts as open
+before is dropped, because its queue head has moved. A B cycle whose pick read
+a refill takes no fill, because its queue bookkeeping serves the refill. A
+next slot counts as open
 unless a fill arriving in the cycle loads it, so the fill that loads an empty
 head is followed at once by the plan of the stream's next slot. Each cycle's
 plan takes the first of the following:
@@ -176,15 +178,16 @@ plan takes the first of the following:
 
 With picks every two cycles and the intake writing every two cycles, every
 cycle is an A or a B cycle. The refill of a stream whose queue holds a
-descriptor loads its next slot, so such a stream needs no fill. A stream whose
-queue is empty at its pick leaves the A cycle to the planned fill, so a stream
-whose next descriptor arrives after its last pick has its next slot filled in
-another stream's A cycle, before it is picked again. Each descriptor is read
+descriptor loads its next slot, so such a stream needs no fill. A pick whose
+queue is empty leaves its A cycle to the intake write, so that a write never
+waits for a pick that reads nothing and the intake keeps its two-cycle rate,
+and the B cycle of that pick carries the planned fill. Each descriptor is read
 once, by a refill or by a fill, and the port keeps up with the intake and the
 picks together. A stream picked with an empty next slot while its queue holds
 descriptors has its refill loaded into the head, and the picks then wait two
-cycles for its row and column update (section 4.3). Its fill goes in the first
-update cycle, which the intake leaves free after its write in the B cycle.
+cycles for its row and column update (section 4.3), unless the descriptor's
+time was taken at its write. Its fill goes in the first update cycle, which
+the intake leaves free after its write in the B cycle.
 
 4.3 Scheduler
 -------------
@@ -221,9 +224,27 @@ stream alone sustains it.
 When the winner's queue was empty at its pick, the store data of the B cycle
 is a fill of another stream, and the sum serves that stream's slot.
 
+A descriptor that is written into an empty queue while its stream's next slot
+is empty gets its time in the write cycle, from the stream's last time and the
+gap that the intake computed, without waiting for its fill. Behind an empty
+head, or a head picked in that cycle, the head becomes timed: its time is
+known, its row and column are written in the next cycle, and the fill that
+follows loads only the address and length. Behind a valid head the next slot
+becomes timed, so that the pick moves the time to the head as from a full
+next slot, and the refill or fill then brings the descriptor. A first
+descriptor is not timed, because T0 may change before its fill.
+
 A stream whose head is filled from empty, or whose time enters the window, or
 whose time is moved by the stale rule, is marked not current and is updated in
-a later cycle that no pick's B cycle occupies. The window test and the stale
+a later cycle that no pick's B cycle occupies. The picks wait while a stream in
+the window waits for its row and column, or while an empty head that is not
+timed waits for a descriptor in the store, so that a later time never goes
+first. A timed head that is current competes in the pick, and no stream is
+picked while it goes first. In the cycle of its row write the picks go on only
+when the lowest eligible stream of the write cycle, still eligible, goes before
+the new time. An eligible stream keeps its time until it is picked, and its
+pick is followed by a B cycle, so such a stream shows that the next pick goes
+first. The window test and the stale
 test are made on the full 48-bit difference against the line time, registered,
 outside the loop. The stale rule moves at most one stream a cycle.
 
@@ -785,9 +806,9 @@ The released layout uses a die of at most 44,500 um2, 8% under the frozen
 outline, with the same shape, margin, regions, macro groups, pin edges and
 grid. The core height stays a whole number of 2.16 um steps, and 67 steps
 give the largest 2:1 die under the limit. The starting utilization is
-derived from the scan netlist that is laid out, release 1.5's. Its standard
-cells take 15,123.3 um2 after the scan swap, and with the macros' 14,747.0
-um2 they fill (15,123.3 + 14,747.0) / 42,433.6 = 70.4% of the placement
+derived from the scan netlist that is laid out, release 1.6's. Its standard
+cells take 16,040.8 um2 after the scan swap, and with the macros' 14,747.0
+um2 they fill (16,040.8 + 14,747.0) / 42,433.6 = 72.6% of the placement
 rows, which cover 293.76 x 144.45 um of the core. The following table gives
 the outline.
 
@@ -800,8 +821,8 @@ the outline.
    Core                          293.76 x 144.72 um
    Placement rows                293.76 x 144.45 um
    Macro area                    14,747 um2
-   Standard cells, scan netlist  15,123 um2
-   Starting utilization          70.4%
+   Standard cells, scan netlist  16,041 um2
+   Starting utilization          72.6%
    ============================  ====================
 
 The frame buffer and the line FIFO keep their widths, so the west column

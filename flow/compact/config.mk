@@ -13,8 +13,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 # The die is the largest 2:1 outline under 44,500 um2 whose core height is
 # a whole number of 2.16 um steps, with the released margin of 2.16 um. The
-# standard cells of release 1.5's scan netlist (15,123.3 um2) and the macros
-# (14,747.0 um2) fill 70.4% of its rows (293.76 x 144.45 um) at the start.
+# standard cells of release 1.6's scan netlist (16,040.8 um2) and the macros
+# (14,747.0 um2) fill 72.6% of its rows (293.76 x 144.45 um) at the start.
 export DIE_AREA   = 0 0 298.08 149.04
 export CORE_AREA  = 2.16 2.16 295.92 146.88
 
