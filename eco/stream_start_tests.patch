@@ -1,5 +1,5 @@
 --- a/tb/celestine_tre_tb.sv	2026-12-25 22:33:26.589358949 +0000
-+++ b/tb/celestine_tre_tb.sv	2026-12-25 22:41:00.268183876 +0000
++++ b/tb/celestine_tre_tb.sv	2026-12-25 23:03:25.409559863 +0000
 @@ -2596,15 +2596,53 @@
      core_wait(20);
    endtask
@@ -146,7 +146,7 @@
      end
      if (wrong != 0) begin
        fail($sformatf("stream rate, %s: %0d of %0d intervals from request %0d on are not 2 core cycles, first request %0d, %0d cycles after request %0d, longest %0d",
-@@ -2885,6 +2958,297 @@
+@@ -2885,6 +2958,305 @@
      check_counters(RATE_FRAMES, 0, RATE_FRAMES, RATE_FRAMES, 0, 0, 0);
    endtask
  
@@ -269,11 +269,13 @@
 +
 +  // Every offset in both phases for one stream count. The intake takes a
 +  // descriptor and the engine releases a frame every two core cycles
-+  // (Interface Datasheet, section 9), and a request whose descriptor is in
-+  // the store follows the one ahead of it within two core cycles.
-+  task automatic phase_group(input int streams);
++  // (Interface Datasheet, section 9). With order set, a request whose
++  // descriptor is in the store must also follow the one ahead of it within
++  // two core cycles.
++  task automatic phase_group(input int streams, input bit order);
 +    phase_result_t result;
 +    string         name;
++    string         summary;
 +    int            starts;
 +    int            takes_slow;
 +    int            requests_slow;
@@ -331,10 +333,10 @@
 +        end
 +
 +        // Requests behind a stored descriptor
-+        if (result.slow_interval > longest_interval) begin
++        if (order && result.slow_interval > longest_interval) begin
 +          longest_interval = result.slow_interval;
 +        end
-+        if (result.slow != 0) begin
++        if (order && result.slow != 0) begin
 +          stored_slow++;
 +          fail($sformatf("stream rate, %s: %0d fetch requests come more than 2 core cycles after the one ahead although their descriptors were in the store, first request %0d after %0d cycles",
 +                         name, result.slow, result.first_slow, result.slow_interval));
@@ -351,11 +353,17 @@
 +      end
 +    end
 +
-+    $display("record_depth: %s, source from 0 to %0d core cycles after cfg_req rises in two cfg_clk phases, earliest first request %0d and %0d cycles after cfg_req: %0d starts, %0d with takes 1 to %0d over %0d cycles (longest %0d), %0d with requests %0d to %0d over %0d cycles (longest %0d), %0d with a request late behind a stored descriptor (longest %0d cycles)",
-+             rate_streams(streams), PHASE_OFFSETS - 1, first_request[0], first_request[1],
-+             starts, takes_slow, PHASE_TAKES, PHASE_TAKE_SPAN, longest_take_span,
-+             requests_slow, PHASE_FIRST_REQUEST, PHASE_LAST_REQUEST, PHASE_REQUEST_SPAN,
-+             longest_request_span, stored_slow, longest_interval);
++    summary = $sformatf("%s, source from 0 to %0d core cycles after cfg_req rises in two cfg_clk phases, earliest first request %0d and %0d cycles after cfg_req: %0d starts, %0d with takes 1 to %0d over %0d cycles (longest %0d), %0d with requests %0d to %0d over %0d cycles (longest %0d)",
++                        rate_streams(streams), PHASE_OFFSETS - 1, first_request[0],
++                        first_request[1], starts, takes_slow, PHASE_TAKES, PHASE_TAKE_SPAN,
++                        longest_take_span, requests_slow, PHASE_FIRST_REQUEST,
++                        PHASE_LAST_REQUEST, PHASE_REQUEST_SPAN, longest_request_span);
++    if (order) begin
++      $display("start_order: %s, %0d with a request late behind a stored descriptor (longest %0d cycles)",
++               summary, stored_slow, longest_interval);
++    end else begin
++      $display("record_depth: %s", summary);
++    end
 +  endtask
 +
 +  // A capture fed from the given offset. Late starts are counted here
@@ -444,25 +452,52 @@
    // One release every two core cycles from streams fed at the intake's
    // rate (Interface Datasheet, section 9). The core performs the ENABLE
    // write within about ten core cycles of cfg_req. The source starts as
-@@ -2917,6 +3281,12 @@
+@@ -2917,6 +3289,30 @@
  
      rate_latency_case(1);
      rate_latency_case(2);
 +
-+    // Source started against the first picks
++    // Source started against the first picks. The rule for a request behind
++    // a stored descriptor runs as its own test, start_order, because the
++    // bench's run list is full.
 +    for (int streams = 1; streams <= 8; streams++) begin
-+      phase_group(streams);
++      phase_group(streams, 1'b0);
 +    end
 +    phase_captures();
++  endtask
++
++  // --------------------------------------------------------------------------
++  // start_order
++  // --------------------------------------------------------------------------
++
++  // The start sweep of stream_rate, in which every request whose descriptor
++  // is in the store must also follow the one ahead within two core cycles
++  task automatic test_start_order();
++    fetch.ready_mode        = 0;
++    fetch.stall_percent     = 0;
++    source.stall_percent    = 0;
++    push_expected_on_accept = 1'b1;
++    for (int streams = 1; streams <= 8; streams++) begin
++      phase_group(streams, 1'b1);
++    end
    endtask
  
    // --------------------------------------------------------------------------
-@@ -3023,6 +3393,8 @@
+@@ -3023,6 +3419,9 @@
  
      case (test_name)
        "one_stream": limit = 60_000.0;
 +      "record_depth": limit = 400_000.0;
 +      "stream_rate":  limit = 400_000.0;
++      "start_order":  limit = 400_000.0;
        "random":     limit = 60_000.0;
        "tx_reset":   limit = 60_000.0;
        "tx_reset_restart": limit = 60_000.0;
+@@ -3060,6 +3459,7 @@
+       "cfg_reset":    test_cfg_reset();
+       "record_depth": test_record_depth();
+       "stream_rate":  stream_rate();
++      "start_order":  test_start_order();
+       "random":       test_random();
+       default:        fail({"unknown test ", test_name});
+     endcase
