@@ -139,6 +139,29 @@ bench-four-state-case: $(BENCH_DESIGN)
 	done
 
 # ----------------------------------------------------------------------------
+# Start order
+# ----------------------------------------------------------------------------
+
+# The bench's start_order test, which the sign-off bench's full run list
+# leaves out, on the patched copy. It passes by its exit status.
+BENCH_ORDER_DIR ?= $(CHECKS_DIR)/bench_start_order
+
+.PHONY: bench-start-order
+bench-start-order: $(BENCH_DESIGN)
+	@mkdir -p $(BENCH_ORDER_DIR)
+	@python3 scripts/bench_runs.py $(BENCH_DESIGN) --files $(BENCH_ORDER_DIR)/files.f > /dev/null
+	@if $(SIMULATE) -f $(BENCH_ORDER_DIR)/files.f --top celestine_tre_tb +test=start_order \
+	    > $(BENCH_ORDER_DIR)/start_order.log 2>&1; then \
+	  grep -h '^start_order:' $(BENCH_ORDER_DIR)/start_order.log; \
+	  echo "bench-start-order: pass"; \
+	else \
+	  status=$$?; \
+	  grep -h '^start_order:\|BENCH FAIL\|^  also:' $(BENCH_ORDER_DIR)/start_order.log; \
+	  echo "bench-start-order: FAIL, exit status $$status, see $(BENCH_ORDER_DIR)/start_order.log"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 
