@@ -118,7 +118,7 @@ early: $(PLACED_DEF)
 
 # The project's own scripts run after the command, and every one runs even
 # when an earlier one fails
-SIGNOFF_SCRIPTS    = equivalence power-up bench-four-state scan-shift check-targets
+SIGNOFF_SCRIPTS    = equivalence power-up bench-four-state bench-start-order scan-shift check-targets
 SIGNOFF_ECO_CONFIG = signoff/celestine_tre_eco.toml
 
 # For example SIGNOFF_FLAGS='--record -j 12' to write runs/signoff.csv
@@ -274,7 +274,7 @@ COMPACT_CHECK_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV
   POWER_UP_SOURCE=$(ECO_SRC)
 COMPACT_HANDOFF_SETTINGS = SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN=$(ECO_DESIGN) EQUIV_PREFIX=compact- \
   HANDOFF_DIR=$(COMPACT_DIR)/handoff HANDOFF_LAYOUT=$(COMPACT_LAYOUT) \
-  HANDOFF_RELEASE='release 1.4 (layout K4)' HANDOFF_TARGET=compact-handoff \
+  HANDOFF_RELEASE='release 1.6 (layout K6)' HANDOFF_TARGET=compact-handoff \
   HANDOFF_DIE='298.08 x 149.04 um' HANDOFF_FLOW_CONFIG=flow/compact/config.mk
 
 COMPACT_CHECKS = $(addprefix compact-,$(SIGNOFF_SCRIPTS) equivalence-synth equivalence-layout \

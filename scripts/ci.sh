@@ -54,6 +54,7 @@ step model make model
 step source make eco-source
 step bench-four-state make bench-four-state
 step bench-four-state-case make bench-four-state-case
+step bench-start-order make bench-start-order
 step function signoff run signoff/celestine_tre_compact.toml --only lock,design,bench,coverage,mutants \
   -j "$THREADS" --out build/signoff-ci-function
 
