@@ -11,8 +11,9 @@ case before design work began. Findings R1 to R12 come from the first review
 and S1 to S6 from a second review of the revised plan. S7 comes from the
 review of the write queue change of release 1.1, T1 to T3 are faults
 found in release 1.2 and mended in release 1.3, T4 is a fault found in
-release 1.3 and mended in release 1.4, and T5 and T6 are faults found in
-release 1.4 and mended in release 1.5. Each row gives the
+release 1.3 and mended in release 1.4, T5 and T6 are faults found in
+release 1.4 and mended in release 1.5, and T7 and T8 are faults found in
+release 1.5 and mended in release 1.6, T8 in part. Each row gives the
 failing case, its severity, the change made to the plan (or why none was
 made), and the testbench run or layout run that covers it. Testbench runs are
 selected with ``+test=NAME``.
@@ -346,3 +347,33 @@ selected with ``+test=NAME``.
        output, so the netlist does not change.
      - Four-state bench (every bench run passes by its exit status), and
        its bad case without the counters' reset
+   * - T7
+     - One stream, or two to eight fed in turn, has its first descriptor in
+       the store before ENABLE, and the source offers from the cycle in which
+       ENABLE applies. No write went in a pick cycle, so each write that met
+       a pick moved the intake onto the next pick, the stream's queue was
+       empty at every pick, and takes and releases settled at one every three
+       core cycles: 211 frames late in a capture fed that way.
+     - Serious
+     - An intake write takes a pick cycle whose winner's queue is empty,
+       ahead of the planned fill (Specification, section 4.2).
+     - ``record_depth`` (stream_rate: 1 to 8 streams, the source started at
+       each offset of 0 to 40 core cycles after cfg_req of the ENABLE write
+       in both cfg_clk phases, and 12 captures at those phases)
+   * - T8
+     - Two to eight streams have their first descriptors in the store before
+       ENABLE. The streams picked first get their next descriptors into
+       empty queues behind empty heads, and the picks waited for each fill
+       and row and column update in turn while a stream whose head was
+       valid waited: one interval of 3 to 18 core cycles among the first
+       requests, in 2 to 32 of 82 starts.
+     - Serious
+     - A descriptor written into an empty queue while its stream's next slot
+       is empty gets its time in the write cycle, and its head or next slot
+       is timed, so the picks wait for it only while it goes first
+       (Specification, section 4.3). Two streams still lose two cycles once
+       in 4 of 82 starts, where the store port has no free cycle for one
+       fill.
+     - ``record_depth`` (stream_rate: the same starts with 2 to 8 streams,
+       each request within two cycles of the one ahead when its descriptor
+       was in the store)
