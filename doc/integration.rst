@@ -463,8 +463,9 @@ back, and no session read the SPEF against the netlist.
 10 Sign-off status
 ==================
 
-No release is signed off. The views handed off are those of release 1.5
-(K5, ``make compact-handoff``). Release 1.4 (K4) builds at commit 6eb3079,
+No release is signed off. The views handed off are those of release 1.6
+(K6, ``make compact-handoff``). Release 1.5 (K5) builds at commit 0848978,
+release 1.4 (K4) at commit 6eb3079,
 release 1.3 (K3) at commit 75863f5,
 and releases 1.2 (K2), 1.1 (EC1, ``make eco-handoff``) and 1.0 (F6, ``make
 handoff``) at commit 0caf001. Their sign-off status is as follows.
@@ -493,6 +494,12 @@ handoff``) at commit 0caf001. Their sign-off status is as follows.
                   audit passed 24; the audit was not run   exceptions
    1.5 (K5)       none; S26 with every check but the       clocks, sdc, constrained and
                   audit passed 24; the audit was not run   exceptions
+   1.6 (K6)       none; S27 with every check but the       clocks, sdc, constrained and
+                  audit passed 20 and failed its bench,    exceptions; the start rule of
+                  coverage, mutants and gate simulation    start_order for 4 starts of
+                  on the start rule, which S28 and S29     two streams; the floorplan
+                  passed with it moved to its own test;    check's utilization (74.7%,
+                  the audit was not run                    bound 74%)
    =============  =======================================  ==================================
 
 Every check of S13 that ended passed: among them slack in both modes at
@@ -705,11 +712,14 @@ as a whole.
 
 The chip sees the following changes.
 
-* Streams fed at the intake's rate from the ENABLE rise are released every
-  two core cycles from the first pick at which the stream's next descriptor
-  is in the store, where release 1.4 lost up to 52 of the first 129
-  intervals to four-cycle ones (Celestine-TRE Interface Datasheet,
-  section 9).
+* Streams fed at the intake's rate from cfg_ack of the ENABLE write, or 40
+  cycles after cfg_req, are released every two core cycles once their next
+  descriptors are in the store, where release 1.4 lost up to 52 of the
+  first 129 intervals to four-cycle ones (Celestine-TRE Interface
+  Datasheet, section 9). Release 1.5 can still settle at one release every
+  three core cycles when the source starts in the cycle in which ENABLE
+  applies, and loses up to 18 cycles once at some starts; release 1.6
+  mends both (section 16).
 * An integrator's four-state simulation of the RTL no longer fails the
   aligner's read-to-write assertions.
 * The netlist holds 76,494 cells against 77,615, and the cells start at
@@ -730,3 +740,41 @@ and 361.2 ps of latest arrival at SS, with the SRAM clock pins 17.4 ps
 ahead of the mean register arrival, and tx_clk 6.2 ps and 211.5 ps.
 
 Release 1.5 is not signed off; section 10 gives its status.
+
+16 Release 1.6
+==============
+
+Release 1.6 mends two faults of the store port's schedule and the pick at a
+start, and is laid out anew from its netlist in the same outline (K6,
+``make compact``). Its ports, clocks, constraints, register map, die, pin
+placement scripts and power grid are those of release 1.5. Every view
+changes, so the chip must take the release 1.6 views as a whole.
+
+The chip sees the following changes.
+
+* A stream fed as it plays no longer settles at one take and one release
+  every three core cycles when the source starts in the cycle in which
+  ENABLE applies: an intake write takes a pick cycle whose winner's queue
+  is empty (Celestine-TRE Interface Datasheet, section 9). A capture fed
+  that way started up to 348 of 601 frames late on release 1.5, and none on
+  release 1.6.
+* A descriptor written behind a just-picked stream gets its time in the
+  write cycle, so the picks no longer wait several cycles for each such
+  descriptor at a start. Two streams still lose two cycles once in 4 of 82
+  starts of the bench's sweep (section 10).
+* The netlist holds 83,435 cells against 76,494, and the cells start at
+  72.6% of the core.
+
+``make compact-handoff`` builds the views of section 9 from K6 in
+build/compact/handoff, and ``make compact-handoff-check`` reads them back;
+run H9 read every view back and proved the routed netlist equal to the
+patched RTL. The hold reports of K6 give +13.22, +11.74 and +4.12 ps at SS,
+TT and FF in both modes, with no end below 0 ps, and hold and delay cells
+take 4.05% of the standard-cell area. The sign-off runs S27 to S29 give
++15.3 ps of setup at SS, hold of +13.7, +11.3 and +4.1 ps at SS, TT and FF,
+157.0 mW on the workload and a static drop of 2.64% on VDD and 2.66% on
+VSS. core_clk has 53.5 ps of skew and 339.1 ps of latest arrival at SS,
+with the SRAM clock pins 20.0 ps ahead of the mean register arrival, and
+tx_clk 6.9 ps and 192.1 ps.
+
+Release 1.6 is not signed off; section 10 gives its status.

@@ -58,6 +58,8 @@ runs.
    K4b  routing     1.4a     +5.3      0           +4.6       1         0    17,265.8    store_schedule
    K4   routing     1.4      +22.6     0           +6.0       1         0    16,927.6    store_schedule
    K5   routing     1.5      +24.2     0           +2.4       1         0    16,930.8    start_rate
+   K6a  routing     1.6a     +10.6     0           +4.8       0         0    16,750.3    fed_start
+   K6   routing     1.6      +4.8      0           +6.1       0         0    17,960.5    fed_start
    ===  ==========  =======  ========  ==========  =========  ========  ===  ==========  ===================
 
 The netlist column names the synthesis effort: medium is the first full
@@ -121,7 +123,11 @@ runs S24 on K4b and S25 on K4 with every check but the audit, the early
 runs E6 and E7 and the hand-off runs H6 and H7 on them are in the record
 store_schedule. K5 is the layout of release 1.5, built by ``make compact``;
 the partial run S26 with every check but the audit, the early run E8 and
-the hand-off run H8 on K5 are in the record start_rate.
+the hand-off run H8 on K5 are in the record start_rate. K6a and K6 are the
+layouts of release 1.6, each built by ``make compact``, K6a from the netlist
+of its first mend alone (1.6a, 77,022 cells) and K6 from release 1.6's
+(83,435 cells); the partial runs S27 and S28, the early run E9 and the
+hand-off run H9 on K6 are in the record fed_start.
 The mutant draws and gate simulation of
 the merged bench are in the record eco_mutants (section 7). None of the
 sign-off runs changed a layout.

@@ -14,15 +14,15 @@ celestine_tre-compact,bench_line_gbps,400
 celestine_tre-compact,bench_release_interval_cycles,2
 celestine_tre-compact,bench_stall_lead_min_words,171
 celestine_tre-compact,bench_stall_recovery_cycles,1333
-celestine_tre-compact,cell_area_um2,16956.8
+celestine_tre-compact,cell_area_um2,17986.5
 celestine_tre-compact,core_area_um2,42512.9
 celestine_tre-compact,die_area_um2,44425.8
-celestine_tre-compact,hold_slack_ns,0.001234
+celestine_tre-compact,hold_slack_ns,0.004102
 celestine_tre-compact,period_ns,0.74074
-celestine_tre-compact,power_mw,156.302
-celestine_tre-compact,setup_slack_ns,0.030352
-celestine_tre-compact,synth_cells,76475
-celestine_tre-compact,wire_length_um,774378
+celestine_tre-compact,power_mw,156.995
+celestine_tre-compact,setup_slack_ns,0.015325
+celestine_tre-compact,synth_cells,83416
+celestine_tre-compact,wire_length_um,932884
 celestine_tre-eco,bench_line_gbps,400
 celestine_tre-eco,bench_release_interval_cycles,2
 celestine_tre-eco,bench_stall_lead_min_words,171
