@@ -227,7 +227,11 @@ commit 005ac67, with ``-j 8``, in 5 minutes, and passed all five: every run
 passes, lines and branches are covered 100% (900 and 358), and the
 mutant draws catch 30 of 30 and the control draws 20 of 20. S29 ran gate
 simulation on the same bench, with ``-j 6``, and passed 24 of 24 items, the
-12 runs on the synthesized and on the final netlist, in 31 minutes.
+12 runs on the synthesized and on the final netlist, in 31 minutes. In S28
+the workload gives 2.00 core cycles a release and 400.0 Gb/s, as on K5. In
+the 20 interval cases of stream_rate every take after the first three,
+which fill the intake, follows the last by 2 cycles, and in the start sweep
+takes 1 to 100 span at most 198 cycles and requests 20 to 120 exactly 200.
 
 .. table:: Sign-off figures of K5 (S26) and K6 (S27, S28)
 
@@ -311,4 +315,7 @@ with no frame when run outside the checkout, where they find no case.
 9 Continuous integration
 ========================
 
-@@CI@@
+``.ci/run`` was rehearsed in a clean clone with an empty HOME at commit
+3070069. It passed 24 steps and failed none in 19 minutes, with two listed
+misses, bench-start-order and check-floorplan, which signoff/pending names,
+and rebuilt K6 with the final DEF md5 sum c4f3066f....

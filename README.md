@@ -20,8 +20,9 @@ east edge. `make compact-picture` draws it.
 ## Targets
 
 The following table holds the block's targets against the results of
-release 1.6, layout K6, which `make compact` built at commit fcc7901 (final
-DEF md5 c4f3066f...). S27 is its sign-off run with every check but the
+release 1.6, layout K6, which `make compact` built at commit fcc7901 and
+continuous integration rebuilt unchanged from a clean clone of commit 3070069
+(final DEF md5 c4f3066f...). S27 is its sign-off run with every check but the
 constraint audit, S28 and S29 ran its bench, coverage, mutants and gate
 simulation again on the final bench, and K6 names the project's own checks
 on it (run record fed_start). Figures on SRAM paths rest on the macros'
