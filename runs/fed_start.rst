@@ -124,7 +124,13 @@ reach the store while their first ones are still loading, so neither can
 be timed, and the store port then has no free cycle for the second stream's
 next slot before its pick: the intake writes every two cycles and the first
 stream's pick reads a refill. The second stream is picked with its next
-slot empty and waits two cycles for its row and column.
+slot empty and waits two cycles for its row and column. A trial not kept in
+the tree also timed a descriptor written while its stream's head was
+loading, from the new head in the next cycle. It moved the loss from the
+third request to the fifth: with two streams at full rate every pick cycle
+reads a refill and every B cycle takes an intake write, so the read that a
+head fill owes at the start finds no cycle unless a pick or a take gives
+one up.
 
 4 Synthesis and layout
 ======================
