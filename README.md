@@ -204,7 +204,7 @@ is `make ci` (through .ci/run).
 | `make bench-start-order` | the bench's start_order test, outside the sign-off bench's full run list; it fails on release 1.6 for 4 starts of two streams (see Status) |
 | `make eco-synth`        | synthesis of the patched copy into build/eco/synth/                |
 | `make compact`          | floorplan to GDS of release 1.6 in build/compact/ (also `make compact-place` and the other stages) |
-| `make compact-checks`   | equivalence, power-up, the four-state bench, scan shift and the targets on the release layout, every one run (`make compact-check-floorplan` and `make compact-early` for its placement, `make compact-power-up-case` for the power-up check's bad cases) |
+| `make compact-checks`   | equivalence, power-up, the four-state bench, the start_order test, scan shift and the targets on the release layout, every one run (`make compact-check-floorplan` and `make compact-early` for its placement, `make compact-power-up-case` for the power-up check's bad cases) |
 | `make compact-handoff`  | routed database, DEF, GDS, LEF, netlist, SPEF, Liberty at three corners, SDC, crossing list and hold reports per corner in build/compact/handoff/ |
 | `make compact-handoff-check` | each hand-off view read back by a tool that uses it           |
 | `make compact-picture`  | runs/release_layout.png                                           |
